@@ -1,0 +1,94 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst: review findings, fixes and covering tests
+.. ----------------------------------------------------------------------------
+
+=========================
+Drizzly-PTD design review
+=========================
+
+The plan was reviewed against the block implementation specification before
+design work, by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across corners, the clock and reset plans, and the
+design's own hazards. Only faults shown with a failing case were kept. A second
+reading of the plan added DR-18 to DR-23. Each finding is listed with its
+severity, the fix now in the specification, and the test or run that covers it.
+Test names are the testbench runs (``+test=NAME``) of doc/verification.rst.
+
+1. Findings
+===========
+
+The findings are listed below.
+
+======  ========  ==============================================  ==============================================  ==================================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==================================
+DR-1    serious   Metal1 rails and Metal5 straps both run         Metal1 rails join vertical TopMetal1 straps     sign-off grid and ir checks on the
+                  horizontally, so a rail between two straps      through via stacks at every crossing. Metal5    first routed layout (not run yet)
+                  never reaches the grid.                         straps run only over the SRAMs and tie up to
+                                                                  TopMetal1.
+DR-2    serious   Dphi taken as outer minus inner, the reverse    Dphi = phi_seed - (phi_outer + offset), track   ``bands``
+                  of the manual. Seed phi 1000, outer 980, both   phi = 2 phi_seed - dphi.
+                  slopes +20, D = 16, tol = 3 is rejected.
+DR-3    serious   The exact test abs(16 dphi - D s) <= D tol      Correlated slope round(16 dphi / D), half up,   ``bands``
+                  never matches D = 20, tol = 0, s = 1.           tested as D(2s - 2tol - 1) <= 32 dphi <
+                                                                  D(2s + 2tol + 1).
+DR-4    serious   A configuration snapshot reloaded at edge 6     RATIO and TOL are captured once per frame at    ``config``
+                  while slot 3 still matches, so a TOL change     edge 2 (see DR-20).
+                  reaches 6 of the previous frame's 24 seeds.
+DR-5    serious   With ``hresetn`` through a synchronizer, a      ``hresetn`` resets the slave directly, and its  ``ahb_reset``; recovery and
+                  write in the first cycle after reset is         release is timed against ``hclk``.              removal in sign-off (not run yet)
+                  answered OKAY by a slave still in reset.
+DR-6    serious   A core reset between a read's acknowledge and   Read data register without reset, core-ready    ``core_reset``
+                  its sampling in ``hclk`` leaves a stale         rises only after the request is seen low, an
+                  acknowledge for the next read.                  outstanding access ends with ERROR.
+DR-7    serious   A transfer taken while core-ready still read    As DR-6. Such a register access ends with       ``core_reset``
+                  1 was performed after the core reset.           ERROR and is not performed.
+DR-8    serious   An ``hresetn`` pulse during a table read lets   No request is raised after the AHB reset until  ``ahb_reset``
+                  the late acknowledge complete the next read     the acknowledge has read low for 8 ``hclk``
+                  with old data.                                  cycles.
+DR-9    serious   A core reset 0.4 ns after a table write edge    Registers driving macro inputs have no          floorplan and scan target check
+                  clears the grant, so A_ADDR moves inside its    asynchronous reset. Enables are cleared         (``make check``), seen to fail on a
+                  hold window and another row is written.         synchronously.                                  planted reset pin
+DR-10   serious   The plan gave 12 cycles of latency where 14     Exactly 14 cycles, with a bank-select stage     assertion on every frame in every
+                  are fixed.                                      (WS) and a third rank stage (R3).               run, goal ``bench_latency_cycles``
+DR-11   minor     The read-path budget used too small a setup     Budget restated (0.61 ns left), hold delay      placed timing of the read path at
+                  time and ignored the hold of about 1 ns on      cells counted in the area.                      the slow corner (runs/)
+                  1,700 SRAM inputs.
+DR-12   minor     Engine regions started near 58 % and reached    Rows rederived with a 10 um halo, engine        floorplan check of macro overlap
+                  68 % after the tree, while the input hub was    regions 0.59 to 0.64 mm2, the hub reduced to a  and region utilization; placement
+                  a third full.                                   strip along the notch.                          density picture (runs/)
+DR-13   minor     After a core reset the configuration is         No output until processing is enabled and a     ``core_reset``
+                  disabled, yet an output was promised 12 cycles  frame is then taken.
+                  after the first frame.
+DR-14   minor     Two seeds pairing the same candidate can tie    Seed 0 wins a full tie.                         ``ties``
+                  on class, abs(dphi) and index.
+DR-15   minor     An odd ``CANDIDATES`` (13) gave 2.5             (CANDIDATES - 8)/2 from the left neighbour,     model comparison at 12 and 13
+                  candidates per neighbour.                       the rest from the right.                        (``tests/gen_cases.py``)
+DR-16   minor     Lane 0 runs about 4.5 mm from the notch to E0,  Longest wires budgeted at about 0.45 ns/mm.     placed timing of the lane and
+                  although no sector data was said to cross the                                                   table-bus paths (runs/)
+                  block.
+DR-17   none      Keeping ``CANDIDATES`` at 24 up to 150,000      No change. The specification sizes the block    first synthesis count (runs/)
+                  cells was proposed.                             at about 110,000 instances, and the parameter
+                                                                  is the means.
+DR-18   serious   With fewer than 24 candidates and fixed edge    The neighbours' nearest valid segments are      ``neighbours``
+                  slots, a lone valid segment in slot 0 of the    taken: the highest-numbered valid ones of the
+                  left neighbour (phi 2047) is never paired,      left neighbour and the lowest-numbered of the
+                  and no fixed packing serves both sides.         right.
+DR-19   serious   A core reset during a table write clears the    The core reset is asserted and released         reset synchronizer structure
+                  request and arbiter state asynchronously, so    synchronously, so every register feeding the    (sign-off crossings, not run yet),
+                  A_MEN and A_WEN can capture 1 while A_ADDR      macro input registers changes only at clock     ``core_reset``
+                  bits capture another row.                       edges.
+DR-20   serious   D and tol registered per slot at IS (edges 3    RATIO and TOL are captured once per frame at    ``config``
+                  to 6) let a write at edge 4 split a frame       edge 2, with the hold copy, for all four
+                  between two settings.                           slots.
+DR-21   serious   After a short core reset, the slave still sees  Core-ready stays low for at least 16 core       ``core_reset``
+                  core-ready high, raises a request, then sees    cycles after release, and then rises only once
+                  it low and returns ERROR, while the core, now   the request is seen low.
+                  ready, performs the access.
+DR-22   minor     A table write that completed in the SRAM just   The interface states that a table write ended   ``core_reset`` (either value
+                  before a core reset is reported with ERROR as   with ERROR by a core reset may have been        accepted on read-back)
+                  never performed.                                performed, and the model accepts either value.
+DR-23   minor     The candidate index that breaks ties has no     Index order: left neighbour, own sector, right  ``ties``
+                  defined order, so two natural numberings give   neighbour, each by ascending slot. The index
+                  different tracks.                               takes no part between the two seeds.
+======  ========  ==============================================  ==============================================  ==================================

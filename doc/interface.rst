@@ -1,0 +1,192 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst: ports, registers and access outcomes
+.. ----------------------------------------------------------------------------
+
+==============================
+Drizzly-PTD interface
+==============================
+
+Drizzly-PTD takes one segment frame every four ``clk_core`` cycles from the
+segment-link receiver, with no back-pressure, and sends four 96-bit sector words
+per frame to the output serializer. An AHB-Lite slave on the fabric clock
+``hclk`` holds the configuration and loads the window tables. The function is
+specified in the block plan (doc/plan.rst), whose section numbers are used
+below.
+
+1. Ports
+========
+
+The ports are listed below by interface. All inputs are driven by a
+sg13g2_buf_4 class driver. ``trk_`` outputs see 30 fF and other outputs 10 fF.
+
+==================  ===  =========  ========  ====================================
+Port                Dir  Width      Clock     Function
+==================  ===  =========  ========  ====================================
+``clk_core``        in   1          --        core clock, 127.2 MHz
+``rst_core_n``      in   1          async     core reset, active low
+``seg_frame``       in   1          clk_core  frame strobe, high on word 0
+``seg_data``        in   660        clk_core  three sector lanes of 220 bits
+``trk_valid``       out  1          clk_core  output word valid
+``trk_first``       out  1          clk_core  output word 0 of a frame
+``trk_data``        out  96         clk_core  three sector words, 0 when not valid
+``hclk``            in   1          --        fabric clock, 50 MHz
+``hresetn``         in   1          hclk      AHB reset, active low
+``hsel``            in   1          hclk      slave select
+``haddr``           in   17         hclk      byte address
+``htrans``          in   2          hclk      transfer type
+``hwrite``          in   1          hclk      write
+``hsize``           in   3          hclk      transfer size, word only
+``hwdata``          in   32         hclk      write data
+``hready``          in   1          hclk      bus ready
+``hrdata``          out  32         hclk      read data
+``hreadyout``       out  1          hclk      transfer done
+``hresp``           out  1          hclk      ERROR response
+``scan_en``         in   1          --        scan enable
+``test_mode``       in   1          --        test mode, bypasses the reset
+                                              synchronizer
+``scan_in``         in   16         --        scan chain inputs
+``scan_out``        out  16         --        scan chain outputs
+==================  ===  =========  ========  ====================================
+
+Segment inputs are sampled 2.75 ns after the mean core clock arrival at the
+registers, and ``trk_`` outputs are valid 3.9 ns before the next one. AHB inputs
+and outputs have 9 ns of the 20 ns period on each side.
+
+1.1 Output timing
+-----------------
+
+If word 3 of a frame is on ``seg_data`` in core cycle c, output word 0 of that
+frame is on ``trk_data`` in cycle c + 14, and words 1 to 3 follow in cycles
+c + 15 to c + 17. With frames back to back, ``trk_valid`` stays high. While
+``trk_valid`` is low, ``trk_data`` and ``trk_first`` are 0.
+
+2. Registers
+============
+
+Only 32-bit accesses (``hsize`` = 2) at word-aligned addresses are allowed. The
+registers are listed below. Unused bits read 0 and ignore writes, and writes to
+read-only registers are ignored with an OKAY response.
+
+=========  ==============  ======  ===========  ==================================
+Address    Name            Access  Reset        Fields
+=========  ==============  ======  ===========  ==================================
+0x000      CTRL            RW      0x00000000   [0] ENABLE, processing enable
+0x004      CONFIG          RW      0x00000000   [1:0] RATIO (D = 16, 18, 20, 20),
+                                                [5:4] TOL
+0x008      FRAMES          RO      0x00000000   [31:0] frames taken in, wrapping
+0x00C      FRAME_ERRORS    RO      0x00000000   [15:0] framing errors, saturating
+0x010      ID              RO      0x50544401   block identifier
+=========  ==============  ======  ===========  ==================================
+
+FRAMES counts frames whose word 3 was taken, and FRAME_ERRORS counts strobes
+that abandoned a frame in progress. Both are cleared by the core reset only, so
+reading never clears them.
+
+3. Table address map
+====================
+
+The six window tables keep the address map of the earlier 1024-deep plan. Table
+t (0 to 5) starts at 0x1_0000 + t x 0x2000, and entry i (0 to 1023) takes 8 bytes
+at + 8i, low word first. Entry bit 9 selects the sector 2t + i[9] and bits 8 to 0
+are the row of that sector's bank. The words of a row are shown below.
+
+=============  ===============================================================
+Offset         Row bits
+=============  ===============================================================
++8i            [31:0] = {hi1, lo1, hi0, lo0}
++8i + 4        [63:32] = {hi3, lo3, hi2, lo2}
+=============  ===============================================================
+
+Each bound is an 8-bit signed number, and threshold t passes when lo_t <= dphi
+<= hi_t. Table contents are not initialized and are kept through both resets.
+
+Any address outside 0x000 to 0x013 and 0x1_0000 to 0x1_BFFF, any size other
+than a word and any unaligned address gets the two-cycle ERROR response, and the
+access is not performed. IDLE and BUSY transfers get a zero-wait OKAY.
+
+4. Access crossing
+==================
+
+Every legal access crosses from ``hclk`` to ``clk_core`` as one four-phase
+handshake. The slave holds address, data and direction in registers, raises a
+request and keeps HREADYOUT low. The core performs the access once, returns read
+data in a register and raises the acknowledge. The slave completes the transfer
+when it sees the acknowledge, then drops the request. The next request waits for
+the acknowledge to fall. A register access takes about 6 ``hclk`` cycles and a
+table access up to 7.
+
+A table access uses a core cycle in which the engine does not read that bank.
+The engine has priority, so an access waits at most two core cycles and never
+delays a frame.
+
+5. Colliding requests
+=====================
+
+The outcome where requests meet on one address or resource is given below.
+
+=========================================  ==================================================
+Case                                       Outcome
+=========================================  ==================================================
+Table access against an engine read of     The engine read goes first. The table access
+the same bank                              takes the next free cycle (at most two cycles
+                                           later). A table read returns the row as stored
+                                           at that cycle.
+Table write to a row that a frame reads    The frame sees the row either before or after
+                                           the write, whole for each 32-bit half. The two
+                                           halves of a row are written by two accesses,
+                                           so a frame between them sees old and new halves.
+                                           Tables are loaded with ENABLE = 0 where that
+                                           matters.
+CONFIG write while frames are in flight    Each frame uses RATIO and TOL as they were when
+                                           it entered the hold copy (the core cycle after
+                                           its word 3), for all of its 24 seeds. Frames
+                                           already in the hold copy keep their setting.
+CTRL.ENABLE cleared during a frame         The frame completes and is output. No new frame
+                                           starts.
+CTRL.ENABLE set during a frame's words     The frame is ignored. The first frame taken is
+                                           the next one whose strobe is sampled with ENABLE
+                                           set.
+Two seeds with equal best pairs            Seed 0 gives the sector's best track.
+Two candidates with equal class and        The lower candidate index wins. Left neighbour
+abs(dphi)                                  entries come before the own sector and the own
+                                           sector before the right neighbour.
+AHB access during a core reset             ERROR, not performed (section 6).
+=========================================  ==================================================
+
+6. Resets
+=========
+
+Each reset acts on its own domain alone. The outcome of each is given below.
+
+=========================  =====================================================
+Event                      Outcome
+=========================  =====================================================
+``rst_core_n`` asserted    Within three core cycles (the reset is synchronized)
+                           the pipeline, counters and configuration are cleared
+                           (ENABLE = 0, RATIO = 0, TOL = 0), ``trk_valid`` is low
+                           and core-ready falls. SRAM contents are kept. An AHB
+                           access that finds core-ready low, or is outstanding
+                           when core-ready falls, ends with ERROR. A register
+                           access ended so is not performed. A table write ended
+                           so may already have been performed, so software
+                           rewrites that word.
+``rst_core_n`` released    Core-ready rises at least 16 core cycles after the
+                           release, once the request from the slave is seen low,
+                           so the slave has seen core-ready low and withdrawn any
+                           request before the core takes a new one. Segment words
+                           are ignored until ENABLE is written and a strobe is
+                           then sampled, so no output appears before that frame's
+                           14 cycles.
+``hresetn`` asserted       The slave is idle at once, HREADYOUT is high and the
+                           request is dropped. Core state and configuration are
+                           kept. An access that the core had already taken
+                           completes in the core, and its acknowledge is
+                           discarded.
+``hresetn`` released       The first transfer is taken in the first cycle. It
+                           waits with HREADYOUT low until the acknowledge has read
+                           low for 8 consecutive ``hclk`` cycles, which covers
+                           the longest core access, and then proceeds normally.
+=========================  =====================================================
+
+In ``shift`` (``test_mode`` = 1) the core reset synchronizer passes
+``rst_core_n`` directly, so the tester controls the reset.

@@ -1,0 +1,345 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst: Drizzly-PTD block specification and plan
+.. ----------------------------------------------------------------------------
+
+=============================================
+Drizzly-PTD transverse-momentum discriminator
+=============================================
+
+Drizzly-PTD pairs inner seeds with outer segments for the twelve azimuthal sectors
+of the drift-chamber Level-1 track trigger. For every sector it reports how many
+seeds pass each of four momentum thresholds, together with the sector's best
+track. It is one flat block on IHP SG13G2, clocked at 127.2 MHz (7.861 ns), with
+twelve RM_IHPSG13_1P_512x64_c2_bm_bist banks holding the momentum windows. The
+pairing arithmetic follows the Track Correlator User Manual, sections 4.5 and
+4.6. Ports, registers and the outcome of colliding requests are given in the
+interface specification (doc/interface.rst). The findings of the plan's design
+review and their fixes are listed in doc/design_review.rst.
+
+1. Targets
+==========
+
+The block is built to the targets below, which are those of the block
+implementation specification.
+
+================================  ==============================================
+Item                              Target
+================================  ==============================================
+Core clock ``clk_core``           127.2 MHz (7.861 ns) at slow, 1.08 V, 125 C
+Fabric clock ``hclk``             50 MHz (20 ns), asynchronous to ``clk_core``
+Uncertainty, setup / hold         0.24 / 0.05 ns (core), 0.6 / 0.05 ns (fabric)
+Scan shift                        both clocks at 25 MHz (40 ns)
+Segment input delay               2.75 ns
+Sector output delay               3.9 ns (serializer across the die)
+AHB-Lite input and output delay   9 ns of 20 ns
+Latency                           exactly 14 core cycles, every frame
+Throughput                        one frame every four core cycles
+Outline                           L-shaped, 3232 x 2424 um less a 1077 x 970 um
+                                  north-east notch, 56 % starting utilization
+Routing layers                    signals Metal1 to Metal5, grid Metal5 and
+                                  TopMetal1, TopMetal2 left to the chip
+Static IR drop                    3 % of the supply on each rail
+================================  ==============================================
+
+2. Function
+===========
+
+2.1 Frames
+----------
+
+A frame is four consecutive core cycles of ``seg_data[659:0]``, with
+``seg_frame`` high on word 0. Word k (0 to 3) carries three sector lanes of 220
+bits, and lane j (bits 220j+219 to 220j) holds sector 4j+k. A lane holds ten
+22-bit segments: seed 0 in bits 21 to 0, seed 1, then outer segments 0 to 7 in
+ascending phi. A segment is {valid, quality[1:0], phi[10:0], slope[7:0]}. Phi is
+local to its sector (2048 counts across it) and the slope is signed. Quality 2
+and 3 count as high, 0 and 1 as low.
+
+A frame starts on a word with ``seg_frame`` high while processing is enabled
+(CTRL.ENABLE). The three words that follow are words 1 to 3. A strobe in word 1,
+2 or 3 abandons the frame in progress, counts one framing error and starts a new
+frame at that word if processing is enabled. Words without a strobe outside a
+frame are ignored, so frames may follow back to back or with gaps. The enable is
+sampled with the strobe only, so a frame that has started always completes.
+
+2.2 Candidates
+--------------
+
+Engine e (0 to 5) serves sectors 2e and 2e+1. In slot s (0 to 3) it takes seed
+(s mod 2) of sector 2e + s/2. A seed in sector S is paired with ``CANDIDATES``
+outer segments: its own sector's eight and, from the left neighbour (S+11) mod 12
+and the right neighbour (S+1) mod 12, those nearest the shared sector edge.
+With K_L = (CANDIDATES - 8)/2 (integer division) and K_R = CANDIDATES - 8 - K_L,
+the left list holds the K_L valid segments of the left neighbour with the
+highest slot numbers and the right list the K_R valid segments of the right
+neighbour with the lowest slot numbers, each in ascending slot order and filled
+with invalid entries where the neighbour has fewer valid segments. The
+candidate index runs through the left list, the own sector's slots 0 to 7, and
+the right list. At ``CANDIDATES`` = 24 this is all 24 segments in slot order.
+
+Choosing the nearest valid segments, rather than fixed slots, keeps a lone
+segment next to the sector edge in reach whichever slot it was sent in. Fewer
+candidates narrow the low-momentum reach only, and throughput stays at 24 seeds
+per frame.
+
+2.3 Pair arithmetic
+-------------------
+
+Following the Track Correlator User Manual, section 4.5, the phi difference is
+inner minus outer:
+
+    dphi = phi_seed - (phi_outer + offset)
+
+with offset -2048 for the left neighbour, 0 for the own sector and +2048 for the
+right neighbour. Dphi is a 13-bit signed value. The spacing ratio D is 16, 18 or
+20 (CONFIG.RATIO 0, 1, 2; code 3 acts as 20) and the tolerance tol is 0 to 3
+(CONFIG.TOL). The correlated slope is round(16 dphi / D), rounded half up. A
+pair matches when both segments are valid and the correlated slope lies within
+tol of the seed slope and of the outer slope. For a slope s this is
+
+    D (2s - 2 tol - 1) <= 32 dphi < D (2s + 2 tol + 1)
+
+which needs no divider and makes tol 0 an equality test as in the manual. The
+pair's class is 0 when both qualities are high, 2 when both are low and 1
+otherwise. Threshold t (0 to 3) passes when lo_t <= dphi <= hi_t, with 8-bit
+signed bounds from the row of the seed sector's table addressed by seed
+phi[10:2].
+
+2.4 Ranking and sector summary
+------------------------------
+
+The best pair of a seed is the matched pair with the lowest class, then the
+smallest abs(dphi), then the lowest candidate index. Between the two seeds of a
+sector the best track is chosen by class, then abs(dphi), and seed 0 wins a full
+tie. The candidate index takes no part in that choice.
+
+Each sector gives one 32-bit word, {count3, count2, count1, count0, code[2:0],
+phi[11:0], bend[8:0]}. Count t (2 bits) is the number of seeds whose best pair
+passes threshold t. The code is the best track's class (0 HH, 1 HL, 2 LL), or 7
+when no seed has a match. Track phi is 2 phi_seed - dphi, which is the sum of
+inner and outer phi, saturated to 0 to 4095. Bend is dphi saturated to -256 to
+255. Phi and bend are 0 with code 7.
+
+The four output words of a frame follow on consecutive cycles. Word k carries
+sectors 3k, 3k+1 and 3k+2 in ``trk_data`` bits 31 to 0, 63 to 32 and 95 to 64.
+``trk_valid`` is high for the four words and ``trk_first`` on word 0.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The RTL has one module per file. SRAMs, clock gates, synchronizers and the reset
+synchronizer are used only through wrappers. The units are listed below.
+
+=================  =====  =====================================================
+Unit               Count  Contents
+=================  =====  =====================================================
+``seg_input``      1      input registers at the notch, word tracking,
+                          framing-error count
+``frame_buffer``   6      fill and hold copies of the engine's two sectors
+``pair_engine``    6      candidate select, bank requests, pair units, ranker,
+                          sector summary
+``pair_unit``      6 x C  dphi, slope match, four window tests, rank key
+``seed_ranker``    6      C to 1 selection in three register stages
+``table_bank``     12     macro input registers, read-data capture register
+``track_output``   1      result registers, four-word serializer
+``ahb_slave``      1      AHB-Lite front end on ``hclk``, holding registers
+``core_regs``      1      configuration and status, table access requests
+``table_sram``     12     wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+``clock_gate``     --     wrapper of sg13g2_slgcp_1
+``sync_2ff``       --     two-flop synchronizer
+``reset_sync``     1      core reset synchronizer
+=================  =====  =====================================================
+
+3.2 Pipeline
+------------
+
+The pipeline is fixed. Edges are counted from the edge that samples word 3 of a
+frame (edge 1), and slot s adds s to every engine edge. The stages are given
+below.
+
+====  =====  ==================================================================
+Edge  Stage  Work
+====  =====  ==================================================================
+1     IN     input registers take word 3 (words 0 to 2 at edges -2 to 0)
+2     FB     hold copy loads the frame (words 0 to 2 from the fill copy, word 3
+             from the input registers), RATIO and TOL are captured for the
+             frame, bank A's address register takes seed 0's row
+3     IS     SRAM samples the seed's row, pair units register dphi and the
+             candidate fields
+4     PM     slope match registered, bank read data captured beside the macro
+5     WS     bank select registered next to the pair units
+6     WN     four window compares
+7     R1     rank 24 to 6
+8     R2     rank 6 to 2
+9     R3     rank 2 to 1, seed result
+10    SC     sector summary (sector 2e final at edge 11, 2e+1 at edge 13)
+14    OUT    output word 0, words 1 to 3 at edges 15 to 17
+====  =====  ==================================================================
+
+The latency from the cycle of word 3 at the pins to the cycle of output word 0
+at the pins is therefore exactly 14 core cycles for every frame. The hold copy
+is read in cycles 2 to 5 and reloaded at edge 6 at the earliest, so back-to-back
+frames never collide.
+
+RATIO and TOL are captured once per frame at edge 2, with the hold copy, and
+feed all four slots. A configuration write can therefore never split a frame
+between two settings, and a change between back-to-back frames applies from the
+first seed of the next frame.
+
+4. Memories
+===========
+
+Each engine has bank A (sector 2e) and bank B (sector 2e+1), one
+``table_sram`` each. A row is {hi3, lo3, hi2, lo2, hi1, lo1, hi0, lo0}, 8 bits
+each, addressed by seed phi[10:2]. Bank A is read by slots 0 and 1 and bank B by
+slots 2 and 3. The bank select sits after the capture register, so the SRAM read
+path ends in a register with no logic in front of it. A_DLY is tied high and the
+BIST pins are tied inactive. A_MEN is held low while ``scan_en`` is high.
+
+Registers that drive macro inputs (A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM and
+the grant) have no asynchronous reset. Their enables are cleared synchronously,
+and the core reset itself is synchronized on both edges (section 6), so a reset
+never moves a macro input inside its hold window.
+
+A table access uses a cycle in which its bank is not read by the engine, so it
+waits at most two core cycles and never delays a frame. The 1024-deep address
+map of the earlier plan is kept, so existing table images load unchanged.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The die is the 4:3 bounding box of 3232 x 2424 um less the north-east notch of
+1077 x 970 um (x >= 2155, y >= 1454) that is left for the link receiver. Its
+area is 6.79 mm2. The twelve SRAMs take 12 x 784.48 x 191.34 um = 1.80 mm2, and
+the standard cells about 2.0 mm2, so the 3.8 mm2 as placed give the starting
+utilization of 56 %.
+
+5.2 Regions
+-----------
+
+The SRAMs stand in rows with left edges at x = 147, 1224 and 2301 um, and every
+pin edge faces the engine that reads it. A back-to-back pair is 382.68 um tall.
+Row boundaries allow a 10 um halo. Channels of 293 um between the columns and of
+147 um at the west and east edges stay open for the ring links, the input lanes
+and the result paths, with soft blockages only at their mouths. The regions are
+listed below.
+
+============  ==================  =================  ============================
+Region        x (um)              y (um)             Contents
+============  ==================  =================  ============================
+S0 row        three columns       10 to 201.34       MX, pins up: sectors 0, 2, 4
+R1            0 to 1077,          211 to 761         engines E0, E1,
+              1077 to 2155                           ``track_output``
+East column   2155 to 3232        211 to 1130        engine E2
+B1 row        west and middle     771 to 1153.68     lower R0, pins down: sectors
+                                                     1, 3; upper MX, pins up:
+                                                     sectors 10 (west), 6
+B1 east       2301 to 3085        1140 to 1331.34    R0, pins down: sector 5
+Input strip   2155 to 3232        1341 to 1454       ``seg_input`` lanes 0 and 1
+R2            0 to 1077,          1164 to 1714       engines E5, E3
+              1077 to 2155
+B2 row        west and middle     1724 to 2106.68    lower R0, pins down: sectors
+                                                     11 (west), 7; upper MX, pins
+                                                     up: sectors 9 (west), 8
+R3            0 to 2155           2117 to 2414       engine E4, ``ahb_slave`` and
+                                                     ``core_regs`` west, lane 2
+                                                     input registers at the notch
+============  ==================  =================  ============================
+
+The ring E0, E1, E2, E3, E4, E5 runs through neighbouring regions, so every link
+between sector neighbours, the wrap from sector 11 to sector 0 included, crosses
+at most one SRAM row through a channel. The longest wires are lane 0 from the
+notch to E0 (about 4.5 mm) and the table write bus from ``core_regs`` to the
+sector 4 bank (about 4.9 mm). At about 0.45 ns/mm with repeaters at the slow
+corner both fit one cycle.
+
+5.3 Ports
+---------
+
+Segment inputs enter on the notch's two edges (``seg_frame`` and lane 2 on the
+west edge, lanes 0 and 1 on the south edge), sector outputs leave on the south
+edge in the SRAM gaps, and AHB and scan ports are on the west edge. Port
+registers sit next to their pins.
+
+6. Clocks and resets
+====================
+
+``clk_core`` clocks everything but the AHB front end, and ``hclk`` clocks
+``ahb_slave`` only. Every access from AHB to registers or tables crosses as one
+four-phase handshake (interface specification, section 4). Crossing paths are
+bounded by one core period with ``set_max_delay -ignore_clock_latency`` and have
+no hold check.
+
+``rst_core_n`` enters the reset synchronizer as data, so the core reset is
+asserted and released synchronously to ``clk_core``, two to three cycles after
+the pin. Control registers feeding the macro input registers (framing, slot
+control, table requests) therefore never change between clock edges because of
+a reset. In ``shift`` the synchronizer passes the pin. ``hresetn`` resets
+``ahb_slave`` directly, and its release is timed against ``hclk`` within the AHB
+input budget, so the slave takes a transfer in the first cycle after the reset.
+
+The SRAM clock pins hang on an early branch of the ``clk_core`` tree, about
+0.3 ns ahead of the engine flops, which buys back read-path margin and reduces
+hold buffering on the SRAM inputs. Port registers are clocked near the mean
+arrival, since the port budgets count from it.
+
+7. Test and clock gating
+========================
+
+Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). Chains 0 to 14
+hold the ``clk_core`` flops and chain 15 the ``hclk`` flops. No chain crosses a
+domain or ends on a synchronizer's first stage. Scan flops are swapped in after
+the floorplan and stitched by location after global placement. In ``shift``,
+``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz from their pins,
+and the clock gates are open through their test enable. In ``func`` both are 0.
+
+Clock gates serve the fill copy (one per lane word), the hold copy (one per
+engine), the engine stages (by slot valid), the capture registers (by read
+issued) and the output registers.
+
+8. Budgets
+==========
+
+8.1 SRAM read path
+------------------
+
+The slow-corner read path is budgeted below at 0.2 ns clock slew and 20 fF on
+A_DOUT.
+
+=====================================  ========
+Item                                   ns
+=====================================  ========
+Period                                 7.861
+Setup uncertainty                      0.240
+A_DOUT delay (6.52) with 5 % derate    6.846
+Capture setup (sg13g2_sdfrbpq_1)       0.31
+Early SRAM clock after derates         +0.15
+Left for A_DOUT wire and skew          0.61
+=====================================  ========
+
+Capture flops therefore sit within 100 um of their A_DOUT pins. At the slow
+corner, with 0.1 to 0.2 ns of clock slew, A_ADDR needs 0.94 to 1.02 ns of hold
+and A_DIN and A_BM 1.03 to 1.11 ns. That costs about 0.6 ns of delay on each of
+about 1,700 macro inputs.
+
+8.2 Size
+--------
+
+Each pair unit was planned at about 400 gates and 64 flops, and may come nearer
+600 gates because the kit has no adder cells. ``CANDIDATES`` is set at the first
+synthesis, within 12 to 24, to come nearest the specification's 110,000
+instances, and the planned size is corrected, rather than the function cut, if 12
+still leaves the block above it. The count and the choice are recorded in
+section 8.3.
+
+8.3 First synthesis
+-------------------
+
+The cell count of the first full synthesis and the value chosen for
+``CANDIDATES`` are recorded in runs/ and summarized here once measured.
