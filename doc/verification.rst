@@ -1,0 +1,172 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst: testbench runs and their coverage
+.. ----------------------------------------------------------------------------
+
+========================
+Drizzly-PTD verification
+========================
+
+1. Testbench
+============
+
+The block is verified by one self-checking top-level testbench,
+``tb/drizzly_ptd_tb.sv``, which instantiates ``drizzly_ptd`` once as ``dut`` with
+its default parameters and drives it only through its ports. The expected
+results come from the reference model ``model/ptd_model.py``, which was written
+from the block implementation specification and the Track Correlator User
+Manual, sections 4.3 to 4.6, before any RTL was read. Running the model on its
+own (``python3 model/ptd_model.py``) repeats its self-checks, among them the
+manual's example and band edges worked out by hand.
+
+``tests/gen_cases.py`` turns the model into case files under ``tests/cases/``.
+Each run has a program of AHB steps (``.prog``), the segment words of every core
+cycle it streams (``.seg``) and the expected output frames (``.exp``). The
+expected frames for the default ``CANDIDATES`` of 24 are kept whole, and the
+folders ``c12`` to ``c23`` hold only the frames that differ for that value. The
+generator is seeded, so it writes the same files on every run. The bench reads
+them with ``$readmemh`` and writes nothing.
+
+A run is selected with ``+test=NAME``. ``+candidates=N`` selects the expected
+frames for the ``CANDIDATES`` value that the RTL is built with (24 when absent).
+``clk_core`` runs at ``+period_ns`` (7.861 ns unless given) and ``hclk`` at 20 ns,
+started 3.7 ns late so that the two clocks are not in phase. Every run ends with
+``BENCH PASS`` or ``BENCH FAIL``, and a failing run also raises ``$error``. A
+watchdog in each program ends a hung run with ``BENCH FAIL``.
+
+2. Checking rules
+=================
+
+The bench applies the rules below in every run.
+
+============================  ===================================================
+Item                          Rule
+============================  ===================================================
+Output frame                  Four words with ``trk_valid`` high and ``trk_first``
+                              on word 0, equal to the model's frame in order. A
+                              mismatch names the frame, the first differing
+                              sector and both sector words decoded.
+Idle outputs                  ``trk_first`` and ``trk_data`` are 0 whenever
+                              ``trk_valid`` is low.
+Latency                       Output word 0 is on the pins exactly 14 core cycles
+                              after the cycle that carries word 3 of its frame.
+Throughput                    The workload run measures the output spacing of
+                              back-to-back frames.
+AHB response                  OKAY completes with HREADYOUT high and HRESP low.
+                              ERROR takes two cycles, HRESP high with HREADYOUT
+                              low and then high. A transfer that is not done
+                              after 400 ``hclk`` cycles fails the run.
+Read data                     ``hrdata`` is compared on read completions only.
+Missing frames                A frame expected and not seen within 64 core cycles
+                              of the last output fails the run.
+============================  ===================================================
+
+The workload run prints ``FIGURE latency_cycles`` (the largest latency seen) and
+``FIGURE cycles_per_frame`` (the largest spacing between consecutive output
+frames of its sustained stream). Both are measured, and the latency is also
+checked on every frame of every run.
+
+Core resets need three rules of their own. When ``rst_core_n`` is asserted, all
+expected frames not yet on the pins are dropped, and the outputs are not checked
+for the three core cycles that the synchronized reset needs to act. From then
+on the outputs must stay idle until ENABLE is written with OKAY and a new frame
+is streamed. A table write that ended with ERROR because of a core reset may
+have been performed, so its read-back accepts the old or the new word, and the
+word is then written again.
+
+3. Runs
+=======
+
+The ten runs are listed below with the design review items they cover. The
+review items are those of the design review record.
+
+===============  ==========================================================  =========================
+Run              Checks                                                      Review items
+===============  ==========================================================  =========================
+``workload``     256 back-to-back frames of random segments against random   DR-10
+                 window rows in six loaded rows per bank (rows 0 and 511
+                 included). Every frame, the latency, the frame spacing,
+                 FRAMES and FRAME_ERRORS. Gives the activity for power.
+``tables``       Table writes and read-back at the 1024-deep addresses of
+                 all six tables, entries 0, 1, 511, 512, 513, 1023 and two
+                 random ones, both halves. One half rewritten while the
+                 other is kept. Register read-back and reserved bits.
+``config``       RATIO and TOL changed between bursts of back-to-back        DR-4
+                 frames through all 16 settings, then six CONFIG writes
+                 landing while 64 frames stream. Each frame must match the
+                 model under one setting as a whole, no older than the
+                 last write completed before its word 3 and no newer
+                 than the last write started before its hold copy
+                 loaded, and never older than a frame before it.
+``band``         The manual's example (seed phi 1000, outer phi 980, both    DR-2, DR-3
+                 slopes +20, D = 16, tol = 3) accepted, its mirror
+                 rejected, and both with negative slopes. For every
+                 RATIO code and TOL, eight slopes from -128 to 127 at
+                 both band edges and one step outside them, and a seed
+                 or an outer slope one step out of the band.
+``ring``         Candidate index tie of a left neighbour against an own      DR-14, DR-15
+                 segment (track phi 0, bend +2). Two seeds tying on one
+                 candidate, and on different candidate indices (seed 0
+                 wins). Wrap between sectors 11 and 0 with phi saturated
+                 at 0 and 4095. A lone left segment in slot 0 and a lone
+                 right segment in slot 7. Full neighbours with one
+                 matching slot in each position, so that every
+                 CANDIDATES value gives results of its own. Random
+                 frames crowded at the sector edges.
+``framing``      Frames with gaps, strobes in words 1, 2 and 3, words with
+                 no strobe, random strobes. FRAMES and FRAME_ERRORS over
+                 AHB. Strobes ignored while ENABLE is 0. ENABLE cleared in
+                 the middle of back-to-back frames: the outputs stop
+                 after a whole number of frames, every frame started
+                 before the write is output, none started after its
+                 completion is, and FRAMES counts exactly those output.
+``ahb_errors``   Every size other than a word, unaligned addresses,
+                 unmapped register and table addresses, for reads and
+                 writes (two-cycle ERROR, not performed). IDLE and BUSY
+                 transfers, NONSEQ with ``hsel`` or ``hready`` low (not
+                 taken). Writes to read-only registers. An ERROR followed
+                 at once by a legal access.
+``core_reset``   ``rst_core_n`` in the middle of back-to-back frames, then   DR-6, DR-7, DR-13
+                 an access in the first ``hclk`` cycle after the release
+                 (ERROR, not performed). Defaults after the reset, no
+                 output until ENABLE is written, FRAMES cleared. Core
+                 reset while a table write or read is outstanding, and
+                 just before a write is taken (ERROR, never performed).
+                 Table write and read while frames stream.
+``ahb_reset``    ``hresetn`` pulses of 1 to 4 cycles, 1 to 6 cycles into a   DR-5, DR-8
+                 table read, while frames stream. The slave must be idle
+                 in reset, and a read or write in the first cycle after
+                 the release must complete with OKAY and the right data.
+                 Frames and configuration are kept through it.
+``short_reset``  Core resets of 1 to 4 cycles, each followed by a CONFIG     DR-6, DR-7
+                 write 0 to 16 ``hclk`` cycles after the release. An ERROR
+                 write must leave CONFIG at its reset value, and an OKAY
+                 write must be in place. Frames after each reset.
+===============  ==========================================================  =========================
+
+4. Regenerating the cases
+=========================
+
+The case files are regenerated from the project root with
+``python3 tests/gen_cases.py``, which takes about ten seconds and writes about
+0.9 MB. The first line of every file names that command. The program opcodes
+are shared by the generator and the testbench and must be changed in both.
+
+5. Limits
+=========
+
+Some behaviour is not reached by the runs, or cannot be seen at the ports.
+
+* FRAME_ERRORS saturation at 0xFFFF and FRAMES wrapping need more than 65,000
+  frames and are not run.
+* Bend saturation is unreachable, because a matched pair has
+  abs(dphi) <= 164 at slope -128, D = 20 and tol = 3.
+* Both band bounds are D times an odd number, which is never a multiple of 32,
+  so ``32 dphi`` never equals a bound and the strict and non-strict
+  comparisons cannot be told apart.
+* ENABLE and CONFIG writes cross from ``hclk`` with a variable delay, so the
+  exact cycle at which a change lands is bracketed, not fixed.
+* The outputs in the three cycles after ``rst_core_n`` is asserted are not
+  checked.
+* Whether an AHB reset really catches a late acknowledge depends on the
+  crossing delay. The run prints, for each pulse, whether the interrupted read
+  was still open.
