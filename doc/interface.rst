@@ -161,16 +161,19 @@ Each reset acts on its own domain alone. The outcome of each is given below.
 =========================  =====================================================
 Event                      Outcome
 =========================  =====================================================
-``rst_core_n`` asserted    Within three core cycles (the reset is synchronized)
-                           the pipeline, counters and configuration are cleared
-                           (ENABLE = 0, RATIO = 0, TOL = 0), ``trk_valid`` is low
-                           and core-ready falls. SRAM contents are kept. An AHB
+``rst_core_n`` asserted    The reset synchronizer samples the pin, and just after
+                           the second ``clk_core`` edge that sees it low the
+                           pipeline, counters and configuration are cleared
+                           (ENABLE = 0, RATIO = 0, TOL = 0), ``trk_valid`` and
+                           ``trk_first`` are low and core-ready falls. SRAM contents are kept. An AHB
                            access that finds core-ready low, or is outstanding
                            when core-ready falls, ends with ERROR. A register
                            access ended so is not performed. A table write ended
                            so may already have been performed, so software
                            rewrites that word.
-``rst_core_n`` released    Core-ready rises at least 16 core cycles after the
+``rst_core_n`` released    The release also takes effect at the second
+                           ``clk_core`` edge that sees the pin high. Core-ready
+                           rises at least 16 core cycles after the
                            release, once the request from the slave is seen low,
                            so the slave has seen core-ready low and withdrawn any
                            request before the core takes a new one. Segment words
@@ -188,5 +191,6 @@ Event                      Outcome
                            the longest core access, and then proceeds normally.
 =========================  =====================================================
 
-In ``shift`` (``test_mode`` = 1) the core reset synchronizer passes
-``rst_core_n`` directly, so the tester controls the reset.
+With ``test_mode`` = 1 the core reset synchronizer passes ``rst_core_n``
+directly, so the reset acts at once, without a clock, and the tester controls
+it in ``shift``. The function is otherwise unchanged.

@@ -11,13 +11,6 @@ def   = "build/final/drizzly_ptd.def"
 gds   = "build/final/drizzly_ptd.gds"
 
 # ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
