@@ -16,7 +16,7 @@ module core_regs (
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire [31:0]  req_wdata,
   input  wire [11:0]  tbl_grant,
-  input  wire [767:0] cap_data,
+  input  wire [31:0]  tbl_rdata,
   output reg          ack,
   output reg  [31:0]  rdata,
   output reg          core_ready,
@@ -44,14 +44,11 @@ module core_regs (
   wire        table_access;
   wire [3:0]  start_bank;
   wire        granted;
-  reg  [63:0] cap_row;
   reg  [31:0] register_data;
   reg  [31:0] frame_count;
   reg  [4:0]  holdoff_count;
-  reg  [3:0]  tbl_bank;
   reg         read_wait_1;
   reg         read_wait_2;
-  integer     bank;
 
   // ----------------------------------------------------------------------------
   // Request handshake
@@ -138,7 +135,8 @@ module core_regs (
 
   // The request level is held per bank until its grant. The grant edge loads
   // the macro registers, the macro samples one edge later and the capture
-  // register one edge after that, so read data are taken at grant + 3.
+  // register one edge after that, so the bank returns its half on the table
+  // read bus and the data are taken at grant + 3.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_req <= 12'd0;
@@ -151,7 +149,6 @@ module core_regs (
 
   always @(posedge clk) begin
     if (start && table_access) begin
-      tbl_bank <= start_bank;
       tbl_write <= req_write;
       tbl_row <= req_addr[11:3];
       tbl_half <= req_addr[2];
@@ -169,15 +166,6 @@ module core_regs (
     end
   end
 
-  always @(*) begin
-    cap_row = 64'd0;
-    for (bank = 0; bank < 12; bank = bank + 1) begin
-      if (tbl_bank == bank[3:0]) begin
-        cap_row = cap_data[64 * bank +: 64];
-      end
-    end
-  end
-
   // ----------------------------------------------------------------------------
   // Read data and acknowledge
   // ----------------------------------------------------------------------------
@@ -186,7 +174,7 @@ module core_regs (
     if (start && !table_access && !req_write) begin
       rdata <= register_data;
     end else if (read_wait_2) begin
-      rdata <= tbl_half ? cap_row[63:32] : cap_row[31:0];
+      rdata <= tbl_rdata;
     end
   end
 

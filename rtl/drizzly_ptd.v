@@ -93,6 +93,9 @@ module drizzly_ptd #(
   wire [31:0]  tbl_wdata;
   wire [11:0]  tbl_grant;
   wire [767:0] cap_data;
+  wire [383:0] bank_rdata;
+  reg  [31:0]  tbl_rdata;
+  integer      read_bank;
 
   wire         req;
   wire         req_write;
@@ -112,7 +115,7 @@ module drizzly_ptd #(
     .req_addr     (req_addr),
     .req_wdata    (req_wdata),
     .tbl_grant    (tbl_grant),
-    .cap_data     (cap_data),
+    .tbl_rdata    (tbl_rdata),
     .ack          (ack),
     .rdata        (rdata),
     .core_ready   (core_ready),
@@ -219,10 +222,19 @@ module drizzly_ptd #(
         .tbl_half  (tbl_half),
         .tbl_wdata (tbl_wdata),
         .tbl_grant (tbl_grant[bank]),
-        .cap_data  (cap_data[64*bank +: 64])
+        .cap_data  (cap_data[64*bank +: 64]),
+        .tbl_rdata (bank_rdata[32*bank +: 32])
       );
     end
   endgenerate
+
+  // Table read return bus
+  always @(*) begin
+    tbl_rdata = 32'd0;
+    for (read_bank = 0; read_bank < 12; read_bank = read_bank + 1) begin
+      tbl_rdata = tbl_rdata | bank_rdata[32*read_bank +: 32];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Sector outputs

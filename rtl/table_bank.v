@@ -14,7 +14,8 @@ module table_bank (
   input  wire        tbl_half,
   input  wire [31:0] tbl_wdata,
   output reg         tbl_grant,
-  output reg  [63:0] cap_data
+  output reg  [63:0] cap_data,
+  output wire [31:0] tbl_rdata
 );
 
   // --------------------------------------------------------------------------
@@ -111,5 +112,34 @@ module table_bank (
   always @(posedge clk_capture) begin
     cap_data <= read_data;
   end
+
+  // --------------------------------------------------------------------------
+  // Table read return
+  // --------------------------------------------------------------------------
+
+  // Only the bank that served a table read drives its half of the row, for
+  // the one cycle after capture, so the twelve returns are ORed into a single
+  // 32-bit bus instead of 768 wires running to the register block.
+  reg table_read_sampled;
+  reg table_read_captured;
+  reg read_half;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      table_read_sampled  <= 1'b0;
+      table_read_captured <= 1'b0;
+    end else begin
+      table_read_sampled  <= tbl_grant & read_enable;
+      table_read_captured <= table_read_sampled;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (table_take) begin
+      read_half <= tbl_half;
+    end
+  end
+
+  assign tbl_rdata = {32{table_read_captured}} & (read_half ? cap_data[63:32] : cap_data[31:0]);
 
 endmodule
