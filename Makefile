@@ -1,0 +1,140 @@
+# ----------------------------------------------------------------------------
+# Makefile: drizzly_ptd from RTL to placed layout
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+DESIGN       := drizzly_ptd
+BUILD        := build
+BUILD_DIR    := $(CURDIR)/$(BUILD)
+PLATFORM_DIR := $(BUILD_DIR)/platform
+NETLIST      := $(BUILD_DIR)/synth/$(DESIGN).v
+SDC          := $(CURDIR)/constraints/$(DESIGN)_func.sdc
+THREADS      := $(PNR_THREADS)
+OPENROAD     ?= openroad
+SIGNOFF      ?= signoff
+
+# The layout reads the functional constraints with the test pins left free,
+# so that repair also sees the shift paths.
+export PLATFORM_DIR BUILD_DIR NETLIST SDC THREADS
+export SDC_TEST_PINS_FREE := 1
+
+RTL_FILES    := $(sort $(wildcard rtl/*.v))
+FLOW_COMMON  := flow/settings.tcl flow/procs.tcl
+KIT_STAMP    := $(BUILD)/platform/.kit_setup
+
+.DELETE_ON_ERROR:
+.PHONY: all platform synth floorplan scan grid place check check-selftest early clean FORCE
+
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# $(call stamp,FILES,WORDS) writes the sha256 of FILES and WORDS to $@ only
+# when it differs from the last one, so a stage is redone when the content of
+# its inputs changes and never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+platform:
+	flow/kit_setup.sh
+
+$(KIT_STAMP): platform
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(NETLIST)
+
+$(BUILD)/synth/inputs.sha: $(KIT_STAMP) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(KIT_STAMP),CANDIDATES=$(CANDIDATES))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha
+	$(call synthesize)
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+scan:      $(BUILD)/scan/$(DESIGN).odb
+grid:      $(BUILD)/grid/$(DESIGN).odb
+place:     $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/layout.png
+
+$(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(BUILD)/synth/inputs.sha flow/floorplan.tcl $(FLOW_COMMON) $(KIT_STAMP))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	$(call layout_stage,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+# Scan flops go in before the grid is built
+$(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/floorplan/inputs.sha flow/scan_swap.tcl $(FLOW_COMMON))
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
+	$(call layout_stage,flow/scan_swap.tcl,$(@D)/scan_swap.log)
+
+$(BUILD)/grid/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/scan/inputs.sha flow/grid.tcl $(FLOW_COMMON))
+
+$(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha
+	$(call layout_stage,flow/grid.tcl,$(@D)/grid.log)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/grid/inputs.sha flow/place.tcl $(FLOW_COMMON) $(SDC))
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	$(call layout_stage,flow/place.tcl,$(@D)/place.log)
+
+$(BUILD)/place/image.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/place/inputs.sha flow/layout_image.tcl $(FLOW_COMMON))
+
+$(BUILD)/place/layout.png: $(BUILD)/place/image.sha
+	STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(@D)/layout_image.log 2>&1
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check
+	CHECK_DB=$(BUILD_DIR)/place/$(DESIGN).odb $(call layout_stage,flow/check_floorplan.tcl,$(BUILD)/check/check.log)
+
+# Each fault is planted in a copy of the placed design, and the check must
+# fail on that copy and name the item.
+SELFTEST_FAULTS := macro_rotated:macro:orientation sram_input_reset:dr9:sram_input_reset
+
+check-selftest: $(BUILD)/place/$(DESIGN).odb
+	@for case in $(SELFTEST_FAULTS); do \
+	    fault=$${case%%:*}; item=$${case#*:}; dir=$(BUILD_DIR)/check_selftest/$$fault; \
+	    mkdir -p $$dir; \
+	    FAULT=$$fault FAULT_DB=$$dir/$(DESIGN).odb $(call layout_stage,flow/plant_fault.tcl,$$dir/plant.log) > /dev/null || exit 1; \
+	    if CHECK_DB=$$dir/$(DESIGN).odb $(call layout_stage,flow/check_floorplan.tcl,$$dir/check.log) > /dev/null; then \
+	        echo "check-selftest: $$fault was not caught"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$item " $$dir/check.log || { echo "check-selftest: $$fault failed without $$item"; exit 1; }; \
+	    echo "check-selftest: $$fault caught: $$(grep "^FAIL $$item " $$dir/check.log)"; \
+	done
+
+early: $(BUILD)/place/$(DESIGN).odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place \
+	    $(BUILD)/check $(BUILD)/check_selftest
+
+FORCE:

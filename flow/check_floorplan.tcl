@@ -1,0 +1,475 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl: placed design against floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/procs.tcl
+set_thread_count $::env(THREADS)
+
+set failures 0
+
+proc result {item passed detail} {
+    if {!$passed} {
+        incr ::failures
+    }
+    puts [format "%-4s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+}
+
+proc finish {} {
+    if {$::failures} {
+        puts "CHECK FAIL ($::failures items)"
+        exit 1
+    }
+    puts "CHECK PASS"
+    exit 0
+}
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+set database $::env(CHECK_DB)
+if {![file readable $database]} {
+    result input false "no database $database"
+    finish
+}
+read_libraries
+read_db $database
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+result input true $database
+
+proc box_microns {box} {
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {[overlap $ax0 $ax1 $bx0 $bx1] > 0 && [overlap $ay0 $ay1 $by0 $by1] > 0}
+}
+
+proc grow {box margin} {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
+set die_box [box_microns [$block getDieArea]]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+set figures [utilization]
+foreach {region bounds} $utilization_bounds {
+    if {![dict exists $figures $region]} {
+        result utilization:$region false "no figure"
+        continue
+    }
+    lassign [dict get $figures $region] used area percent
+    lassign $bounds low high
+    result utilization:$region [expr {$percent >= $low && $percent <= $high}] \
+        [format "%.1f %% (bounds %d to %d)" $percent $low $high]
+}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set macro_table [dict create]
+foreach {bank x y orient} $macro_places {
+    dict set macro_table $bank [list $x $y $orient]
+}
+
+result macro:count [expr {[llength $macros] == [dict size $macro_table]}] \
+    "[llength $macros] SRAMs, [dict size $macro_table] planned"
+
+set misplaced {}
+set outside {}
+foreach inst $macros {
+    set name [plain_name $inst]
+    set box [box_microns [$inst getBBox]]
+    if {![regexp {gen_bank\[([0-9]+)\]} $name -> bank] || ![dict exists $macro_table $bank]} {
+        lappend misplaced "$name (no bank)"
+        continue
+    }
+    lassign [dict get $macro_table $bank] x y orient
+    set actual [$inst getOrient]
+    if {$actual ni {R0 MX} || $actual ne $orient
+            || abs([lindex $box 0] - $x) > 0.01 || abs([lindex $box 1] - $y) > 0.01} {
+        lappend misplaced "bank $bank $actual at [lrange $box 0 1]"
+    }
+    lassign $box x0 y0 x1 y1
+    lassign $die_box dx0 dy0 dx1 dy1
+    if {$x0 < $dx0 || $y0 < $dy0 || $x1 > $dx1 || $y1 > $dy1 || [boxes_overlap $box $notch_box]} {
+        lappend outside "bank $bank"
+    }
+}
+result macro:orientation [expr {![llength $misplaced]}] \
+    [expr {[llength $misplaced] ? [join $misplaced ", "] : "R0 and MX as planned"}]
+result macro:inside_die [expr {![llength $outside]}] \
+    [expr {[llength $outside] ? [join $outside ", "] : "all clear of the notch"}]
+
+set overlaps {}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set a [lindex $macros $i]
+        set b [lindex $macros $j]
+        if {[boxes_overlap [box_microns [$a getBBox]] [box_microns [$b getBBox]]]} {
+            lappend overlaps "[plain_name $a] / [plain_name $b]"
+        }
+    }
+}
+result macro:overlap [expr {![llength $overlaps]}] \
+    [expr {[llength $overlaps] ? [join $overlaps ", "] : "none"}]
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+set keep_outs {}
+foreach inst $macros {
+    lappend keep_outs [grow [box_microns [$inst getBBox]] [expr {$macro_halo - 0.01}]]
+}
+
+set in_halo 0
+set in_notch 0
+set first_halo ""
+foreach inst $cells {
+    if {![$inst isPlaced]} {
+        continue
+    }
+    set box [box_microns [$inst getBBox]]
+    if {[boxes_overlap $box $notch_box]} {
+        incr in_notch
+    }
+    foreach keep_out $keep_outs {
+        if {[boxes_overlap $box $keep_out]} {
+            incr in_halo
+            if {$first_halo eq ""} {
+                set first_halo [plain_name $inst]
+            }
+            break
+        }
+    }
+}
+result keepout:halo [expr {$in_halo == 0}] \
+    [expr {$in_halo ? "$in_halo cells, first $first_halo" : "no cell within $macro_halo um of an SRAM"}]
+
+set rows_in_notch 0
+foreach row [$block getRows] {
+    if {[boxes_overlap [box_microns [$row getBBox]] $notch_box]} {
+        incr rows_in_notch
+    }
+}
+result keepout:notch [expr {$in_notch == 0 && $rows_in_notch == 0}] \
+    "$in_notch cells and $rows_in_notch rows in the notch"
+
+set unplaced 0
+foreach inst $cells {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+result placement:placed [expr {$unplaced == 0 && [llength $cells] > 0}] \
+    "[llength $cells] cells, $unplaced unplaced"
+
+# ============================================================================
+# Regions
+# ============================================================================
+
+foreach {region boxes} $region_boxes {
+    set group [$block findGroup $region]
+    if {$group eq "NULL"} {
+        result fence:$region false "no group"
+        continue
+    }
+    set members [$group getInsts]
+    set strays 0
+    foreach inst $members {
+        set box [box_microns [$inst getBBox]]
+        set inside 0
+        foreach fence $boxes {
+            lassign $fence fx0 fy0 fx1 fy1
+            lassign $box x0 y0 x1 y1
+            if {$x0 >= $fx0 - 0.01 && $y0 >= $fy0 - 0.01 && $x1 <= $fx1 + 0.01 && $y1 <= $fy1 + 0.01} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            incr strays
+        }
+    }
+    result fence:$region [expr {[llength $members] > 0 && $strays == 0}] \
+        "[llength $members] members, $strays outside"
+}
+
+# ============================================================================
+# SRAM read path
+# ============================================================================
+
+# Capture registers sit within this distance of the A_DOUT pin they load from
+set capture_reach 100.0
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list [microns $x] [microns $y]
+}
+
+set farthest 0.0
+set farthest_name ""
+set captures 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [pin_xy $iterm] px py
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets end]
+            set nets [lreplace $nets end end]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    lassign [pin_xy $load] x y
+                    set distance [expr {abs($x - $px) + abs($y - $py)}]
+                    incr captures
+                    if {$distance > $farthest} {
+                        set farthest $distance
+                        set farthest_name [plain_name $inst]
+                    }
+                } elseif {[llength [$inst getITerms]] <= 4} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+result sram:capture_distance [expr {$captures > 0 && $farthest <= $capture_reach}] \
+    [format "%d capture pins, farthest %.0f um from A_DOUT (%s)" $captures $farthest $farthest_name]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Sector outputs and the clock leave through the gaps of the SRAM row at the
+# south edge, never under a macro.
+set south_spans {}
+foreach inst $macros {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    if {$y0 <= 2 * $macro_halo} {
+        lappend south_spans [list [expr {$x0 - $macro_halo}] [expr {$x1 + $macro_halo}]]
+    }
+}
+
+proc edge_of_port {name} {
+    foreach {pattern spec} $::port_edges {
+        if {![regexp "^(?:$pattern)\$" $name -> bit]} {
+            continue
+        }
+        if {[llength $spec] == 1} {
+            return $spec
+        }
+        foreach {edge low high} $spec {
+            if {$bit >= $low && $bit <= $high} {
+                return $edge
+            }
+        }
+    }
+    return ""
+}
+
+set wrong_side {}
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set high_pins {}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signal_ports
+    set name [$bterm getName]
+    set edge [edge_of_port $name]
+    set pins [$bterm getBPins]
+    if {$edge eq "" || ![llength $pins]} {
+        lappend wrong_side "$name (no edge or pin)"
+        continue
+    }
+    lassign [dict get $edges $edge] ex0 ey0 ex1 ey1
+    foreach pin $pins {
+        foreach shape [$pin getBoxes] {
+            lassign [box_microns $shape] x0 y0 x1 y1
+            set cx [expr {($x0 + $x1) / 2}]
+            set cy [expr {($y0 + $y1) / 2}]
+            if {$ey0 == $ey1} {
+                set on_edge [expr {(abs($y0 - $ey0) < 0.01 || abs($y1 - $ey0) < 0.01)
+                                   && $cx >= $ex0 && $cx <= $ex1}]
+            } else {
+                set on_edge [expr {(abs($x0 - $ex0) < 0.01 || abs($x1 - $ex0) < 0.01)
+                                   && $cy >= $ey0 && $cy <= $ey1}]
+            }
+            if {$on_edge && $edge eq "south"} {
+                foreach span $south_spans {
+                    if {$cx > [lindex $span 0] && $cx < [lindex $span 1]} {
+                        set on_edge 0
+                    }
+                }
+            }
+            if {!$on_edge} {
+                lappend wrong_side "$name off $edge"
+            }
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high_pins $name
+            }
+        }
+    }
+}
+result pins:sides [expr {$signal_ports > 0 && ![llength $wrong_side]}] \
+    [expr {[llength $wrong_side] ? "[llength $wrong_side] wrong, first [lindex $wrong_side 0]" : "$signal_ports ports on their edges"}]
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set upper [lindex [split $signal_layers -] end]
+result layers:settings [expr {$upper eq $top_signal_layer && $top_signal_layer eq "Metal5"}] \
+    "signal layers $signal_layers"
+
+set max_layer [$block getMaxRoutingLayer]
+result layers:database [expr {$max_layer > 0 && $max_layer <= $top_level}] \
+    "highest signal routing level $max_layer, $top_signal_layer is $top_level"
+
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            incr high_wires
+            break
+        }
+    }
+}
+result layers:pins_and_wires [expr {![llength $high_pins] && $high_wires == 0}] \
+    "[llength $high_pins] pins and $high_wires nets above $top_signal_layer"
+
+set free_layer TopMetal2
+set free_shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $free_layer} {
+                incr free_shapes
+            }
+        }
+    }
+}
+result layers:grid [expr {$free_shapes == 0}] "$free_shapes grid shapes on $free_layer"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set plain_flops 0
+set loose_enables 0
+set scan_flops 0
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    foreach {plain scan} $scan_twins {
+        if {[string match $plain* $master]} {
+            incr plain_flops
+        } elseif {[string match $scan* $master]} {
+            incr scan_flops
+            if {[tree_root [[$inst findITerm SCE] getNet]] ne [list $enable_net 0]} {
+                incr loose_enables
+            }
+        }
+    }
+}
+result scan:flops [expr {$plain_flops == 0 && $scan_flops > 0}] \
+    "$scan_flops scan flops, $plain_flops plain"
+result scan:enable [expr {$loose_enables == 0}] \
+    "$loose_enables scan flops with SCE off $scan_enable_port"
+
+# ============================================================================
+# SRAM input registers (design review DR-9)
+# ============================================================================
+
+# Every register in the logic cone of an SRAM control, address, data or mask
+# pin must have its reset pin tied off. A reset edge near a write edge would
+# otherwise move the macro input inside its hold window.
+proc tied_high {net} {
+    lassign [tree_root $net] root inverted
+    if {$root eq "NULL" || [$root getSigType] eq "POWER"} {
+        return 1
+    }
+    set driver [driver_of $root]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getMaster] getName]
+    expr {([string match *tiehi* $master] && !$inverted) || ([string match *tielo* $master] && $inverted)}
+}
+
+set offenders {}
+set registers 0
+set visited [dict create]
+set sram_pins {^A_(MEN|WEN|REN|ADDR|DIN|BM)(\[[0-9]+\])?$}
+foreach macro $macros {
+    set pending {}
+    foreach iterm [$macro getITerms] {
+        if {[regexp $sram_pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lreplace $pending end end]
+        set inst [driver_of $net]
+        if {$inst eq "NULL" || [dict exists $visited [$inst getName]]} {
+            continue
+        }
+        dict set visited [$inst getName] 1
+        if {[$inst findITerm CLK] ne "NULL"} {
+            incr registers
+            set reset [$inst findITerm RESET_B]
+            if {$reset ne "NULL" && ![tied_high [$reset getNet]]} {
+                lappend offenders [plain_name $inst]
+            }
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend pending [$input getNet]
+            }
+        }
+    }
+}
+result dr9:sram_input_reset [expr {$registers > 0 && ![llength $offenders]}] \
+    [expr {[llength $offenders] ? "[llength $offenders] on a reset net, first [lindex $offenders 0]" : "$registers registers, none on a reset net"}]
+
+finish

@@ -1,0 +1,305 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl: L-shaped outline, SRAMs, regions and pins
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/procs.tcl
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Netlist and outline
+# ============================================================================
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design_name
+set block [ord::get_db_block]
+
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site $core_site
+
+# ============================================================================
+# Tracks and layers
+# ============================================================================
+
+lassign $track_pitch pitch_x pitch_y
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch $pitch_x -y_pitch $pitch_y -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.64 -y_offset 1.64
+make_tracks TopMetal2 -x_pitch 4.0  -y_pitch 4.0  -x_offset 2.0  -y_offset 2.0
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# SRAMs
+# ============================================================================
+
+set macro_table [dict create]
+foreach {bank x y orient} $macro_places {
+    dict set macro_table $bank [list $x $y $orient]
+}
+
+set placed_banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    if {![regexp {gen_bank\[([0-9]+)\]} [plain_name $inst] -> bank]} {
+        error "floorplan: no bank number in SRAM [plain_name $inst]"
+    }
+    lassign [dict get $macro_table $bank] x y orient
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    set halo [dbu $macro_halo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    lappend placed_banks $bank
+}
+if {[llength $placed_banks] != [dict size $macro_table]} {
+    error "floorplan: found SRAMs of banks [lsort -integer $placed_banks] only"
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ============================================================================
+# Capture registers
+# ============================================================================
+
+# The read path leaves about 0.6 ns for the A_DOUT wire and skew, so every
+# register loaded from A_DOUT is fixed in the rows beside its pin, at the
+# width of its scan twin, nearest row first.
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+proc row_at {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[dbu $x] >= [$box xMin] && [dbu $x] < [$box xMax]
+                && [dbu $y] >= [$box yMin] && [dbu $y] < [$box yMax]} {
+            return $row
+        }
+    }
+    return NULL
+}
+
+set captured 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set macro_y0 [microns [[$macro getBBox] yMin]]
+    set macro_y1 [microns [[$macro getBBox] yMax]]
+    set pins_down [expr {[$macro getOrient] eq "R0"}]
+    set taken [dict create]
+
+    set loads {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm CLK] ne "NULL"} {
+                lappend loads [list [microns $pin_x] [$load getInst]]
+            }
+        }
+    }
+
+    foreach entry [lsort -real -index 0 $loads] {
+        lassign $entry pin_x register
+        set master [$register getMaster]
+        set width [microns [$master getWidth]]
+        foreach {plain scan} $scan_twins {
+            if {[regexp "^${plain}(\[0-9\]+)\$" [$master getName] -> drive]} {
+                set width [microns [[[ord::get_db] findMaster $scan$drive] getWidth]]
+            }
+        }
+        set x [expr {round(($pin_x - $width / 2) / $site_width) * $site_width}]
+        for {set step 0} {$step < 6} {incr step} {
+            if {$pins_down} {
+                set y [expr {$macro_y0 - $macro_halo - ($step + 1) * $row_height}]
+            } else {
+                set y [expr {$macro_y1 + $macro_halo + $step * $row_height}]
+            }
+            set row [row_at $x [expr {$y + $row_height / 2}]]
+            if {$row eq "NULL"} {
+                continue
+            }
+            set row_y [microns [[$row getBBox] yMin]]
+            set clear 1
+            set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+            foreach span $spans {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                dict lappend taken $row_y [list $x [expr {$x + $width}]]
+                $register setOrient [$row getOrient]
+                $register setLocation [dbu $x] [dbu $row_y]
+                $register setPlacementStatus FIRM
+                incr captured
+                break
+            }
+        }
+    }
+}
+puts "capture registers fixed beside their SRAM pins: $captured"
+
+# ============================================================================
+# Regions
+# ============================================================================
+
+# Inclusive fences keep each block in its region and still let repair and
+# clock buffers stand anywhere.
+foreach {region boxes} $region_boxes {
+    set fence [odb::dbRegion_create $block $region]
+    $fence setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $fence [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+    odb::dbGroup_create $fence $region
+}
+
+# Registers keep their block's name through synthesis, most gates do not
+# (_123_). A gate joins the region that most of its neighbours on small nets
+# belong to, pass by pass outward from the registers.
+set region_of_inst [dict create]
+set open_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        continue
+    }
+    set name [plain_name $inst]
+    set region [region_of $name]
+    if {$region ne ""} {
+        dict set region_of_inst [$inst getName] $region
+    } elseif {[regexp {^[A-Za-z]\w*(\[[0-9]+\])?[./]} $name]} {
+        dict set region_of_inst [$inst getName] outside
+    } else {
+        lappend open_insts $inst
+    }
+}
+
+for {set pass 1} {$pass <= $spread_passes && [llength $open_insts]} {incr pass} {
+    set joined [dict create]
+    set still_open {}
+    foreach inst $open_insts {
+        set votes [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set neighbours [$net getITerms]
+            if {[llength $neighbours] > $spread_fanout} {
+                continue
+            }
+            foreach other $neighbours {
+                set other_name [[$other getInst] getName]
+                if {[dict exists $region_of_inst $other_name]} {
+                    dict incr votes [dict get $region_of_inst $other_name]
+                }
+            }
+        }
+        if {[dict size $votes] == 0} {
+            lappend still_open $inst
+            continue
+        }
+        set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+        dict set joined [$inst getName] [lindex $ranked 0]
+    }
+    if {[dict size $joined] == 0} {
+        break
+    }
+    set region_of_inst [dict merge $region_of_inst $joined]
+    set open_insts $still_open
+    puts [format "region spread pass %d: %d gates placed, %d open" \
+        $pass [dict size $joined] [llength $open_insts]]
+}
+
+# Fixed capture registers stay out of the groups, since their rows may lie
+# just outside the region boxes.
+set members [dict create]
+dict for {name region} $region_of_inst {
+    set inst [$block findInst $name]
+    if {$region ne "outside" && [$inst getPlacementStatus] ne "FIRM"} {
+        [$block findGroup $region] addInst $inst
+        dict incr members $region
+    }
+}
+foreach {region boxes} $region_boxes {
+    if {![dict exists $members $region]} {
+        error "floorplan: no instance matches region $region"
+    }
+    puts [format "region %-12s %7d instances" $region [dict get $members $region]]
+}
+
+# ============================================================================
+# Channel mouths
+# ============================================================================
+
+foreach channel $channels {
+    lassign $channel x0 x1 y0 y1 mouths
+    if {$mouths in {bottom both}} {
+        create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $mouth_depth}]] -soft
+    }
+    if {$mouths in {top both}} {
+        create_blockage -region [list $x0 [expr {$y1 - $mouth_depth}] $x1 $y1] -soft
+    }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Expands name[a:b] into single bits in that order
+proc expand_ports {names} {
+    set ports {}
+    foreach name $names {
+        if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $name -> stem first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                lappend ports "$stem\[$bit\]"
+            }
+        } else {
+            lappend ports $name
+        }
+    }
+    return $ports
+}
+
+proc snap {value pitch} {
+    expr {round($value / $pitch) * $pitch}
+}
+
+set pin_count 0
+foreach {edge first last names} $pin_rows {
+    lassign [dict get $edges $edge] x0 y0 x1 y1 inward
+    set ports [expand_ports $names]
+    set count [llength $ports]
+    set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0}]
+    set index 0
+    foreach port $ports {
+        set along [expr {$first + $index * $step}]
+        if {$y0 == $y1} {
+            set location [list [snap $along $pitch_x] [expr {$y0 + $inward * $pin_depth / 2}]]
+            place_pin -pin_name $port -layer $pin_layer_horizontal_edge \
+                -location $location -pin_size [list 0.2 $pin_depth]
+        } else {
+            set location [list [expr {$x0 + $inward * $pin_depth / 2}] [snap $along $pitch_y]]
+            place_pin -pin_name $port -layer $pin_layer_vertical_edge \
+                -location $location -pin_size [list $pin_depth 0.2]
+        }
+        incr index
+        incr pin_count
+    }
+}
+
+set port_count [llength [$block getBTerms]]
+if {$pin_count != $port_count} {
+    error "floorplan: placed $pin_count pins for $port_count ports"
+}
+
+save_stage floorplan

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# layout_image.tcl: picture of a stage's DEF
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/procs.tcl
+
+# Drawn from the DEF in a fresh session, since the image needs the GUI's
+# renderer (QT_QPA_PLATFORM=offscreen) and the stage database may be of
+# another schema.
+set stage $::env(STAGE)
+
+foreach lef [concat [list $tech_lef] $cell_lefs] {
+    read_lef $lef
+}
+read_def $build_dir/$stage/$design_name.def
+
+# The display controls act only inside the GUI, which runs this and closes
+proc draw_layout {path} {
+    gui::fit
+    gui::set_display_controls "*"                   visible false
+    gui::set_display_controls "Layers/*"            visible true
+    gui::set_display_controls "Layers/TopMetal1"    visible false
+    gui::set_display_controls "Layers/TopMetal2"    visible false
+    gui::set_display_controls "Instances/*"         visible true
+    gui::set_display_controls "Shape Types/Pins"    visible true
+    gui::set_display_controls "Misc/Scale bar"      visible true
+    gui::set_display_controls "Blockages/Placement" visible true
+    save_image -resolution 2.0 $path
+}
+
+gui::show [list draw_layout $build_dir/$stage/layout.png] false

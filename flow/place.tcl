@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# place.tcl: timing-driven placement, design repair, legalization
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/procs.tcl
+set_thread_count $::env(THREADS)
+
+open_stage grid
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set report_dir $build_dir/place
+file mkdir $report_dir
+
+# The capture registers are fixed beside the A_DOUT pins. A buffer on these
+# nets only adds delay to the tightest path of the block, and placement would
+# put it outside the fences, so the nets are left as they are.
+set read_nets [get_nets -of_objects [get_pins -hierarchical */A_DOUT*]]
+set_dont_touch $read_nets
+puts "read data nets kept unbuffered: [llength $read_nets]"
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -density $place_density
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+adopt_new_cells
+detailed_placement
+check_placement -verbose
+
+save_stage place
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_utilization
+report_design_area
+
+# As placed, with the test pins free
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock \
+    -fields {slew capacitance fanout} > $report_dir/worst_paths.rpt
+
+# Functional mode as sign-off times it, with the test pins held low
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/func_endpoints.rpt
+
+# SRAM read path: A_DOUT into the capture registers beside each macro
+report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] \
+    -group_path_count 5 -fields {slew capacitance fanout} > $report_dir/sram_read.rpt
+
+# Segment lanes: pins to input registers, input registers to the engines
+report_checks -path_delay max -from [get_ports {seg_frame seg_data[*]}] \
+    -group_path_count 5 -fields {slew capacitance fanout} > $report_dir/lanes.rpt
+report_checks -path_delay max -from [get_cells u_seg_input.*] -to [get_cells gen_engine*] \
+    -group_path_count 5 -fields {slew capacitance fanout} >> $report_dir/lanes.rpt
+
+# Table bus from the register block to the banks, and into the macros
+report_checks -path_delay max -from [get_cells u_core_regs.*] -to [get_cells gen_bank*] \
+    -group_path_count 5 -fields {slew capacitance fanout} > $report_dir/table_bus.rpt
+report_checks -path_delay max \
+    -to [get_pins -hierarchical {*u_macro/A_DIN* *u_macro/A_ADDR* *u_macro/A_BM*}] \
+    -group_path_count 5 -fields {slew capacitance fanout} >> $report_dir/table_bus.rpt

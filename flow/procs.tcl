@@ -1,0 +1,222 @@
+# ----------------------------------------------------------------------------
+# procs.tcl: procedures common to the layout stages
+# ----------------------------------------------------------------------------
+
+proc read_libraries {} {
+    foreach lef [concat [list $::tech_lef] $::cell_lefs] {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc open_stage {stage} {
+    read_libraries
+    read_db $::build_dir/$stage/$::design_name.odb
+}
+
+proc save_stage {stage} {
+    file mkdir $::build_dir/$stage
+    write_db  $::build_dir/$stage/$::design_name.odb
+    write_def $::build_dir/$stage/$::design_name.def
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Instance names keep the netlist's escapes (gen_bank\[3\]); compare without
+proc plain_name {object} {
+    string map {\\ ""} [$object getName]
+}
+
+# ============================================================================
+# Regions
+# ============================================================================
+
+# Region of an instance name from its block prefix, or "" when unfenced
+proc region_of {name} {
+    if {[regexp -- $::seg_lane_pattern $name -> -> bit]} {
+        return [dict get $::seg_lane_regions [expr {$bit / $::seg_lane_bits}]]
+    }
+    foreach {region blocks} $::region_blocks {
+        foreach block $blocks {
+            set stem [string map {[ \\[ ] \\] . \\.} $block]
+            if {[regexp -- "^${stem}\[./\]" $name]} {
+                return $region
+            }
+        }
+    }
+    return ""
+}
+
+# Region whose boxes hold a point in microns, or ""
+proc region_at {x y} {
+    foreach {region boxes} $::region_boxes {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                return $region
+            }
+        }
+    }
+    return ""
+}
+
+# Cells added by repair or the tree belong to no group, and a later global
+# placement would push them out of the fences into the channels. Each one
+# standing in a fence joins that fence's group instead.
+proc adopt_new_cells {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set region [region_at $x $y]
+        if {$region ne ""} {
+            [$block findGroup $region] addInst $inst
+            incr adopted
+        }
+    }
+    puts "adopt_new_cells: $adopted cells joined the group of their fence"
+}
+
+# ============================================================================
+# Connectivity
+# ============================================================================
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Net that a tree of buffers and inverters is fed from, and whether it
+# arrives inverted. A one-input cell with output X buffers, with Y inverts.
+proc tree_root {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        set inst [driver_of $net]
+        if {$inst eq "NULL"} {
+            break
+        }
+        set inputs {}
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                set output [[$iterm getMTerm] getName]
+            }
+        }
+        if {[llength $inputs] != 1 || $output ni {X Y}} {
+            break
+        }
+        set inverted [expr {$inverted ^ ($output eq "Y")}]
+        set net [[lindex $inputs 0] getNet]
+    }
+    list $net $inverted
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+proc polygon_area {points} {
+    set area 0.0
+    set count [expr {[llength $points] / 2}]
+    for {set i 0} {$i < $count} {incr i} {
+        set j [expr {($i + 1) % $count}]
+        set area [expr {$area + [lindex $points [expr {2 * $i}]] * [lindex $points [expr {2 * $j + 1}]]
+                               - [lindex $points [expr {2 * $j}]] * [lindex $points [expr {2 * $i + 1}]]}]
+    }
+    expr {abs($area) / 2}
+}
+
+proc overlap {a0 a1 b0 b1} {
+    expr {max(0.0, min($a1, $b1) - max($a0, $b0))}
+}
+
+# Dict of region -> {cell area, row area, percent}, and core -> the same with
+# the SRAMs counted as cells over the core outline. Each standard cell counts
+# in the region that holds its centre.
+proc utilization {} {
+    set block [ord::get_db_block]
+    set used [dict create]
+    set free [dict create]
+    foreach {region boxes} $::region_boxes {
+        dict set used $region 0.0
+        dict set free $region 0.0
+    }
+
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set rx0 [microns [$box xMin]]
+        set ry0 [microns [$box yMin]]
+        set rx1 [microns [$box xMax]]
+        set ry1 [microns [$box yMax]]
+        foreach {region boxes} $::region_boxes {
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                set area [expr {[overlap $rx0 $rx1 $x0 $x1] * [overlap $ry0 $ry1 $y0 $y1]}]
+                dict set free $region [expr {[dict get $free $region] + $area}]
+            }
+        }
+    }
+
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[$inst isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set region [region_at [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                              [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        if {$region ne ""} {
+            dict set used $region [expr {[dict get $used $region] + $area}]
+        }
+    }
+
+    set report [dict create]
+    set core [polygon_area $::core_outline]
+    dict set report core [list $cell_area $core [expr {100.0 * $cell_area / $core}]]
+    foreach {region boxes} $::region_boxes {
+        set cells [dict get $used $region]
+        set rows  [dict get $free $region]
+        set percent [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]
+        dict set report $region [list $cells $rows $percent]
+    }
+    return $report
+}
+
+proc report_utilization {} {
+    puts [format "%-12s %12s %12s %8s" region cells_um2 area_um2 percent]
+    dict for {region figures} [utilization] {
+        lassign $figures used free percent
+        puts [format "%-12s %12.0f %12.0f %8.1f" $region $used $free $percent]
+    }
+}

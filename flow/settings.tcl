@@ -1,0 +1,222 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: layout settings of drizzly_ptd by stage
+# ----------------------------------------------------------------------------
+
+set design_name    drizzly_ptd
+set platform_dir   $::env(PLATFORM_DIR)
+set build_dir      $::env(BUILD_DIR)
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set sram_master    RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set tech_lef       $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs      [list $platform_dir/lef/sg13g2_stdcell.lef \
+                         $platform_dir/lef/$sram_master.lef]
+set slow_libs      [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ============================================================================
+# Floorplan: outline
+# ============================================================================
+
+# Die and core are L-shaped, listed counter-clockwise from the origin. The core
+# corners sit on the site grid (0.48 x 3.78 um) and on the Metal2 and Metal3
+# tracks, so the rows, tracks and pins line up without snapping.
+set die_outline {
+       0.00     0.00
+    3232.00     0.00
+    3232.00  1454.00
+    2155.00  1454.00
+    2155.00  2424.00
+       0.00  2424.00
+}
+set core_outline {
+       4.80     3.78
+    3226.56     3.78
+    3226.56  1447.74
+    2149.92  1447.74
+    2149.92  2419.20
+       4.80  2419.20
+}
+set notch_box      {2155.00 1454.00 3232.00 2424.00}
+set core_site      CoreSite
+
+# Routing pitch (x y) for Metal1 to Metal5, from the cell grid
+set track_pitch    {0.48 0.42}
+
+set signal_layers  Metal2-Metal5
+set clock_layers   Metal2-Metal5
+set top_signal_layer Metal5
+
+# ============================================================================
+# Floorplan: SRAMs
+# ============================================================================
+
+# Bank b holds sector b. R0 has the pins on the bottom edge, MX on the top.
+set macro_halo     10.0
+set macro_places {
+    0   147.00    10.00  MX
+    2  1224.00    10.00  MX
+    4  2301.00    10.00  MX
+    1   147.00   771.00  R0
+    3  1224.00   771.00  R0
+    10  147.00   962.34  MX
+    6  1224.00   962.34  MX
+    5  2301.00  1140.00  R0
+    11  147.00  1724.00  R0
+    7  1224.00  1724.00  R0
+    9   147.00  1915.34  MX
+    8  1224.00  1915.34  MX
+}
+
+# ============================================================================
+# Floorplan: regions
+# ============================================================================
+
+# Each region lists its boxes (x0 y0 x1 y1) and the blocks placed in it.
+# Engine e takes its own frame buffer and the banks of sectors 2e and 2e+1.
+set region_boxes {
+    engine_0     {{   4.80   211.00  1077.00   761.00}}
+    engine_1     {{1077.00   211.00  2155.00   761.00}}
+    engine_2     {{2155.00   211.00  3226.56  1130.00}}
+    engine_3     {{1077.00  1164.00  2149.92  1714.00}}
+    engine_5     {{   4.80  1164.00  1077.00  1714.00}}
+    input_strip  {{2155.00  1341.00  3226.56  1447.74}}
+    top_row      {{   4.80  2117.00  2149.92  2419.20}}
+}
+set region_blocks {
+    engine_0     {gen_engine[0] gen_bank[0] gen_bank[1]}
+    engine_1     {gen_engine[1] gen_bank[2] gen_bank[3]}
+    engine_2     {gen_engine[2] gen_bank[4] gen_bank[5]}
+    engine_3     {gen_engine[3] gen_bank[6] gen_bank[7]}
+    engine_5     {gen_engine[5] gen_bank[10] gen_bank[11]}
+    input_strip  {u_seg_input}
+    top_row      {gen_engine[4] gen_bank[8] gen_bank[9] u_ahb_slave u_core_regs}
+}
+
+# Gates join the region of their neighbours over nets of up to this fanout
+set spread_passes  12
+set spread_fanout  16
+
+# Input registers by lane (220 bits each). Lane 2 sits at the notch in the
+# top row, lanes 0 and 1 with the rest of u_seg_input in the input strip.
+set seg_lane_bits    220
+set seg_lane_regions {0 input_strip 1 input_strip 2 top_row}
+set seg_lane_pattern {u_seg_input[./]word_data(_reg)?\[([0-9]+)\]}
+
+# Utilization bounds in percent: cells over the free rows of each region, and
+# cells plus SRAMs over the core. Engines start near 50 % before the tree and
+# repair add 15 to 20 %. Engine 2 holds the same logic on 1.0 mm2 and starts
+# near 30 %.
+set utilization_bounds {
+    core         {50 62}
+    engine_0     {42 62}
+    engine_1     {42 62}
+    engine_2     {25 62}
+    engine_3     {42 62}
+    engine_5     {42 62}
+    input_strip  { 5 62}
+    top_row      {42 62}
+}
+
+# ============================================================================
+# Floorplan: channels
+# ============================================================================
+
+# Channels between the SRAM columns stay open for the ring links, lanes and
+# result paths. Soft blockages of this depth close only their mouths.
+set mouth_depth    30.0
+set channels {
+    {   4.80   137.00     3.78   211.00  top}
+    { 941.48  1214.00     3.78   211.00  top}
+    {2018.48  2291.00     3.78   211.00  top}
+    {3095.48  3226.56     3.78   211.00  top}
+    {   4.80   137.00   761.00  1164.00  both}
+    { 941.48  1214.00   761.00  1164.00  both}
+    {2018.48  2155.00   761.00  1164.00  both}
+    {2155.00  2291.00  1130.00  1341.00  both}
+    {3095.48  3226.56  1130.00  1341.00  both}
+    {   4.80   137.00  1714.00  2117.00  both}
+    { 941.48  1214.00  1714.00  2117.00  both}
+    {2018.48  2149.92  1714.00  2117.00  both}
+}
+
+# ============================================================================
+# Floorplan: pins
+# ============================================================================
+
+# Vertical layer on horizontal edges, horizontal layer on vertical edges
+set pin_layer_horizontal_edge Metal2
+set pin_layer_vertical_edge   Metal3
+set pin_depth      1.0
+
+# Each entry: edge, first and last position along it, ports in order
+set pin_rows {
+    notch_south  2165.00  2690.00  {seg_data[0:219]}
+    notch_south  2700.00  3222.00  {seg_data[220:439]}
+    notch_west   1470.00  1470.00  {seg_frame}
+    notch_west   2122.00  2414.00  {seg_data[440:659]}
+    south         951.00  1067.00  {trk_valid trk_first trk_data[0:23]}
+    south        1077.00  1087.00  {clk_core rst_core_n}
+    south        1097.00  1204.00  {trk_data[24:47]}
+    south        2028.00  2281.00  {trk_data[48:95]}
+    west         2122.00  2414.00  {hclk hresetn hsel haddr[0:16] htrans[0:1] hwrite hsize[0:2] hwdata[0:31] hready hrdata[0:31] hreadyout hresp}
+    west          221.00  2097.00  {scan_in[0:15] scan_en test_mode scan_out[0:15]}
+}
+
+# Edges as {x0 y0 x1 y1}, and the sign of the step into the die
+set edges {
+    south        {   0.00     0.00  3232.00     0.00   1}
+    west         {   0.00     0.00     0.00  2424.00   1}
+    notch_south  {2155.00  1454.00  3232.00  1454.00  -1}
+    notch_west   {2155.00  1454.00  2155.00  2424.00  -1}
+}
+set port_edges {
+    {seg_data\[([0-9]+)\]}       {notch_south 0 439 notch_west 440 659}
+    {seg_frame}                  {notch_west}
+    {trk_.*|clk_core|rst_core_n} {south}
+    {h.*|scan_.*|test_mode}      {west}
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Plain flop and its scan twin, by name stem
+set scan_twins {
+    sg13g2_dfrbp_   sg13g2_sdfrbp_
+    sg13g2_dfrbpq_  sg13g2_sdfrbpq_
+}
+set scan_enable_port scan_en
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net      VDD
+set ground_net     VSS
+
+set rail_width     0.44
+set strap_layer    TopMetal1
+set strap_width    6.0
+set strap_pitch    75.6
+set strap_offset   20.0
+
+# Metal5 straps over the SRAMs cross their upright Metal4 supply pins. The
+# SRAM grid keeps the core grid only half the placement halo away, so that the
+# first rail beside a macro still gets its via stacks.
+set sram_grid_halo    5.0
+set sram_strap_width  2.0
+set sram_strap_pitch  12.0
+set sram_strap_offset 2.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density  0.62
