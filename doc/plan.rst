@@ -341,5 +341,21 @@ section 8.3.
 8.3 First synthesis
 -------------------
 
-The cell count of the first full synthesis and the value chosen for
-``CANDIDATES`` are recorded in runs/ and summarized here once measured.
+The first full synthesis at the slow corner gave the counts below (run R01 in
+runs/). Logic cells leave buffers and ties aside.
+
+==========  ===========  ======  ===============
+CANDIDATES  Logic cells  Flops   Cell area (mm2)
+==========  ===========  ======  ===============
+12          65,585       14,895  1.259
+16          82,339       16,935  1.517
+20          97,628       18,855  1.757
+24          100,501      20,775  1.880
+==========  ===========  ======  ===============
+
+``CANDIDATES`` is therefore 24, the planned value, which comes nearest 110,000
+instances. The pair units keep 71 flops each, so the block has 20,775 flops
+rather than 18,000. With the SRAMs the synthesized block covers 3.68 mm2, which
+is 54 % of the core at the floorplan. The scan flops (64 um2 in place of 49 um2)
+add about 0.30 mm2 when they are swapped in after the floorplan, which brings
+the start to 59 %.
