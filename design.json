@@ -61,7 +61,9 @@
       "+test=ahb_errors",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=dense",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

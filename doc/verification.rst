@@ -65,18 +65,25 @@ The workload run prints ``FIGURE latency_cycles`` (the largest latency seen) and
 frames of its sustained stream). Both are measured, and the latency is also
 checked on every frame of every run.
 
-Core resets need three rules of their own. When ``rst_core_n`` is asserted, all
-expected frames not yet on the pins are dropped, and the outputs are not checked
-for the three core cycles that the synchronized reset needs to act. From then
-on the outputs must stay idle until ENABLE is written with OKAY and a new frame
-is streamed. A table write that ended with ERROR because of a core reset may
-have been performed, so its read-back accepts the old or the new word, and the
-word is then written again.
+Core resets need rules of their own. When ``rst_core_n`` is asserted, all
+expected frames not yet on the pins are dropped. Through the reset synchronizer
+the outputs are not checked until the second ``clk_core`` edge after the pin
+falls, and from just after that edge they must be idle. With ``test_mode`` set
+they must be idle at once. The outputs then stay idle until ENABLE is written
+with OKAY and a new frame is streamed. A table write that ended with ERROR
+because of a core reset may have been performed, so its read-back accepts the
+old or the new word, and the word is then written again.
+
+The runs that time a reset exactly also check its release. Core-ready must
+stay low for 16 core cycles after the second edge that samples the pin high
+(after the release itself with ``test_mode`` set), so every access taken before
+then must end with ERROR. The first access is made in the first ``hclk`` cycle
+after the release and is repeated until it completes with OKAY.
 
 3. Runs
 =======
 
-The ten runs are listed below with the design review items they cover. The
+The twelve runs are listed below with the design review items they cover. The
 review items are those of the design review record.
 
 ===============  ==========================================================  =========================
@@ -131,7 +138,12 @@ Run              Checks                                                      Rev
                  output until ENABLE is written, FRAMES cleared. Core
                  reset while a table write or read is outstanding, and
                  just before a write is taken (ERROR, never performed).
-                 Table write and read while frames stream.
+                 Table write and read while frames stream. Five resets
+                 asserted 0.4 to 7.6 ns after a ``clk_core`` edge inside
+                 an output burst: the outputs are still valid after the
+                 first edge that samples the pin low and idle just after
+                 the second. Release 0.3 to 7.4 ns after an edge, with
+                 the core-ready rule above.
 ``ahb_reset``    ``hresetn`` pulses of 1 to 4 cycles, 1 to 6 cycles into a   DR-5, DR-8
                  table read, while frames stream. The slave must be idle
                  in reset, and a read or write in the first cycle after
@@ -141,14 +153,57 @@ Run              Checks                                                      Rev
                  write 0 to 16 ``hclk`` cycles after the release. An ERROR
                  write must leave CONFIG at its reset value, and an OKAY
                  write must be in place. Frames after each reset.
+``dense``        Dense-match frames (section 3.1) at RATIO 2, TOL 3 and at
+                 RATIO 0, TOL 2, 96 frames back to back.
+``test_mode``    ``test_mode`` = 1 and ``scan_en`` = 0 after the power-on
+                 reset. Random and dense-match frames give the same
+                 results as without it. ``clk_core`` is stopped
+                 low inside an output burst and ``rst_core_n`` pulsed for
+                 30 ns: the outputs must be idle 2 ns after the pin falls
+                 and stay so after the release, with no clock edge. A
+                 reset with the clock running must clear the outputs
+                 within 0.5 ns. Registers at reset values and frames
+                 after both resets.
 ===============  ==========================================================  =========================
+
+3.1 Dense-match frames
+----------------------
+
+A dense-match frame gives every sector one tested seed whose best pair sits on a
+chosen candidate index, so that a fault in any pair unit of any engine changes
+an output word. The frames run through the 24 candidate indices with each seed,
+48 frames for one setting. The quality pair of the winning pair follows the
+engine slot, so that every pair unit of every engine wins with HH, HL, LH and
+LL over the four slots. The seven other outer slots take the roles below, in
+an order rotated with the winner slot.
+
+==============  ===============================================================
+Role            Contents
+==============  ===============================================================
+Decoy           An invalid segment whose fields would match and win if it were
+                valid, by a lower class or a smaller abs(dphi). Every candidate
+                index of every engine holds a decoy in some frame.
+Loser           A valid match that loses by class or abs(dphi).
+Filler          A segment out of reach of every seed of the frame.
+==============  ===============================================================
+
+A test on the left or right list keeps the seed within about 160 counts of the
+shared edge, with own-sector pairs closer in dphi than the neighbour's, and
+other sectors out of reach. The other seed of the sector is out of reach,
+invalid, or an invalid copy of a low-quality tested seed with high quality.
+The generator evaluates each frame at 24 candidates, in slot order with invalid
+segments in place, and keeps it only if the tested seed gives the sector's best
+track and each of these changes its class, phi or bend: a decoy made valid, the
+other seed made valid, or another class forced on the winning index. It asserts
+that the frames of a setting cover every index of every engine with the four
+quality pairs and a decoy.
 
 4. Regenerating the cases
 =========================
 
 The case files are regenerated from the project root with
-``python3 tests/gen_cases.py``, which takes about ten seconds and writes about
-0.9 MB. The first line of every file names that command. The program opcodes
+``python3 tests/gen_cases.py``, which takes about seven seconds and writes about
+1.2 MB. The first line of every file names that command. The program opcodes
 are shared by the generator and the testbench and must be changed in both.
 
 5. Limits
@@ -165,8 +220,22 @@ Some behaviour is not reached by the runs, or cannot be seen at the ports.
   comparisons cannot be told apart.
 * ENABLE and CONFIG writes cross from ``hclk`` with a variable delay, so the
   exact cycle at which a change lands is bracketed, not fixed.
-* The outputs in the three cycles after ``rst_core_n`` is asserted are not
-  checked.
+* The outputs between the assertion of ``rst_core_n`` and the second
+  ``clk_core`` edge that samples it are not checked, except that the timed
+  resets need ``trk_valid`` still high after the first edge.
+* The exact release edge has no effect at the ports, because the outputs stay
+  idle and core-ready only has a lower bound. The runs check that bound.
+* Two mutants of the sign-off draw cannot be seen at the ports under the
+  interface specification. In the first, the AHB slave's write-data register
+  also loads HWDATA during reads. A read does not use that register, and every
+  write loads its own data before it raises its request, so no access sees the
+  difference. In the second, the slot control of engine 3 stays active after a
+  frame, so the engine repeats its passes over the frame in its hold copy. A
+  frame's output words depend only on that frame, RATIO and TOL captured with
+  it and the tables, and the extra bank reads still leave each bank free in two
+  cycles of four, within the two-cycle bound on table accesses. A table write
+  between two passes may be seen before or after, which the rules for colliding
+  requests allow.
 * Whether an AHB reset really catches a late acknowledge depends on the
   crossing delay. The run prints, for each pulse, whether the interrupted read
   was still open.

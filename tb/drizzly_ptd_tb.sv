@@ -31,6 +31,9 @@ module drizzly_ptd_tb;
   localparam int OP_CONFIG_AT      = 18;
   localparam int OP_DISABLE_STREAM = 19;
   localparam int OP_WATCHDOG       = 20;
+  localparam int OP_TEST_MODE      = 21;
+  localparam int OP_TIMED_RESET    = 22;
+  localparam int OP_STOPPED_RESET  = 23;
 
   localparam int PROG_DEPTH   = 1024;
   localparam int SEG_DEPTH    = 4096;
@@ -40,6 +43,7 @@ module drizzly_ptd_tb;
   localparam int LATENCY      = 14;
   localparam int RESET_CYCLES = 40;
   localparam int AHB_TIMEOUT  = 400;
+  localparam int READY_CYCLES = 16;
 
   localparam logic [16:0] CTRL   = 17'h00000;
   localparam logic [16:0] CONFIG = 17'h00004;
@@ -111,13 +115,19 @@ module drizzly_ptd_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  real core_period = 7.861;
-  int  cycle       = 0;
+  real core_period     = 7.861;
+  int  cycle           = 0;
+  bit  core_clock_hold = 1'b0;
 
+  // a held clock ends its high phase and stays low, and restarts on the same grid
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.861;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (clk_core || !core_clock_hold)
+        clk_core = ~clk_core;
+    end
   end
 
   // hclk starts at an odd offset to stay asynchronous to clk_core
@@ -338,14 +348,20 @@ module drizzly_ptd_tb;
   // Core reset and segment stream
   // --------------------------------------------------------------------------
 
-  // frames in flight are dropped; outputs are free for the 3 cycles the reset needs to act
+  // Frames in flight are dropped. Through the synchronizer the outputs are free until the
+  // second clk_core edge after the pin falls, and with test_mode set they must be idle at once.
   function automatic void core_reset_assert();
     rst_core_n   = 1'b0;
     enabled      = 1'b0;
     queue_head   = queue_tail;
     collecting   = 1'b0;
-    ignore_until = cycle + 3;
+    ignore_until = test_mode ? cycle : cycle + 2;
     reset_done   = 1'b1;
+  endfunction
+
+  function automatic void check_reset_outputs(input string when);
+    if (trk_valid !== 1'b0 || trk_first !== 1'b0 || trk_data !== '0)
+      fail($sformatf("%s: valid %b first %b data %h", when, trk_valid, trk_first, trk_data));
   endfunction
 
   task automatic stream(input int count, input bit measure, input int choices);
@@ -390,6 +406,7 @@ module drizzly_ptd_tb;
   bit          ahb_response;
   logic [31:0] ahb_rdata;
   realtime     ahb_address_time;
+  realtime     ahb_taken_time;
   realtime     ahb_done_time;
 
   task automatic ahb_idle();
@@ -422,6 +439,7 @@ module drizzly_ptd_tb;
         finish_bench();
       end
     end
+    ahb_taken_time = $realtime + HCLK_PERIOD / 2.0;
 
     @(negedge hclk);
     ahb_idle();
@@ -471,10 +489,14 @@ module drizzly_ptd_tb;
       fail($sformatf("read of %h: expected %h, seen %h", address, expected, ahb_rdata));
   endtask
 
-  task automatic wait_ready();
+  // an access taken before floor must end with ERROR, as core-ready cannot have risen
+  task automatic wait_ready(input realtime floor = 0.0);
     for (int attempt = 0; attempt < 64; attempt++) begin
       ahb_transfer(ID, 1'b0, 3'd2, 32'h0);
       if (!ahb_response) begin
+        if (ahb_taken_time < floor)
+          fail($sformatf("access taken %0.3f ns before core-ready may rise: OKAY",
+                         floor - ahb_taken_time));
         if (ahb_rdata !== ID_VALUE)
           fail($sformatf("ID read %h", ahb_rdata));
         return;
@@ -672,6 +694,69 @@ module drizzly_ptd_tb;
     ahb_read(CONFIG, performed ? value : 32'h0);
   endtask
 
+  // Pin asserted at a known phase after a clk_core edge inside an output burst. The outputs
+  // must clear just after the second edge that samples it low, and core-ready must stay low
+  // for 16 cycles after the second edge that samples the release.
+  task automatic timed_reset(input int offset, input int assert_ps, input int length,
+                             input int release_ps);
+    realtime edge_time;
+    realtime effect_time;
+
+    while (stream_busy && stream_pos < offset)
+      @(negedge clk_core);
+    @(posedge clk_core);
+    #(assert_ps / 1000.0);
+    if (trk_valid !== 1'b1)
+      fail("timed core reset outside an output burst");
+    core_reset_assert();
+    if (test_mode) begin
+      #(0.5);
+      check_reset_outputs("core reset with test_mode, 0.5 ns after the pin");
+    end else begin
+      @(posedge clk_core);
+      #(0.5);
+      if (trk_valid !== 1'b1)
+        fail("core reset acted at the first clk_core edge that sampled it");
+      @(posedge clk_core);
+      #(0.5);
+      check_reset_outputs("core reset, just after the second clk_core edge");
+    end
+
+    repeat (length) @(posedge clk_core);
+    edge_time = $realtime;
+    #(release_ps / 1000.0);
+    rst_core_n  = 1'b1;
+    effect_time = test_mode ? edge_time : edge_time + 2.0 * core_period;
+    $display("core reset %0d ps after a clk_core edge, released %0d ps after one, test_mode %0d",
+             assert_ps, release_ps, test_mode);
+    wait_ready(effect_time + READY_CYCLES * core_period);
+  endtask
+
+  // test_mode bypass: with clk_core stopped the pin alone must clear the outputs
+  task automatic stopped_reset(input int offset, input int low_ns);
+    realtime first_edge;
+
+    while (stream_busy && stream_pos < offset)
+      @(negedge clk_core);
+    core_clock_hold = 1'b1;
+    #(core_period);
+    if (trk_valid !== 1'b1)
+      fail("clk_core stopped outside an output burst");
+    core_reset_assert();
+    #(2.0);
+    check_reset_outputs("core reset with clk_core stopped");
+    #(low_ns);
+    rst_core_n = 1'b1;
+    #(2.0);
+    check_reset_outputs("core reset released with clk_core stopped");
+    @(negedge hclk);
+    core_clock_hold = 1'b0;
+    @(posedge clk_core);
+    first_edge = $realtime;
+    $display("core reset of %0d ns with clk_core stopped", low_ns);
+    wait_ready(first_edge + (READY_CYCLES - 1) * core_period);
+  endtask
+
   task automatic no_take(input logic [16:0] address, input logic [31:0] wdata, input int mode,
                          input bit write);
     @(negedge hclk);
@@ -753,6 +838,12 @@ module drizzly_ptd_tb;
           config_stream(arg(0), arg(1));
         OP_DISABLE_STREAM:
           disable_stream(arg(0), arg(1), arg(2));
+        OP_TEST_MODE:
+          test_mode = arg(0) != 0;
+        OP_TIMED_RESET:
+          timed_reset(arg(0), arg(1), arg(2), arg(3));
+        OP_STOPPED_RESET:
+          stopped_reset(arg(0), arg(1));
         OP_WATCHDOG: begin
           automatic real limit = arg(0) * 1000.0;
           fork

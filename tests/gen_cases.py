@@ -45,6 +45,9 @@ OP_CONFIG_STREAM = 17
 OP_CONFIG_AT = 18
 OP_DISABLE_STREAM = 19
 OP_WATCHDOG = 20
+OP_TEST_MODE = 21
+OP_TIMED_RESET = 22
+OP_STOPPED_RESET = 23
 
 NO_TAKE_IDLE = 0
 NO_TAKE_BUSY = 1
@@ -269,6 +272,255 @@ def edge_rows(rng, extra):
 
 def blank_frame():
     return [[EMPTY] * (ptd.SEEDS + ptd.OUTER) for _ in range(ptd.SECTORS)]
+
+
+# ----------------------------------------------------------------------------
+# Dense-match frames
+# ----------------------------------------------------------------------------
+
+LEFT, OWN, RIGHT = 0, 1, 2
+DECOY, LOSER, FILLER = "decoy", "loser", "filler"
+
+# seed high, outer high for HH, HL, LH, LL
+QUALITY_PAIRS = ((1, 1), (1, 0), (0, 1), (0, 0))
+
+# roles of the seven other slots, counted on from the winner slot
+NEIGHBOUR_ROLES = ((DECOY, 0), (DECOY, 1), (LOSER, 0), (DECOY, 1), (DECOY, 0), (LOSER, 1),
+                   (FILLER, 1))
+OWN_ROLES = ((DECOY, 1), (LOSER, 1), (DECOY, 1), (FILLER, 1), (DECOY, 1), (LOSER, 1),
+             (FILLER, 1))
+
+# seed rows kept few, so that the table load stays short
+EDGE_ROWS = (1, 4, 8, 12, 17, 22, 26, 30)
+SEED_ROWS = {LEFT: EDGE_ROWS, RIGHT: tuple(511 - row for row in EDGE_ROWS),
+             OWN: (70, 110, 150, 190, 230, 270, 310, 350, 390, 430)}
+
+
+def slot_candidates(sectors, sector):
+    """The 24 candidates of a seed in slot order, invalid ones in place, as (segment, offset)."""
+    left = sectors[(sector + ptd.SECTORS - 1) % ptd.SECTORS][ptd.SEEDS:]
+    right = sectors[(sector + 1) % ptd.SECTORS][ptd.SEEDS:]
+    return ([(s, -2048) for s in left] + [(s, 0) for s in sectors[sector][ptd.SEEDS:]]
+            + [(s, 2048) for s in right])
+
+
+def best_track(sectors, sector, ratio, tol, forced=None):
+    """(class, phi, bend, seed, index) of a sector at 24 candidates, or None.
+
+    forced = (index, class) replaces the class of every pair on that candidate index.
+    """
+    best = None
+    pairs = slot_candidates(sectors, sector)
+    for number, seed in enumerate(sectors[sector][:ptd.SEEDS]):
+        for index, (outer, offset) in enumerate(pairs):
+            if not ptd.pair_match(seed, outer, offset, ratio, tol):
+                continue
+            dphi = ptd.dphi_of(seed, outer, offset)
+            klass = ptd.pair_class(seed, outer)
+            if forced is not None and forced[0] == index:
+                klass = forced[1]
+            key = (klass, abs(dphi), number, index)
+            if best is None or key < best[0]:
+                best = (key, ptd.saturate(2 * seed.phi - dphi, 0, 4095),
+                        ptd.saturate(dphi, -256, 255))
+    if best is None:
+        return None
+    (klass, _, number, index), phi, bend = best
+    return klass, phi, bend, number, index
+
+
+def visible(track):
+    return None if track is None else track[:3]
+
+
+class DenseCase:
+    """One seed of one sector whose best pair must sit on a chosen candidate index."""
+
+    def __init__(self, sector, number, index, klass):
+        self.sector = sector
+        self.number = number
+        self.index = index
+        self.klass = klass
+        self.decoys = []
+        self.shadow = False
+
+
+def dense_values(rng, kind, spacing, tol):
+    """Seed phi and slope with the dphi values that match it, split by side."""
+    while True:
+        if kind == LEFT:
+            slope = rng.randint(6, 100)
+        elif kind == RIGHT:
+            slope = rng.randint(-100, -6)
+        else:
+            slope = rng.choice((-1, 1)) * rng.randint(6, 100)
+        values = [d for d in range(-256, 256) if ptd.in_band(slope, d, spacing, tol)]
+        if len(values) < 4 or min(values) * max(values) <= 0:
+            continue
+        if kind == LEFT:
+            # own pairs need dphi <= seed phi, left pairs dphi > seed phi
+            boundary = values[-4]
+            return boundary, slope, [d for d in values if d <= boundary], values[-3:]
+        if kind == RIGHT:
+            # own pairs need dphi >= seed phi - 2047, right pairs below that
+            boundary = values[3]
+            return 2047 + boundary, slope, [d for d in values if d >= boundary], values[:3]
+        phi = 4 * rng.choice(SEED_ROWS[OWN]) + rng.randrange(4)
+        return phi, slope, values, values
+
+
+def dense_frame(program, kind, winner_slot, number, ratio, tol):
+    """Every sector tests one seed on candidate index 8 kind + winner_slot."""
+    rng = program.rng
+    spacing = ptd.RATIO_D[ratio]
+    index = 8 * kind + winner_slot
+    roles = OWN_ROLES if kind == OWN else NEIGHBOUR_ROLES
+    sectors = blank_frame()
+    cases = []
+
+    for sector in range(ptd.SECTORS):
+        seed_high, outer_high = QUALITY_PAIRS[(2 * (sector % 2) + number + index) % 4]
+        klass = 2 - seed_high - outer_high
+        case = DenseCase(sector, number, index, klass)
+        while True:
+            seed_phi, seed_slope, own_values, side_values = dense_values(rng, kind, spacing, tol)
+            if ptd.table_row(Segment(1, 0, seed_phi, 0)) in SEED_ROWS[kind]:
+                break
+        seed = Segment(1, rng.choice((2, 3)) if seed_high else rng.choice((0, 1)), seed_phi,
+                       seed_slope)
+        sectors[sector][number] = seed
+        winner_values = sorted(side_values, key=abs)
+        winner_dphi = winner_values[len(winner_values) // 2] if kind != OWN else \
+            winner_values[rng.randrange(2, len(winner_values) - 2)]
+
+        def place(slot, on_side, dphi, pair_class, valid):
+            side = kind if on_side else OWN
+            offset = (side - 1) * 2048
+            target = (sector + side - 1) % ptd.SECTORS
+            high = 2 - pair_class - seed_high
+            assert high in (0, 1)
+            low_slope, high_slope = slope_limits(dphi, spacing, tol)
+            outer = Segment(valid, rng.choice((2, 3)) if high else rng.choice((0, 1)),
+                            seed_phi - dphi - offset, rng.randint(low_slope, high_slope))
+            assert 0 <= outer.phi <= 2047
+            sectors[target][ptd.SEEDS + slot] = outer
+            return 8 * side + slot
+
+        place(winner_slot, True, winner_dphi, klass, 1)
+        classes = (0, 1) if seed_high else (1, 2)
+        for step, (role, on_side) in enumerate(roles, 1):
+            slot = (winner_slot + step) % ptd.OUTER
+            values = side_values if on_side else own_values
+            if role == DECOY:
+                options = [(c, d) for c in classes if c <= klass for d in values
+                           if c < klass or abs(d) < abs(winner_dphi)]
+            elif role == LOSER:
+                options = [(c, d) for c in classes if c >= klass for d in values
+                           if d != winner_dphi and (c > klass or abs(d) > abs(winner_dphi))]
+            else:
+                options = []
+            if options:
+                pair_class, dphi = rng.choice(options)
+                position = place(slot, on_side, dphi, pair_class, int(role == LOSER))
+                if role == DECOY:
+                    case.decoys.append(position)
+            elif kind != OWN and not on_side:
+                # own-sector segment far from every tested seed
+                sectors[sector][ptd.SEEDS + slot] = program.random_segment(
+                    rng.randint(600, 1400))
+            else:
+                target = (sector + kind - 1) % ptd.SECTORS if on_side else sector
+                sectors[target][ptd.SEEDS + slot] = program.random_segment(
+                    (seed_phi + rng.randint(500, 1500)) % 2048 if kind == OWN
+                    else rng.randint(600, 1400), valid=0)
+
+        # the other seed: out of reach, invalid, or an invalid better copy
+        other = 1 - number
+        choice = rng.randrange(3)
+        if choice == 2 and not seed_high:
+            sectors[sector][other] = seed._replace(valid=0, quality=rng.choice((2, 3)))
+            case.shadow = True
+        elif choice == 1:
+            sectors[sector][other] = program.random_segment(valid=0)
+        else:
+            rows = [row for row in SEED_ROWS[OWN] if abs(4 * row - seed_phi) > 500]
+            far = 4 * rng.choice(rows) + rng.randrange(4)
+            sectors[sector][other] = Segment(1, rng.randrange(4), far, rng.randint(-128, 127))
+        cases.append(case)
+
+    return sectors, cases
+
+
+def dense_case_holds(sectors, case, ratio, tol):
+    """The case's winner shows on the outputs, and so does any fault on it or a decoy."""
+    track = best_track(sectors, case.sector, ratio, tol)
+    if track is None or track[3:] != (case.number, case.index) or track[0] != case.klass:
+        return False
+    word = ptd.unpack_sector_word(ptd.sector_word(sectors, case.sector, ptd.empty_tables(),
+                                                  ratio, tol))
+    assert (word["code"], word["phi"], word["bend"]) == track[:3]
+    shown = visible(track)
+
+    for klass in range(3):
+        if klass != case.klass and visible(best_track(
+                sectors, case.sector, ratio, tol, (case.index, klass))) == shown:
+            return False
+    candidates = slot_candidates(sectors, case.sector)
+    for position in case.decoys:
+        outer = candidates[position][0]
+        assert not outer.valid
+        side, slot = divmod(position, 8)
+        changed = [list(lane) for lane in sectors]
+        target = (case.sector + side - 1) % ptd.SECTORS
+        changed[target][ptd.SEEDS + slot] = outer._replace(valid=1)
+        if visible(best_track(changed, case.sector, ratio, tol)) == shown:
+            return False
+    if case.shadow:
+        changed = [list(lane) for lane in sectors]
+        other = 1 - case.number
+        changed[case.sector][other] = changed[case.sector][other]._replace(valid=1)
+        if visible(best_track(changed, case.sector, ratio, tol)) == shown:
+            return False
+    return True
+
+
+def dense_frames(program, ratio, tol):
+    """Each candidate index with each seed, the four quality pairs over an engine's slots."""
+    frames = []
+    winners = set()
+    decoys = set()
+    for index in range(24):
+        for number in range(ptd.SEEDS):
+            kind, slot = divmod(index, 8)
+            for _ in range(200):
+                sectors, cases = dense_frame(program, kind, slot, number, ratio, tol)
+                if all(dense_case_holds(sectors, case, ratio, tol) for case in cases):
+                    break
+            else:
+                raise RuntimeError("no dense frame for index %d, seed %d" % (index, number))
+            frames.append(sectors)
+            for case in cases:
+                engine = case.sector // 2
+                seed = sectors[case.sector][case.number]
+                outer = slot_candidates(sectors, case.sector)[case.index][0]
+                winners.add((engine, case.index, ptd.is_high(seed.quality),
+                             ptd.is_high(outer.quality)))
+                decoys.update((engine, position) for position in case.decoys)
+
+    # every pair unit of every engine wins with HH, HL, LH and LL and holds a decoy
+    assert len(winners) == ptd.ENGINES * 24 * 4, len(winners)
+    assert len(decoys) == ptd.ENGINES * 24, len(decoys)
+    return frames
+
+
+def seed_rows(frames):
+    rows = [set() for _ in range(ptd.SECTORS)]
+    for sectors in frames:
+        for bank in range(ptd.SECTORS):
+            for seed in sectors[bank][:ptd.SEEDS]:
+                if seed.valid:
+                    rows[bank].add(ptd.table_row(seed))
+    return rows
 
 
 # ----------------------------------------------------------------------------
@@ -683,6 +935,23 @@ def core_reset():
     program.op(OP_WAIT_STREAM)
     program.op(OP_DRAIN)
     program.read_counters()
+
+    # core resets at known phases after a clk_core edge, inside output bursts
+    for number, (assert_ps, release_ps) in enumerate(((400, 7400), (2600, 300), (4300, 5100),
+                                                      (6900, 2200), (7600, 3800))):
+        program.configure(rng.randrange(4), rng.randrange(4))
+        program.enable()
+        frames = [program.random_frame() for _ in range(24)]
+        cycles = program.frame_cycles(frames)
+        offset = 40 + 9 * number
+        program.cycles(cycles, reset_at=offset + 1)
+        program.op(OP_STREAM_BG, len(cycles))
+        program.op(OP_TIMED_RESET, offset, assert_ps, 6 + 2 * number, release_ps)
+        program.read(ptd.CTRL)
+        program.read(ptd.CONFIG)
+        program.op(OP_WAIT_STREAM)
+        program.op(OP_DRAIN)
+        program.read_counters()
     return program
 
 
@@ -746,8 +1015,81 @@ def short_reset():
     return program
 
 
+def dense():
+    program = Program("dense", 21)
+    program.op(OP_WATCHDOG, 400)
+    settings = ((2, 3), (0, 2))
+    passes = [dense_frames(program, ratio, tol) for ratio, tol in settings]
+    rows = seed_rows(sum(passes, []))
+    program.load_rows(rows)
+    program.enable()
+    for (ratio, tol), frames in zip(settings, passes):
+        program.configure(ratio, tol)
+        program.stream(program.frame_cycles(frames))
+        program.op(OP_DRAIN)
+    program.read_counters()
+    return program
+
+
+def test_mode():
+    program = Program("test_mode", 22)
+    program.op(OP_WATCHDOG, 400)
+    program.op(OP_TEST_MODE, 1)
+    rng = program.rng
+    dense_set = dense_frames(program, 2, 3)
+    rows = seed_rows(dense_set)
+    for bank, extra in enumerate(edge_rows(rng, 2)):
+        rows[bank] |= extra
+    program.load_rows(rows)
+    program.configure(2, 3)
+    program.enable()
+
+    # function unchanged
+    frames = [program.random_frame() for _ in range(24)]
+    program.stream(program.frame_cycles(frames) + program.frame_cycles(dense_set))
+    program.op(OP_DRAIN)
+    program.read_counters()
+
+    # core reset with clk_core stopped in an output burst
+    frames = [program.random_frame() for _ in range(24)]
+    cycles = program.frame_cycles(frames)
+    offset = 50
+    program.cycles(cycles, reset_at=offset)
+    program.op(OP_STREAM_BG, len(cycles))
+    program.op(OP_STOPPED_RESET, offset, 30)
+    program.read(ptd.CTRL)
+    program.read(ptd.CONFIG)
+    program.op(OP_WAIT_STREAM)
+    program.op(OP_DRAIN)
+    program.read_counters()
+
+    # core reset with the clock running, acting in the same cycle
+    program.configure(1, 1)
+    program.enable()
+    frames = [program.random_frame() for _ in range(24)]
+    cycles = program.frame_cycles(frames)
+    offset = 45
+    program.cycles(cycles, reset_at=offset + 1)
+    program.op(OP_STREAM_BG, len(cycles))
+    program.op(OP_TIMED_RESET, offset, 1700, 7, 5900)
+    program.read(ptd.CTRL)
+    program.read(ptd.CONFIG)
+    program.op(OP_WAIT_STREAM)
+    program.op(OP_DRAIN)
+    program.read_counters()
+
+    # frames after the resets
+    program.configure(0, 3)
+    program.enable()
+    frames = [program.random_frame() for _ in range(16)]
+    program.stream(program.frame_cycles(frames, gap=1))
+    program.op(OP_DRAIN)
+    program.read_counters()
+    return program
+
+
 RUNS = (workload, tables, config_changes, band, ring, framing, ahb_errors, core_reset,
-        ahb_reset, short_reset)
+        ahb_reset, short_reset, dense, test_mode)
 
 
 def main():
