@@ -26,10 +26,10 @@ DR-1    serious   Metal1 rails and Metal5 straps both run         Metal1 rails j
                   horizontally, so a rail between two straps      through via stacks at every crossing. Metal5    first routed layout (not run yet)
                   never reaches the grid.                         straps run only over the SRAMs and tie up to
                                                                   TopMetal1.
-DR-2    serious   Dphi taken as outer minus inner, the reverse    Dphi = phi_seed - (phi_outer + offset), track   ``bands``
+DR-2    serious   Dphi taken as outer minus inner, the reverse    Dphi = phi_seed - (phi_outer + offset), track   ``band``
                   of the manual. Seed phi 1000, outer 980, both   phi = 2 phi_seed - dphi.
                   slopes +20, D = 16, tol = 3 is rejected.
-DR-3    serious   The exact test abs(16 dphi - D s) <= D tol      Correlated slope round(16 dphi / D), half up,   ``bands``
+DR-3    serious   The exact test abs(16 dphi - D s) <= D tol      Correlated slope round(16 dphi / D), half up,   ``band``
                   never matches D = 20, tol = 0, s = 1.           tested as D(2s - 2tol - 1) <= 32 dphi <
                                                                   D(2s + 2tol + 1).
 DR-4    serious   A configuration snapshot reloaded at edge 6     RATIO and TOL are captured once per frame at    ``config``
@@ -60,7 +60,7 @@ DR-12   minor     Engine regions started near 58 % and reached    Rows rederived
 DR-13   minor     After a core reset the configuration is         No output until processing is enabled and a     ``core_reset``
                   disabled, yet an output was promised 12 cycles  frame is then taken.
                   after the first frame.
-DR-14   minor     Two seeds pairing the same candidate can tie    Seed 0 wins a full tie.                         ``ties``
+DR-14   minor     Two seeds pairing the same candidate can tie    Seed 0 wins a full tie.                         ``ring``
                   on class, abs(dphi) and index.
 DR-15   minor     An odd ``CANDIDATES`` (13) gave 2.5             (CANDIDATES - 8)/2 from the left neighbour,     model comparison at 12 and 13
                   candidates per neighbour.                       the rest from the right.                        (``tests/gen_cases.py``)
@@ -70,7 +70,7 @@ DR-16   minor     Lane 0 runs about 4.5 mm from the notch to E0,  Longest wires 
 DR-17   none      Keeping ``CANDIDATES`` at 24 up to 150,000      No change. The specification sizes the block    first synthesis count (runs/)
                   cells was proposed.                             at about 110,000 instances, and the parameter
                                                                   is the means.
-DR-18   serious   With fewer than 24 candidates and fixed edge    The neighbours' nearest valid segments are      ``neighbours``
+DR-18   serious   With fewer than 24 candidates and fixed edge    The neighbours' nearest valid segments are      ``ring``, ``dense``
                   slots, a lone valid segment in slot 0 of the    taken: the highest-numbered valid ones of the
                   left neighbour (phi 2047) is never paired,      left neighbour and the lowest-numbered of the
                   and no fixed packing serves both sides.         right.
@@ -81,14 +81,14 @@ DR-19   serious   A core reset during a table write clears the    The core reset
 DR-20   serious   D and tol registered per slot at IS (edges 3    RATIO and TOL are captured once per frame at    ``config``
                   to 6) let a write at edge 4 split a frame       edge 2, with the hold copy, for all four
                   between two settings.                           slots.
-DR-21   serious   After a short core reset, the slave still sees  Core-ready stays low for at least 16 core       ``core_reset``
+DR-21   serious   After a short core reset, the slave still sees  Core-ready stays low for at least 16 core       ``short_reset``
                   core-ready high, raises a request, then sees    cycles after release, and then rises only once
                   it low and returns ERROR, while the core, now   the request is seen low.
                   ready, performs the access.
 DR-22   minor     A table write that completed in the SRAM just   The interface states that a table write ended   ``core_reset`` (either value
                   before a core reset is reported with ERROR as   with ERROR by a core reset may have been        accepted on read-back)
                   never performed.                                performed, and the model accepts either value.
-DR-23   minor     The candidate index that breaks ties has no     Index order: left neighbour, own sector, right  ``ties``
+DR-23   minor     The candidate index that breaks ties has no     Index order: left neighbour, own sector, right  ``ring``
                   defined order, so two natural numberings give   neighbour, each by ascending slot. The index
                   different tracks.                               takes no part between the two seeds.
 ======  ========  ==============================================  ==============================================  ==================================
