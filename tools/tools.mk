@@ -32,6 +32,9 @@ endef
 # Layout
 # ============================================================================
 
+# Settings of the router's own, sourced by every stage after its constraints
+export LAYOUT_SETUP_TCL := $(CURDIR)/tools/layout_setup.tcl
+
 # $(call layout_stage,SCRIPT,LOG)
 define layout_stage
 	$(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1)
