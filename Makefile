@@ -24,7 +24,7 @@ FLOW_COMMON  := flow/settings.tcl flow/procs.tcl
 KIT_STAMP    := $(BUILD)/platform/.kit_setup
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan scan grid place check check-selftest early clean FORCE
+.PHONY: all platform synth floorplan scan grid place groute check check-selftest early clean FORCE
 
 all: place
 
@@ -91,7 +91,7 @@ $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha
 	$(call layout_stage,flow/grid.tcl,$(@D)/grid.log)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/grid/inputs.sha flow/place.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$(BUILD)/grid/inputs.sha flow/place.tcl $(FLOW_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call layout_stage,flow/place.tcl,$(@D)/place.log)
@@ -101,6 +101,21 @@ $(BUILD)/place/image.sha: $(BUILD)/place/$(DESIGN).odb FORCE
 
 $(BUILD)/place/layout.png: $(BUILD)/place/image.sha
 	STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(@D)/layout_image.log 2>&1
+
+# Global route is read for congestion only, and CI may leave it out
+groute: $(BUILD)/groute/$(DESIGN).odb $(BUILD)/groute/congestion.png
+
+$(BUILD)/groute/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/place/inputs.sha flow/groute.tcl $(FLOW_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
+	$(call layout_stage,flow/groute.tcl,$(@D)/groute.log)
+
+$(BUILD)/groute/image.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/groute/inputs.sha flow/layout_image.tcl $(FLOW_COMMON))
+
+$(BUILD)/groute/congestion.png: $(BUILD)/groute/image.sha
+	STAGE=groute QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(@D)/layout_image.log 2>&1
 
 # ============================================================================
 # Checks
@@ -135,6 +150,6 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place \
-	    $(BUILD)/check $(BUILD)/check_selftest
+	    $(BUILD)/groute $(BUILD)/check $(BUILD)/check_selftest
 
 FORCE:

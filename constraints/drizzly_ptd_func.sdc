@@ -30,9 +30,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 
 # Functional mode: scan shift and the clock gate test enable are off. The
-# layout flow exports SDC_TEST_PINS_FREE=1 to leave scan_en free, so that
-# timing repair also sees the shift paths.
-if {![info exists ::env(SDC_TEST_PINS_FREE)] || !$::env(SDC_TEST_PINS_FREE)} {
+# layout flow exports SDC_TEST_PINS_FREE=1 to leave scan_en alone free, so
+# that timing repair also sees the shift paths. test_mode stays held, because
+# the reset bypass would otherwise put rst_core_n on every reset pin.
+set scan_en_free [expr {[info exists ::env(SDC_TEST_PINS_FREE)] && $::env(SDC_TEST_PINS_FREE)}]
+if {!$scan_en_free} {
     set_case_analysis 0 [get_ports scan_en] ;# scan enable low outside test
 }
 set_case_analysis 0 [get_ports test_mode] ;# reset synchroniser in use, not bypassed
@@ -127,6 +129,14 @@ set_output_delay {*}$fabric_outside -min 0.00         [get_ports {scan_out[15]}]
 # bound below.
 set_input_delay  {*}$core_outside   -max $core_half   $test_inputs
 set_input_delay  {*}$core_outside   -min 0.00         $test_inputs
+
+# A free scan_en changes only while both clocks run at the 40 ns shift
+# period, so its setup is checked over five core periods and its hold on the
+# launch edge. Without this, repair sizes a 20,000-pin tree for 3.9 ns.
+if {$scan_en_free} {
+    set_multicycle_path -setup 5 -from [get_ports scan_en] ;# scan_en switches only at the shift period
+    set_multicycle_path -hold  4 -from [get_ports scan_en] ;# hold stays on the launch edge
+}
 
 # ============================================================================
 # Clock crossings

@@ -237,20 +237,6 @@ foreach {region boxes} $region_boxes {
 }
 
 # ============================================================================
-# Channel mouths
-# ============================================================================
-
-foreach channel $channels {
-    lassign $channel x0 x1 y0 y1 mouths
-    if {$mouths in {bottom both}} {
-        create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $mouth_depth}]] -soft
-    }
-    if {$mouths in {top both}} {
-        create_blockage -region [list $x0 [expr {$y1 - $mouth_depth}] $x1 $y1] -soft
-    }
-}
-
-# ============================================================================
 # Pins
 # ============================================================================
 

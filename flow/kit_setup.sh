@@ -30,6 +30,16 @@ find "$staging" -name "$withdrawn*" -print -delete
 # that a refresh of the copy can never bring the views back.
 sed -i "/\"$withdrawn\"/d" "$staging/sg13g2_update.py"
 
+# The SRAM views give A_DOUT's load limit in farads ("6.4e-14") under a
+# capacitive_load_unit of 1 pF, so every read net reads as a violation. The
+# limit is set to 0.064 pF, the last load of the pin's own delay tables.
+sram_views=$(grep -l 'max_capacitance  : "6.4e-14"' "$staging"/lib/RM_IHPSG13_*.lib || true)
+if [[ -z $sram_views ]]; then
+    echo "kit_setup: no SRAM view with the A_DOUT limit in farads" >&2
+    exit 1
+fi
+sed -i 's/max_capacitance  : "6.4e-14" ;/max_capacitance  : 0.064 ;/' $sram_views
+
 if left=$(grep -rl "$withdrawn" "$staging"); then
     echo "kit_setup: $withdrawn still named in:" >&2
     echo "$left" >&2

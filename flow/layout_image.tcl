@@ -29,4 +29,20 @@ proc draw_layout {path} {
     save_image -resolution 2.0 $path
 }
 
-gui::show [list draw_layout $build_dir/$stage/layout.png] false
+# Global route: the congested gcells that the router reported, over the cells
+proc draw_congestion {report path} {
+    set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $report]
+    gui::fit
+    gui::set_display_controls "*"                visible false
+    gui::set_display_controls "Instances/*"      visible true
+    gui::set_display_controls "Misc/Scale bar"   visible true
+    gui::select_marker_category $category
+    save_image -resolution 2.0 $path
+}
+
+set congestion $build_dir/$stage/congestion.rpt
+if {[file exists $congestion]} {
+    gui::show [list draw_congestion $congestion $build_dir/$stage/congestion.png] false
+} else {
+    gui::show [list draw_layout $build_dir/$stage/layout.png] false
+}

@@ -22,10 +22,15 @@ proc save_stage {stage} {
     write_def $::build_dir/$stage/$::design_name.def
 }
 
+# LAYOUT_SETUP_TCL names the router's own settings, which the make include
+# of the tools supplies
 proc read_constraints {} {
     read_sdc $::env(SDC)
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
+    if {[info exists ::env(LAYOUT_SETUP_TCL)] && $::env(LAYOUT_SETUP_TCL) ne ""} {
+        source $::env(LAYOUT_SETUP_TCL)
+    }
 }
 
 proc microns {dbu} {
@@ -74,12 +79,30 @@ proc region_at {x y} {
     return ""
 }
 
-# Cells added by repair or the tree belong to no group, and a later global
-# placement would push them out of the fences into the channels. Each one
-# standing in a fence joins that fence's group instead.
+# Region whose boxes lie nearest a point in microns
+proc nearest_region {x y} {
+    set nearest ""
+    set least inf
+    foreach {region boxes} $::region_boxes {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set distance [expr {max($x0 - $x, 0.0, $x - $x1) + max($y0 - $y, 0.0, $y - $y1)}]
+            if {$distance < $least} {
+                set least $distance
+                set nearest $region
+            }
+        }
+    }
+    return $nearest
+}
+
+# Cells added by placement, repair or the tree belong to no group, and would
+# be left in the channels. Each one joins the group of the fence it stands
+# in, or of the nearest fence, which legalization then moves it into.
 proc adopt_new_cells {} {
     set block [ord::get_db_block]
     set adopted 0
+    set outside 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
             continue
@@ -88,12 +111,14 @@ proc adopt_new_cells {} {
         set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         set region [region_at $x $y]
-        if {$region ne ""} {
-            [$block findGroup $region] addInst $inst
-            incr adopted
+        if {$region eq ""} {
+            set region [nearest_region $x $y]
+            incr outside
         }
+        [$block findGroup $region] addInst $inst
+        incr adopted
     }
-    puts "adopt_new_cells: $adopted cells joined the group of their fence"
+    puts "adopt_new_cells: $adopted cells joined a fence, $outside of them from outside"
 }
 
 # ============================================================================

@@ -91,7 +91,7 @@ set region_boxes {
 }
 set region_blocks {
     engine_0     {gen_engine[0] gen_bank[0] gen_bank[1]}
-    engine_1     {gen_engine[1] gen_bank[2] gen_bank[3]}
+    engine_1     {gen_engine[1] gen_bank[2] gen_bank[3] u_track_output u_reset_sync}
     engine_2     {gen_engine[2] gen_bank[4] gen_bank[5]}
     engine_3     {gen_engine[3] gen_bank[6] gen_bank[7]}
     engine_5     {gen_engine[5] gen_bank[10] gen_bank[11]}
@@ -128,22 +128,22 @@ set utilization_bounds {
 # Floorplan: channels
 # ============================================================================
 
-# Channels between the SRAM columns stay open for the ring links, lanes and
-# result paths. Soft blockages of this depth close only their mouths.
-set mouth_depth    30.0
+# Channels between the SRAM columns are left to the ring links, lanes and
+# result paths that cross the SRAM rows. Each is a hard placement blockage
+# (x0 x1 y0 y1), since a cell in a channel takes the tracks those wires need.
 set channels {
-    {   4.80   137.00     3.78   211.00  top}
-    { 941.48  1214.00     3.78   211.00  top}
-    {2018.48  2291.00     3.78   211.00  top}
-    {3095.48  3226.56     3.78   211.00  top}
-    {   4.80   137.00   761.00  1164.00  both}
-    { 941.48  1214.00   761.00  1164.00  both}
-    {2018.48  2155.00   761.00  1164.00  both}
-    {2155.00  2291.00  1130.00  1341.00  both}
-    {3095.48  3226.56  1130.00  1341.00  both}
-    {   4.80   137.00  1714.00  2117.00  both}
-    { 941.48  1214.00  1714.00  2117.00  both}
-    {2018.48  2149.92  1714.00  2117.00  both}
+    {   4.80   137.00     3.78   211.00}
+    { 941.48  1214.00     3.78   211.00}
+    {2018.48  2291.00     3.78   211.00}
+    {3095.48  3226.56     3.78   211.00}
+    {   4.80   137.00   761.00  1164.00}
+    { 941.48  1214.00   761.00  1164.00}
+    {2018.48  2155.00   761.00  1164.00}
+    {2155.00  2291.00  1130.00  1341.00}
+    {3095.48  3226.56  1130.00  1341.00}
+    {   4.80   137.00  1714.00  2117.00}
+    { 941.48  1214.00  1714.00  2117.00}
+    {2018.48  2149.92  1714.00  2117.00}
 }
 
 # ============================================================================
@@ -220,3 +220,16 @@ set sram_strap_offset 2.0
 # ============================================================================
 
 set place_density  0.62
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. Metal2 carries the pin access of every cell.
+set groute_adjustments {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
