@@ -131,11 +131,11 @@ set_input_delay  {*}$core_outside   -max $core_half   $test_inputs
 set_input_delay  {*}$core_outside   -min 0.00         $test_inputs
 
 # A free scan_en changes only while both clocks run at the 40 ns shift
-# period, so its setup is checked over five core periods and its hold on the
-# launch edge. Without this, repair sizes a 20,000-pin tree for 3.9 ns.
+# period, where the shift constraints time it. In the flow it therefore
+# arrives with the clock edge, so that repair builds its 20,000-pin tree
+# against a whole core period rather than half of one.
 if {$scan_en_free} {
-    set_multicycle_path -setup 5 -from [get_ports scan_en] ;# scan_en switches only at the shift period
-    set_multicycle_path -hold  4 -from [get_ports scan_en] ;# hold stays on the launch edge
+    set_input_delay {*}$core_outside -max 0.00 [get_ports scan_en]
 }
 
 # ============================================================================
