@@ -24,7 +24,7 @@ FLOW_COMMON  := flow/settings.tcl flow/procs.tcl
 KIT_STAMP    := $(BUILD)/platform/.kit_setup
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan scan grid place groute check check-selftest early clean FORCE
+.PHONY: all platform synth floorplan scan grid place groute check check-selftest early equiv function test clean FORCE
 
 all: place
 
@@ -91,7 +91,7 @@ $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha
 	$(call layout_stage,flow/grid.tcl,$(@D)/grid.log)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/grid/inputs.sha flow/place.tcl $(FLOW_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+	$(call stamp,$(BUILD)/grid/inputs.sha flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call layout_stage,flow/place.tcl,$(@D)/place.log)
@@ -144,12 +144,69 @@ check-selftest: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
 
+# Synthesized netlist against the RTL
+equiv: $(NETLIST)
+	$(call equivalence,$(NETLIST),$(BUILD)/equiv)
+
+# RTL, testbench, coverage and mutants
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Everything that CI runs, in order, from an empty build folder
+test: function place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early equiv
+
+# ============================================================================
+# Scan and reset checks
+# ============================================================================
+
+SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
+
+$(BUILD)/scan_shift/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(@D)
+	SCAN_DB=$(BUILD_DIR)/place/$(DESIGN).odb SCAN_DIR=$(BUILD_DIR)/scan_shift $(call layout_stage,flow/scan_copy.tcl,$(@D)/scan_copy.log) > /dev/null
+
+scan-shift: $(BUILD)/scan_shift/$(DESIGN).v
+	python3 tests/scan_shift/run_scan_shift.py --netlist $< --chains $(SCAN_CHAINS) --out $(BUILD)/scan_shift/sim
+
+# A chain cut in a copy of the placed design must be reported
+scan-selftest: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/scan_selftest
+	SCAN_DB=$(BUILD_DIR)/place/$(DESIGN).odb FAULT_CHAIN=7 FAULT_DIR=$(BUILD_DIR)/scan_selftest \
+	    $(call layout_stage,flow/plant_scan_fault.tcl,$(BUILD)/scan_selftest/plant.log) > /dev/null
+	@if python3 tests/scan_shift/run_scan_shift.py --netlist $(BUILD)/scan_selftest/$(DESIGN).v \
+	        --chains $(SCAN_CHAINS) --out $(BUILD)/scan_selftest/sim > $(BUILD)/scan_selftest/sim.txt; then \
+	    echo "scan-selftest: cut chain 7 was not caught"; exit 1; \
+	fi
+	@grep -q "^SCAN chain 7 .* broken" $(BUILD)/scan_selftest/sim.txt || { echo "scan-selftest: failed without chain 7"; exit 1; }
+	@echo "scan-selftest: caught: $$(grep '^SCAN chain 7 ' $(BUILD)/scan_selftest/sim.txt)"
+
+reset-x: $(NETLIST)
+	python3 tests/reset_x/run_reset_x.py --netlist $(NETLIST) --out $(BUILD)/reset_x
+
+# A control flop without its reset in a copy of the netlist must be reported
+reset-x-selftest: $(NETLIST)
+	@mkdir -p $(BUILD)/reset_x_selftest
+	python3 tests/reset_x/untie_reset.py $(NETLIST) $(BUILD)/reset_x_selftest/$(DESIGN).v --port trk_valid
+	@if python3 tests/reset_x/run_reset_x.py --netlist $(BUILD)/reset_x_selftest/$(DESIGN).v \
+	        --out $(BUILD)/reset_x_selftest/sim > $(BUILD)/reset_x_selftest/sim.txt; then \
+	    echo "reset-x-selftest: unreset trk_valid was not caught"; exit 1; \
+	fi
+	@grep -q "^X on trk_valid" $(BUILD)/reset_x_selftest/sim.txt || { echo "reset-x-selftest: failed without X on trk_valid"; exit 1; }
+	@echo "reset-x-selftest: caught: $$(grep -m1 '^X on trk_valid' $(BUILD)/reset_x_selftest/sim.txt)"
+
+.PHONY: scan-shift scan-selftest reset-x reset-x-selftest
+
 # ============================================================================
 # Housekeeping
 # ============================================================================
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place \
-	    $(BUILD)/groute $(BUILD)/check $(BUILD)/check_selftest
+	    $(BUILD)/groute $(BUILD)/check $(BUILD)/check_selftest \
+	    $(BUILD)/scan_shift $(BUILD)/scan_selftest $(BUILD)/reset_x $(BUILD)/reset_x_selftest
 
 FORCE:

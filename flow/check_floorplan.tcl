@@ -8,14 +8,49 @@ set_thread_count $::env(THREADS)
 
 set failures 0
 
+# A miss listed in signoff/pending under floorplan/ITEM is reported as
+# pending and does not fail the check. A listed item that passes fails it, so
+# the list is kept current.
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+set pending_items {}
+if {[file readable $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^floorplan/(\S+)\s} $line -> item]} {
+            lappend pending_items $item
+        }
+    }
+    close $handle
+}
+set pending_seen {}
+
 proc result {item passed detail} {
-    if {!$passed} {
+    set listed [expr {[lsearch -exact $::pending_items $item] >= 0}]
+    if {$listed} {
+        lappend ::pending_seen $item
+    }
+    if {$passed && $listed} {
+        set status FAIL
+        set detail "$detail, but listed as pending"
+        incr ::failures
+    } elseif {$passed} {
+        set status PASS
+    } elseif {$listed} {
+        set status OPEN
+    } else {
+        set status FAIL
         incr ::failures
     }
-    puts [format "%-4s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+    puts [format "%-4s %-28s %s" $status $item $detail]
 }
 
 proc finish {} {
+    foreach item $::pending_items {
+        if {[lsearch -exact $::pending_seen $item] < 0} {
+            puts [format "%-4s %-28s %s" FAIL $item "listed as pending, but not checked"]
+            incr ::failures
+        }
+    }
     if {$::failures} {
         puts "CHECK FAIL ($::failures items)"
         exit 1

@@ -39,6 +39,14 @@ foreach channel $channels {
 }
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+# Stitched by location once the flops have their places, ahead of repair so
+# that the chain nets and the scan_en tree are buffered with the rest
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ============================================================================
 # Design repair
 # ============================================================================
 
