@@ -15,7 +15,7 @@ OPENROAD     ?= openroad
 SIGNOFF      ?= signoff
 
 # The layout reads the functional constraints with the test pins left free,
-# so that repair also sees the shift paths.
+# so that repair also sees the shift paths. Sign-off runs without it.
 export PLATFORM_DIR BUILD_DIR NETLIST SDC THREADS
 export SDC_TEST_PINS_FREE := 1
 
@@ -142,7 +142,7 @@ check-selftest: $(BUILD)/place/$(DESIGN).odb
 	done
 
 early: $(BUILD)/place/$(DESIGN).odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
 
 # Synthesized netlist against the RTL
 equiv: $(NETLIST)
@@ -150,7 +150,7 @@ equiv: $(NETLIST)
 
 # RTL, testbench, coverage and mutants
 function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # ============================================================================
 # Continuous integration

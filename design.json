@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/drizzly_ptd_func.sdc",
-      "constraints/drizzly_ptd_shift.sdc"
+      "constraints/drizzly_ptd_func.sdc"
     ]
   },
   "goal": null,
