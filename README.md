@@ -1,0 +1,90 @@
+# Drizzly-PTD
+
+Drizzly-PTD is the transverse-momentum discriminator of a drift-chamber Level-1
+track trigger. Every four core cycles it takes a frame of twelve azimuthal
+sectors (two inner seeds and eight outer segments each), pairs every seed with
+24 outer candidates from its own sector and both neighbours, ranks the pairs and
+reports per sector how many seeds pass each of four momentum thresholds and the
+best track, 14 cycles after the frame's last word. It is one flat block on IHP
+SG13G2 at 127.2 MHz with twelve 512x64 SRAMs holding the momentum windows, which
+an AHB-Lite slave on a 50 MHz fabric clock loads.
+
+![Placed layout](doc/images/layout_placed.png)
+
+The picture shows the placed block (run R02): the L-shaped outline with the
+north-east notch, the SRAM rows with the channels between them, and the six
+engine regions.
+
+## Status
+
+The block is **not signed off**. The RTL, testbench, constraints and the flow
+through placement are in place. Clock tree, routing, GDS and a whole sign-off
+run are not done yet. The table gives the specification's targets against the
+figures measured so far, with the commit and run that made them.
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Latency, last input word to first output word | 14 cycles, every frame | 14 on every frame of every run | cebb73a, bench |
+| Frame spacing, sustained | 4 cycles | 4 | cebb73a, bench (workload) |
+| Table address map | 1024-deep map unchanged | read-back at the unchanged addresses | cebb73a, bench (tables) |
+| Instances | about 110,000 | 100,501 logic cells, 109,327 with buffers (CANDIDATES 24) | 271fea7, R01 |
+| Core clock, slow corner | 7.861 ns | placed WNS +0.061 ns, TNS 0 (ideal clocks) | 47d07b8, R02 |
+| Hold, fast corner | met | not measured (no clock tree) | |
+| Starting utilization | 56 % | 54 % synthesized, 61.4 % placed with scan flops | 47d07b8, R02 |
+| Static IR drop | 3 % per rail | not measured | |
+| Routing | Metal1 to Metal5, no overflow | global route overflows by 129,903 tracks | ddf75f4, R02 |
+| Sign-off | SIGNOFF PASS | not run on a layout; early run PARTIAL with lock, sdc, constrained and exceptions passing | 47d07b8, R02 |
+
+Closed:
+
+- RTL at full size with `CANDIDATES` = 24, lint clean.
+- Testbench: 12 runs pass (`signoff run --only lock,design,bench`), coverage
+  98.95 % of lines and 98.69 % of branches, mutants 29 of 30 and 19 of 20 in
+  control logic.
+- Equivalence of the synthesized netlist with the RTL.
+- Placed timing at the slow corner with scan flops, clock gates, 5 % OCV and the
+  specification's uncertainty.
+- Own checks: floorplan and scan targets, scan shift through all 16 chains,
+  four-state reset check, each seen to fail on a planted fault.
+
+Open (each listed with its figure in `signoff/pending`):
+
+- The engine regions and the top row are placed at 62 to 66 % against the 62 %
+  bound that the plan's starting figures give, because the block has 20,775
+  flops rather than 18,000 and the scan flops are larger.
+- Global-route overflow across the upper SRAM row.
+- Clock tree, hold repair, detailed routing, GDS, IR drop, DRC and LVS, and a
+  whole sign-off run.
+
+## Documents
+
+- `doc/plan.rst`: the block specification and plan (function, pipeline,
+  memories, floorplan, clocking, budgets).
+- `doc/interface.rst`: ports, registers, table address map, colliding requests
+  and resets.
+- `doc/design_review.rst`: review findings, fixes and the runs that cover them.
+- `doc/verification.rst`: the testbench runs and what each checks.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Building
+
+The tools the project needs are the sign-off command `signoff`, the four flow
+tools listed in `tools/README.rst` (synthesis, layout, simulation,
+equivalence), OpenROAD, KLayout, Verilator and Python 3. Everything that
+names the flow tools stands in `tools/`.
+
+| Command | Result |
+|---|---|
+| `make synth` | synthesized netlist in `build/synth/` |
+| `make place` | floorplan, scan swap, grid, placement, repair, scan chains |
+| `make groute` | global route and congestion picture |
+| `make check` | floorplan and scan target check of the placed design |
+| `make scan-shift`, `make reset-x` | scan shift and four-state reset simulations |
+| `make equiv` | equivalence of the synthesized netlist with the RTL |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make early` | `signoff run --early` on the placed DEF |
+| `make test` | all of the above, as CI runs it (`.ci/run`) |
+
+`build/` is a link to a folder outside the repository, made by hand. Every
+result is rebuilt from the committed files, and a stage is redone only when
+the content of its inputs changes.
