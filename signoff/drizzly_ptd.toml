@@ -2,12 +2,17 @@
 # drizzly_ptd.toml: sign-off configuration of the block
 # ----------------------------------------------------------------------------
 
-include = "signoff/drizzly_ptd.limits.toml"
-design  = "design.json"
+include  = "signoff/drizzly_ptd.limits.toml"
+design   = "design.json"
+patience = 3
+
+# The layout stage to judge: final, or an earlier one with -D stage=place
+[vars]
+stage = "final"
 
 [files]
 synth = "build/synth/drizzly_ptd.v"
-def   = "build/final/drizzly_ptd.def"
+def   = "build/$stage/drizzly_ptd.def"
 gds   = "build/final/drizzly_ptd.gds"
 
 # ----------------------------------------------------------------------------
@@ -28,3 +33,63 @@ sdc  = ["constraints/drizzly_ptd_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Quality bit 0 of every segment: only the high/low class (bit 1) is used
+[[allow]]
+what   = "unread_input"
+names  = [
+          "seg_data[19]", "seg_data[41]", "seg_data[63]", "seg_data[85]",
+          "seg_data[107]", "seg_data[129]", "seg_data[151]", "seg_data[173]",
+          "seg_data[195]", "seg_data[217]", "seg_data[239]", "seg_data[261]",
+          "seg_data[283]", "seg_data[305]", "seg_data[327]", "seg_data[349]",
+          "seg_data[371]", "seg_data[393]", "seg_data[415]", "seg_data[437]",
+          "seg_data[459]", "seg_data[481]", "seg_data[503]", "seg_data[525]",
+          "seg_data[547]", "seg_data[569]", "seg_data[591]", "seg_data[613]",
+          "seg_data[635]", "seg_data[657]"
+]
+reason = "quality 2 and 3 count as high and 0 and 1 as low, so only quality bit 1 is read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer from IDLE or BUSY"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "core reset pin, asserted and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so the tester drives the core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.req", "u_core_regs.ack", "u_core_regs.core_ready"]
+reason = "four-phase request and acknowledge, and the core-ready level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.req_addr", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata", "u_core_regs.rdata"]
+reason = "held stable by the handshake from before the request rises until the acknowledge falls"
