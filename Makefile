@@ -157,7 +157,7 @@ function:
 # ============================================================================
 
 # Everything that CI runs, in order, from an empty build folder
-test: function place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early equiv
+test: function candidates candidates-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early equiv
 
 # ============================================================================
 # Scan and reset checks
@@ -198,7 +198,18 @@ reset-x-selftest: $(NETLIST)
 	@grep -q "^X on trk_valid" $(BUILD)/reset_x_selftest/sim.txt || { echo "reset-x-selftest: failed without X on trk_valid"; exit 1; }
 	@echo "reset-x-selftest: caught: $$(grep -m1 '^X on trk_valid' $(BUILD)/reset_x_selftest/sim.txt)"
 
-.PHONY: scan-shift scan-selftest reset-x reset-x-selftest
+# Testbench runs at CANDIDATES 12 and 13 against their own expected frames
+candidates:
+	tests/candidates/run_candidates.sh $(BUILD)/candidates 12 13
+
+# RTL at 12 against the frames of 13 must fail
+candidates-selftest:
+	@if EXPECT_VALUE=13 tests/candidates/run_candidates.sh $(BUILD)/candidates_selftest 12 > $(BUILD)/candidates_selftest.txt 2>&1; then \
+	    echo "candidates-selftest: CANDIDATES 12 passed against the frames of 13"; exit 1; \
+	fi
+	@echo "candidates-selftest: caught: $$(grep -c ' FAIL,' $(BUILD)/candidates_selftest.txt) runs differ"
+
+.PHONY: scan-shift scan-selftest reset-x reset-x-selftest candidates candidates-selftest
 
 # ============================================================================
 # Housekeeping

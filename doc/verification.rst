@@ -206,6 +206,18 @@ The case files are regenerated from the project root with
 1.2 MB. The first line of every file names that command. The program opcodes
 are shared by the generator and the testbench and must be changed in both.
 
+4.1 Other CANDIDATES values
+---------------------------
+
+The bench cannot override parameters, so ``tests/candidates/run_candidates.sh``
+(``make candidates``) builds a copy of the RTL with ``CANDIDATES`` at 12 and at
+13 in Verilator, with the kit's SRAM model and a behavioural clock gate, and
+runs every run against the expected frames of that value. All 24 runs pass.
+``make candidates-selftest`` runs the RTL at 12 against
+the frames of 13 and must fail, and 9 of the 12 runs differ. This covers the
+nearest-valid neighbour lists (design review DR-15 and DR-18) below the full
+size.
+
 5. Limits
 =========
 

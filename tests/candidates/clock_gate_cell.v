@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------------
+// clock_gate_cell.v: behavioural latch-based clock gate for simulation
+// ----------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+  input  wire GATE,
+  input  wire SCE,
+  input  wire CLK,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
