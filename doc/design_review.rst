@@ -62,15 +62,15 @@ DR-13   minor     After a core reset the configuration is         No output unti
                   after the first frame.
 DR-14   minor     Two seeds pairing the same candidate can tie    Seed 0 wins a full tie.                         ``ring``
                   on class, abs(dphi) and index.
-DR-15   minor     An odd ``CANDIDATES`` (13) gave 2.5             (CANDIDATES - 8)/2 from the left neighbour,     model comparison at 12 and 13
-                  candidates per neighbour.                       the rest from the right.                        (``tests/gen_cases.py``)
+DR-15   minor     An odd ``CANDIDATES`` (13) gave 2.5             (CANDIDATES - 8)/2 from the left neighbour,     bench runs at 12 and 13
+                  candidates per neighbour.                       the rest from the right.                        (``make candidates``)
 DR-16   minor     Lane 0 runs about 4.5 mm from the notch to E0,  Longest wires budgeted at about 0.45 ns/mm.     placed timing of the lane and
                   although no sector data was said to cross the                                                   table-bus paths (runs/)
                   block.
 DR-17   none      Keeping ``CANDIDATES`` at 24 up to 150,000      No change. The specification sizes the block    first synthesis count (runs/)
                   cells was proposed.                             at about 110,000 instances, and the parameter
                                                                   is the means.
-DR-18   serious   With fewer than 24 candidates and fixed edge    The neighbours' nearest valid segments are      ``ring``, ``dense``
+DR-18   serious   With fewer than 24 candidates and fixed edge    The neighbours' nearest valid segments are      ``ring``, ``dense``, ``make candidates``
                   slots, a lone valid segment in slot 0 of the    taken: the highest-numbered valid ones of the
                   left neighbour (phi 2047) is never paired,      left neighbour and the lowest-numbered of the
                   and no fixed packing serves both sides.         right.
