@@ -182,6 +182,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+set voted_insts {}
 for {set pass 1} {$pass <= $spread_passes && [llength $open_insts]} {incr pass} {
     set joined [dict create]
     set still_open {}
@@ -214,10 +215,107 @@ for {set pass 1} {$pass <= $spread_passes && [llength $open_insts]} {incr pass} 
         break
     }
     set region_of_inst [dict merge $region_of_inst $joined]
+    lappend voted_insts {*}[dict keys $joined]
     set open_insts $still_open
     puts [format "region spread pass %d: %d gates placed, %d open" \
         $pass [dict size $joined] [llength $open_insts]]
 }
+
+# ============================================================================
+# Region refinement
+# ============================================================================
+
+# The vote counts neighbours, not nets. A mux between the frame buffers of two
+# engines then often lands beside the buffer it does not serve, and both its
+# input and its output cross an SRAM row. Each voted gate moves to the region
+# that leaves the fewest of its nets spanning more than one region.
+array set net_regions {}
+set gate_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > $spread_fanout} {
+        continue
+    }
+    set id [$net getId]
+    set net_regions($id) [dict create]
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $region_of_inst $name]} {
+            set region [dict get $region_of_inst $name]
+        } elseif {[$inst isBlock]} {
+            set region [region_of [plain_name $inst]]
+        } else {
+            continue
+        }
+        dict incr net_regions($id) $region
+        dict lappend gate_nets $name $id
+    }
+}
+
+proc cut_nets {} {
+    set cut 0
+    foreach id [array names ::net_regions] {
+        if {[dict size $::net_regions($id)] > 1} {
+            incr cut
+        }
+    }
+    return $cut
+}
+
+set cut_before [cut_nets]
+for {set pass 1} {$pass <= $refine_passes} {incr pass} {
+    set moved 0
+    foreach name $voted_insts {
+        if {![dict exists $gate_nets $name]} {
+            continue
+        }
+        set nets [dict get $gate_nets $name]
+        set from [dict get $region_of_inst $name]
+        set alone 0
+        set present [dict create]
+        foreach id $nets {
+            if {[dict get $net_regions($id) $from] == 1} {
+                incr alone
+            }
+            foreach region [dict keys $net_regions($id)] {
+                dict incr present $region
+            }
+        }
+        set best ""
+        set best_gain 0
+        dict for {region count} $present {
+            if {$region in [list $from outside ""]} {
+                continue
+            }
+            set gain [expr {$alone - [llength $nets] + $count}]
+            if {$gain > $best_gain} {
+                set best $region
+                set best_gain $gain
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        foreach id $nets {
+            dict incr net_regions($id) $from -1
+            if {[dict get $net_regions($id) $from] == 0} {
+                dict unset net_regions($id) $from
+            }
+            dict incr net_regions($id) $best
+        }
+        dict set region_of_inst $name $best
+        incr moved
+    }
+    puts "region refinement pass $pass: $moved gates moved"
+    if {$moved == 0} {
+        break
+    }
+}
+puts "nets spanning regions: $cut_before before refinement, [cut_nets] after"
 
 # Fixed capture registers stay out of the groups, since their rows may lie
 # just outside the region boxes.

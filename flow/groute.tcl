@@ -17,9 +17,7 @@ file mkdir $report_dir
 # Global route
 # ============================================================================
 
-foreach {layer share} $groute_adjustments {
-    set_global_routing_layer_adjustment $layer $share
-}
+set_groute_adjustments
 
 # The stage records the congestion it finds, so a route with overflow is kept
 global_route -allow_congestion -verbose \

@@ -24,7 +24,28 @@ puts "read data nets kept unbuffered: [llength $read_nets]"
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density
+# Channel mouths
+set core_ys {}
+foreach {x y} $core_outline {
+    lappend core_ys $y
+}
+set core_y0 [tcl::mathfunc::min {*}$core_ys]
+set core_y1 [tcl::mathfunc::max {*}$core_ys]
+foreach channel $channels {
+    lassign $channel x0 x1 y0 y1
+    foreach {band_y0 band_y1} [list [expr {$y0 - $mouth_depth}] $y0 $y1 [expr {$y1 + $mouth_depth}]] {
+        set band_y0 [expr {max($band_y0, $core_y0)}]
+        set band_y1 [expr {min($band_y1, $core_y1)}]
+        if {$band_y1 > $band_y0} {
+            create_blockage -region [list $x0 $band_y0 $x1 $band_y1] -max_density $mouth_density
+        }
+    }
+}
+
+# The placer judges room for wires by the capacities that global routing
+# will have
+set_groute_adjustments
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Timing-driven placement lets late gates drift out of their fences, and its
 # buffers join none and stand in the channels. Each buffer joins its nearest

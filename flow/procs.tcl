@@ -47,6 +47,26 @@ proc plain_name {object} {
 }
 
 # ============================================================================
+# Global route
+# ============================================================================
+
+# A region's cut applies on top of the layer's, so it is scaled to reach the
+# share given for the region boxes.
+proc set_groute_adjustments {} {
+    foreach {layer share} $::groute_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    foreach {layer share} $::groute_region_adjustments {
+        set extra [expr {1.0 - (1.0 - $share) / (1.0 - [dict get $::groute_adjustments $layer])}]
+        foreach {region boxes} $::region_boxes {
+            foreach box $boxes {
+                set_global_routing_region_adjustment $box -layer $layer -adjustment $extra
+            }
+        }
+    }
+}
+
+# ============================================================================
 # Regions
 # ============================================================================
 

@@ -102,6 +102,7 @@ set region_blocks {
 # Gates join the region of their neighbours over nets of up to this fanout
 set spread_passes  12
 set spread_fanout  16
+set refine_passes  8
 
 # Input registers by lane (220 bits each). Lane 2 sits at the notch in the
 # top row, lanes 0 and 1 with the rest of u_seg_input in the input strip.
@@ -221,15 +222,25 @@ set sram_strap_offset 2.0
 
 set place_density  0.62
 
+# Wires leaving a channel turn within about 80 um of its mouth, so the rows
+# there are held below this density (percent).
+set mouth_depth    80.0
+set mouth_density  30
+
 # ============================================================================
 # Global route
 # ============================================================================
 
 # Share of each layer's tracks that global routing leaves to the detailed
-# router. Metal2 carries the pin access of every cell.
+# router. Metal2 carries the pin access of every cell, so it keeps 0.65 over
+# the region boxes. The channels hold no cells and lend their Metal2 tracks to
+# the wires that cross the SRAM rows.
 set groute_adjustments {
-    Metal2  0.65
+    Metal2  0.15
     Metal3  0.50
     Metal4  0.15
     Metal5  0.15
+}
+set groute_region_adjustments {
+    Metal2  0.65
 }
