@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# back_end.mk: clock tree, route and finish stages
+# ----------------------------------------------------------------------------
+
+# Included by the Makefile after its own rules, whose stamp, layout_stage,
+# FLOW_COMMON and FORCE these rules use
+
+BACK_END_COMMON := flow/back_end_settings.tcl flow/back_end_procs.tcl $(FLOW_COMMON)
+KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
+VIEW_CORNERS    := slow fast
+
+FINAL_VIEWS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
+               $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib)
+
+.PHONY: cts clock-report route finish gds views
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/place/inputs.sha flow/cts.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(call layout_stage,flow/cts.tcl,$(@D)/cts.log)
+
+# Arrival by register group and corner; CLOCK_STAGE names a later stage
+CLOCK_STAGE ?= cts
+
+clock-report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
+	CLOCK_STAGE=$(CLOCK_STAGE) $(call layout_stage,flow/clock_report.tcl,$(BUILD)/$(CLOCK_STAGE)/clock_report.log)
+
+# ============================================================================
+# Route
+# ============================================================================
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/cts/inputs.sha flow/route.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(call layout_stage,flow/route.tcl,$(@D)/route.log)
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+finish: $(FINAL_VIEWS)
+gds:    $(BUILD)/final/$(DESIGN).gds
+views:  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/route/inputs.sha flow/finish.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(call layout_stage,flow/finish.tcl,$(@D)/finish.log)
+
+$(BUILD)/final/gds.sha: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/final/inputs.sha flow/gds_merge.py $(KIT_STAMP))
+
+# The kit's SRAMs hold empty bit-cell placeholders, which are allowed
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(BUILD_DIR)/final/$(DESIGN).def --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	    --gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    --out $@ > $(@D)/gds_merge.log 2>&1
+
+# One session a corner, with the test pins held as sign-off holds them
+$(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/timing_view.tcl
+	env -u SDC_TEST_PINS_FREE VIEW_CORNER=$* $(call layout_stage,flow/timing_view.tcl,$(@D)/timing_view_$*.log)

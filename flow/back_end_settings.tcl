@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# back_end_settings.tcl: clock tree, route and finish settings
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# Setup is judged at the slow corner and hold at the fast one. Both are loaded
+# in every stage from the clock tree on, so that repair sees both.
+set corners        {slow fast}
+set fast_libs      [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set corner_libs    [dict create slow $slow_libs fast $fast_libs]
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The cells' fanout limit of 8 holds on clock nets too
+set cts_cluster_size   8
+set cts_max_fanout     8
+set cts_max_skew       0.15
+
+# SRAM clock pins hang on a tap of the built tree this far ahead of the mean
+# register arrival at the slow corner. Taps further than the reach from an
+# A_CLK pin are not considered.
+set sram_clock_pin     A_CLK
+set sram_clock_lead    0.30
+set sram_tap_reach     800.0
+
+# Each SRAM clock pin gets a buffer of its own. Taps are ranked by their
+# arrival plus the buffer and wire delays below (ns and ns/um at the slow
+# corner), and the first few are tried.
+set sram_clock_buffer  sg13g2_buf_4
+set sram_buffer_delay  0.12
+set sram_wire_delay    0.00020
+set sram_tap_tries     16
+set sram_clock_slew    0.20
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+
+set setup_margin       0.0
+set hold_margin        0.10
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Least lead of every SRAM clock pin over the mean engine flop arrival, by
+# corner
+set sram_least_lead    {slow 0.15 fast 0.05}
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set route_threads      8
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+set antenna_rounds     3
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set physical_cells     {sg13g2_fill_* sg13g2_antennanp}
