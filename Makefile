@@ -117,6 +117,9 @@ $(BUILD)/groute/image.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
 $(BUILD)/groute/congestion.png: $(BUILD)/groute/image.sha
 	STAGE=groute QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(@D)/layout_image.log 2>&1
 
+# Clock tree, routing and finish
+include flow/back_end.mk
+
 # ============================================================================
 # Checks
 # ============================================================================

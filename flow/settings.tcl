@@ -29,21 +29,21 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # tracks, so the rows, tracks and pins line up without snapping.
 set die_outline {
        0.00     0.00
-    3232.00     0.00
-    3232.00  1454.00
-    2155.00  1454.00
-    2155.00  2424.00
-       0.00  2424.00
+    3374.40     0.00
+    3374.40  1517.40
+    2249.60  1517.40
+    2249.60  2529.00
+       0.00  2529.00
 }
 set core_outline {
        4.80     3.78
-    3226.56     3.78
-    3226.56  1447.74
-    2149.92  1447.74
-    2149.92  2419.20
-       4.80  2419.20
+    3369.60     3.78
+    3369.60  1512.00
+    2244.48  1512.00
+    2244.48  2521.26
+       4.80  2521.26
 }
-set notch_box      {2155.00 1454.00 3232.00 2424.00}
+set notch_box      {2249.60 1517.40 3374.40 2529.00}
 set core_site      CoreSite
 
 # Routing pitch (x y) for Metal1 to Metal5, from the cell grid
@@ -60,18 +60,18 @@ set top_signal_layer Metal5
 # Bank b holds sector b. R0 has the pins on the bottom edge, MX on the top.
 set macro_halo     10.0
 set macro_places {
-    0   147.00    10.00  MX
-    2  1224.00    10.00  MX
-    4  2301.00    10.00  MX
-    1   147.00   771.00  R0
-    3  1224.00   771.00  R0
-    10  147.00   962.34  MX
-    6  1224.00   962.34  MX
-    5  2301.00  1140.00  R0
-    11  147.00  1724.00  R0
-    7  1224.00  1724.00  R0
-    9   147.00  1915.34  MX
-    8  1224.00  1915.34  MX
+    0   170.16    10.00  MX
+    2  1294.96    10.00  MX
+    4  2419.76    10.00  MX
+    1   170.16   791.00  R0
+    3  1294.96   791.00  R0
+    10  170.16   982.34  MX
+    6  1294.96   982.34  MX
+    5  2419.76  1200.00  R0
+    11  170.16  1764.00  R0
+    7  1294.96  1764.00  R0
+    9   170.16  1955.34  MX
+    8  1294.96  1955.34  MX
 }
 
 # ============================================================================
@@ -81,13 +81,13 @@ set macro_places {
 # Each region lists its boxes (x0 y0 x1 y1) and the blocks placed in it.
 # Engine e takes its own frame buffer and the banks of sectors 2e and 2e+1.
 set region_boxes {
-    engine_0     {{   4.80   211.00  1077.00   761.00}}
-    engine_1     {{1077.00   211.00  2155.00   761.00}}
-    engine_2     {{2155.00   211.00  3226.56  1130.00}}
-    engine_3     {{1077.00  1164.00  2149.92  1714.00}}
-    engine_5     {{   4.80  1164.00  1077.00  1714.00}}
-    input_strip  {{2155.00  1341.00  3226.56  1447.74}}
-    top_row      {{   4.80  2117.00  2149.92  2419.20}}
+    engine_0     {{   4.80   211.00  1124.80   781.00}}
+    engine_1     {{1124.80   211.00  2249.60   781.00}}
+    engine_2     {{2249.60   211.00  3369.60  1190.00}}
+    engine_3     {{1124.80  1183.68  2244.48  1754.00}}
+    engine_5     {{   4.80  1183.68  1124.80  1754.00}}
+    input_strip  {{2249.60  1401.34  3369.60  1512.00}}
+    top_row      {{   4.80  2156.68  2244.48  2521.26}}
 }
 set region_blocks {
     engine_0     {gen_engine[0] gen_bank[0] gen_bank[1]}
@@ -133,18 +133,18 @@ set utilization_bounds {
 # result paths that cross the SRAM rows. Each is a hard placement blockage
 # (x0 x1 y0 y1), since a cell in a channel takes the tracks those wires need.
 set channels {
-    {   4.80   137.00     3.78   211.00}
-    { 941.48  1214.00     3.78   211.00}
-    {2018.48  2291.00     3.78   211.00}
-    {3095.48  3226.56     3.78   211.00}
-    {   4.80   137.00   761.00  1164.00}
-    { 941.48  1214.00   761.00  1164.00}
-    {2018.48  2155.00   761.00  1164.00}
-    {2155.00  2291.00  1130.00  1341.00}
-    {3095.48  3226.56  1130.00  1341.00}
-    {   4.80   137.00  1714.00  2117.00}
-    { 941.48  1214.00  1714.00  2117.00}
-    {2018.48  2149.92  1714.00  2117.00}
+    {   4.80   160.16     3.78   211.00}
+    { 964.64  1284.96     3.78   211.00}
+    {2089.44  2409.76     3.78   211.00}
+    {3214.24  3369.60     3.78   211.00}
+    {   4.80   160.16   781.00  1183.68}
+    { 964.64  1284.96   781.00  1183.68}
+    {2089.44  2249.60   781.00  1183.68}
+    {2249.60  2409.76  1190.00  1401.34}
+    {3214.24  3369.60  1190.00  1401.34}
+    {   4.80   160.16  1754.00  2156.68}
+    { 964.64  1284.96  1754.00  2156.68}
+    {2089.44  2244.48  1754.00  2156.68}
 }
 
 # ============================================================================
@@ -158,24 +158,24 @@ set pin_depth      1.0
 
 # Each entry: edge, first and last position along it, ports in order
 set pin_rows {
-    notch_south  2165.00  2690.00  {seg_data[0:219]}
-    notch_south  2700.00  3222.00  {seg_data[220:439]}
-    notch_west   1470.00  1470.00  {seg_frame}
-    notch_west   2122.00  2414.00  {seg_data[440:659]}
-    south         951.00  1067.00  {trk_valid trk_first trk_data[0:23]}
-    south        1077.00  1087.00  {clk_core rst_core_n}
-    south        1097.00  1204.00  {trk_data[24:47]}
-    south        2028.00  2281.00  {trk_data[48:95]}
-    west         2122.00  2414.00  {hclk hresetn hsel haddr[0:16] htrans[0:1] hwrite hsize[0:2] hwdata[0:31] hready hrdata[0:31] hreadyout hresp}
-    west          221.00  2097.00  {scan_in[0:15] scan_en test_mode scan_out[0:15]}
+    notch_south  2259.60  2805.00  {seg_data[0:219]}
+    notch_south  2815.00  3364.40  {seg_data[220:439]}
+    notch_west   1533.40  1533.40  {seg_frame}
+    notch_west   2166.68  2519.00  {seg_data[440:659]}
+    south         974.64  1114.80  {trk_valid trk_first trk_data[0:23]}
+    south        1119.80  1129.80  {clk_core rst_core_n}
+    south        1134.80  1274.96  {trk_data[24:47]}
+    south        2099.44  2399.76  {trk_data[48:95]}
+    west         2166.68  2519.00  {hclk hresetn hsel haddr[0:16] htrans[0:1] hwrite hsize[0:2] hwdata[0:31] hready hrdata[0:31] hreadyout hresp}
+    west          221.00  2146.68  {scan_in[0:15] scan_en test_mode scan_out[0:15]}
 }
 
 # Edges as {x0 y0 x1 y1}, and the sign of the step into the die
 set edges {
-    south        {   0.00     0.00  3232.00     0.00   1}
-    west         {   0.00     0.00     0.00  2424.00   1}
-    notch_south  {2155.00  1454.00  3232.00  1454.00  -1}
-    notch_west   {2155.00  1454.00  2155.00  2424.00  -1}
+    south        {   0.00     0.00  3374.40     0.00   1}
+    west         {   0.00     0.00     0.00  2529.00   1}
+    notch_south  {2249.60  1517.40  3374.40  1517.40  -1}
+    notch_west   {2249.60  1517.40  2249.60  2529.00  -1}
 }
 set port_edges {
     {seg_data\[([0-9]+)\]}       {notch_south 0 439 notch_west 440 659}
