@@ -34,8 +34,9 @@ Sector output delay               3.9 ns (serializer across the die)
 AHB-Lite input and output delay   9 ns of 20 ns
 Latency                           exactly 14 core cycles, every frame
 Throughput                        one frame every four core cycles
-Outline                           L-shaped, 3232 x 2424 um less a 1077 x 970 um
-                                  north-east notch, 56 % starting utilization
+Outline                           L-shaped, 4:3 less a north-east notch of a
+                                  third of the width and 40 % of the height,
+                                  56 % starting utilization
 Routing layers                    signals Metal1 to Metal5, grid Metal5 and
                                   TopMetal1, TopMetal2 left to the chip
 Static IR drop                    3 % of the supply on each rail
@@ -214,50 +215,60 @@ map of the earlier plan is kept, so existing table images load unchanged.
 5.1 Outline
 -----------
 
-The die is the 4:3 bounding box of 3232 x 2424 um less the north-east notch of
-1077 x 970 um (x >= 2155, y >= 1454) that is left for the link receiver. Its
-area is 6.79 mm2. The twelve SRAMs take 12 x 784.48 x 191.34 um = 1.80 mm2, and
-the standard cells about 2.0 mm2, so the 3.8 mm2 as placed give the starting
-utilization of 56 %.
+The die is a 4:3 bounding box less a north-east notch of a third of its width
+and 40 % of its height, which is left for the link receiver. It is sized so
+that the block as first placed fills 56 % of the core. That block covers
+4.14 mm2: 1.80 mm2 of SRAMs (12 x 784.48 x 191.34 um) and 2.34 mm2 of standard
+cells, which is more than the 2.0 mm2 of the first estimate because of the
+20,775 flops, their scan versions and the repair buffers (section 8.3). An
+L-shaped core of 0.8667 W H at 56 % needs W H = 8.53 mm2, so the bounding box
+is 3374.4 x 2529 um, the notch 1124.8 x 1011.6 um (x >= 2249.6, y >= 1517.4),
+and the die 7.40 mm2. The core sits on the site grid inside a margin of about
+5 um.
 
 5.2 Regions
 -----------
 
-The SRAMs stand in rows with left edges at x = 147, 1224 and 2301 um, and every
-pin edge faces the engine that reads it. A back-to-back pair is 382.68 um tall.
-Row boundaries allow a 10 um halo. Channels of 293 um between the columns and of
-147 um at the west and east edges stay open for the ring links, the input lanes
-and the result paths, with soft blockages only at their mouths. The regions are
-listed below.
+The SRAMs stand in three columns, each centred in a third of the width, with
+left edges at x = 170.16, 1294.96 and 2419.76 um. Every pin edge faces the
+engine that reads it, and a back-to-back pair is 382.68 um tall. Row boundaries
+allow a 10 um halo. The channels are 320 um wide between the columns and
+160 um at the west and east edges. After global placement they hold no cells,
+so that their Metal2 and Metal4 tracks carry the ring links, the input lanes
+and the result paths across the SRAM rows, and the rows within 80 um of each
+channel mouth are held to 30 % density for the wires that turn out of it. The
+regions are listed below.
 
 ============  ==================  =================  ============================
 Region        x (um)              y (um)             Contents
 ============  ==================  =================  ============================
 S0 row        three columns       10 to 201.34       MX, pins up: sectors 0, 2, 4
-R1            0 to 1077,          211 to 761         engines E0, E1,
-              1077 to 2155                           ``track_output``
-East column   2155 to 3232        211 to 1130        engine E2
-B1 row        west and middle     771 to 1153.68     lower R0, pins down: sectors
+R1            0 to 1124.8,        211 to 781         engines E0, E1,
+              1124.8 to 2249.6                       ``track_output``
+East column   2249.6 to 3374.4    211 to 1190        engine E2
+B1 row        west and middle     791 to 1173.68     lower R0, pins down: sectors
                                                      1, 3; upper MX, pins up:
                                                      sectors 10 (west), 6
-B1 east       2301 to 3085        1140 to 1331.34    R0, pins down: sector 5
-Input strip   2155 to 3232        1341 to 1454       ``seg_input`` lanes 0 and 1
-R2            0 to 1077,          1164 to 1714       engines E5, E3
-              1077 to 2155
-B2 row        west and middle     1724 to 2106.68    lower R0, pins down: sectors
+B1 east       2419.76 to 3204.24  1200 to 1391.34    R0, pins down: sector 5
+Input strip   2249.6 to 3374.4    1401.34 to 1512    ``seg_input`` lanes 0 and 1
+R2            0 to 1124.8,        1183.68 to 1754    engines E5, E3
+              1124.8 to 2244.48
+B2 row        west and middle     1764 to 2146.68    lower R0, pins down: sectors
                                                      11 (west), 7; upper MX, pins
                                                      up: sectors 9 (west), 8
-R3            0 to 2155           2117 to 2414       engine E4, ``ahb_slave`` and
+R3            0 to 2244.48        2156.68 to 2521.3  engine E4, ``ahb_slave`` and
                                                      ``core_regs`` west, lane 2
                                                      input registers at the notch
 ============  ==================  =================  ============================
 
-The ring E0, E1, E2, E3, E4, E5 runs through neighbouring regions, so every link
-between sector neighbours, the wrap from sector 11 to sector 0 included, crosses
-at most one SRAM row through a channel. The longest wires are lane 0 from the
-notch to E0 (about 4.5 mm) and the table write bus from ``core_regs`` to the
-sector 4 bank (about 4.9 mm). At about 0.45 ns/mm with repeaters at the slow
-corner both fit one cycle.
+The ring E0, E1, E2, E3, E4, E5 runs through neighbouring regions, so every
+link between sector neighbours, the wrap from sector 11 to sector 0 included,
+crosses at most one SRAM row through a channel. The top row R3 is 365 um tall,
+because it carries the ring links to E3 and E5 and lane 2 along its length as
+well as E4. The longest wires are lane 0 from the notch to E0 (about 4.7 mm)
+and the table write bus from ``core_regs`` to the sector 4 bank (about
+5.1 mm). At about 0.45 ns/mm with repeaters at the slow corner both fit one
+cycle.
 
 5.3 Ports
 ---------
@@ -356,6 +367,7 @@ CANDIDATES  Logic cells  Flops   Cell area (mm2)
 ``CANDIDATES`` is therefore 24, the planned value, which comes nearest 110,000
 instances. The pair units keep 71 flops each, so the block has 20,775 flops
 rather than 18,000. With the SRAMs the synthesized block covers 3.68 mm2, which
-is 54 % of the core at the floorplan. The scan flops (64 um2 in place of 49 um2)
-add about 0.30 mm2 when they are swapped in after the floorplan, which brings
-the start to 59 %.
+is 50 % of the core at the floorplan. The scan flops (64 um2 in place of 49 um2)
+add about 0.30 mm2 when they are swapped in after the floorplan, and placement
+and repair bring the block to 4.14 mm2, the 56 % from which the outline of
+section 5.1 is derived.
