@@ -115,7 +115,7 @@ foreach macro [$block getInsts] {
             }
         }
         set x [expr {round(($pin_x - $width / 2) / $site_width) * $site_width}]
-        for {set step 0} {$step < 6} {incr step} {
+        for {set step 0} {$step < $capture_rows} {incr step} {
             if {$pins_down} {
                 set y [expr {$macro_y0 - $macro_halo - ($step + 1) * $row_height}]
             } else {

@@ -24,22 +24,61 @@ puts "read data nets kept unbuffered: [llength $read_nets]"
 # Global placement
 # ============================================================================
 
-# Channel mouths
+# Channel mouths. Beside a channel the band keeps clear of the rows of fixed
+# capture registers along the SRAM edge, which any blockage over them would
+# fail in legalization.
 set core_ys {}
 foreach {x y} $core_outline {
     lappend core_ys $y
 }
 set core_y0 [tcl::mathfunc::min {*}$core_ys]
 set core_y1 [tcl::mathfunc::max {*}$core_ys]
+set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set capture_depth [expr {($capture_rows + 1) * $row_height}]
+
+proc mouth_band {x0 x1 y0 y1} {
+    set y0 [expr {max($y0, $::core_y0)}]
+    set y1 [expr {min($y1, $::core_y1)}]
+    if {$y1 > $y0} {
+        create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $::mouth_density
+    }
+}
+
 foreach channel $channels {
     lassign $channel x0 x1 y0 y1
-    foreach {band_y0 band_y1} [list [expr {$y0 - $mouth_depth}] $y0 $y1 [expr {$y1 + $mouth_depth}]] {
-        set band_y0 [expr {max($band_y0, $core_y0)}]
-        set band_y1 [expr {min($band_y1, $core_y1)}]
-        if {$band_y1 > $band_y0} {
-            create_blockage -region [list $x0 $band_y0 $x1 $band_y1] -max_density $mouth_density
+    set depth $mouth_depth
+    set side 0.0
+    if {[lsearch -real $busy_channels $x0] >= 0} {
+        set depth $busy_mouth_depth
+        set side $busy_mouth_side
+    }
+    mouth_band $x0 $x1 [expr {$y0 - $depth}] $y0
+    mouth_band $x0 $x1 $y1 [expr {$y1 + $depth}]
+    if {$side > 0} {
+        foreach {side_x0 side_x1} [list [expr {$x0 - $side}] $x0 $x1 [expr {$x1 + $side}]] {
+            mouth_band $side_x0 $side_x1 [expr {$y0 - $depth}] [expr {$y0 - $capture_depth}]
+            mouth_band $side_x0 $side_x1 [expr {$y1 + $capture_depth}] [expr {$y1 + $depth}]
         }
     }
+}
+
+# SRAM pin edges. R0 has its pins on the bottom edge, MX on the top.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[microns [$box xMin]] - $macro_halo}]
+    set x1 [expr {[microns [$box xMax]] + $macro_halo}]
+    set offset [expr {$macro_halo + $capture_depth}]
+    if {[$inst getOrient] eq "R0"} {
+        set band_y1 [expr {[microns [$box yMin]] - $offset}]
+        set band_y0 [expr {$band_y1 - $pin_edge_depth}]
+    } else {
+        set band_y0 [expr {[microns [$box yMax]] + $offset}]
+        set band_y1 [expr {$band_y0 + $pin_edge_depth}]
+    }
+    create_blockage -region [list $x0 $band_y0 $x1 $band_y1] -max_density $pin_edge_density
 }
 
 # The placer judges room for wires by the capacities that global routing
@@ -66,6 +105,101 @@ foreach channel $channels {
 # Stitched by location once the flops have their places, ahead of repair so
 # that the chain nets and the scan_en tree are buffered with the rest
 source [file dirname [info script]]/scan_stitch.tcl
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# Slew repair alone strung the 20,000 scan_en loads on chains of some thirty
+# buffers, 7.6 ns deep. The tree is rebuilt by tiles instead, with one buffer
+# at the centre of the loads in each tile, level by level.
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc buffer_by_tiles {loads tile master prefix} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set key [expr {int([microns $x] / $tile)}],[expr {int([microns $y] / $tile)}]
+        dict lappend groups $key [list $iterm $x $y]
+    }
+    set inputs {}
+    set index 0
+    dict for {key members} $groups {
+        set name ${prefix}_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $name]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm X] connect $net
+        lappend inputs [$buffer findITerm A]
+        incr index
+    }
+    return $inputs
+}
+
+set block [ord::get_db_block]
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set enable_loads {}
+set old_repeaters {}
+set pending [list $enable_net 0]
+while {[llength $pending]} {
+    set pending [lassign $pending net inverted]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} {
+            if {$inverted} {
+                error "place: [plain_name $inst] takes scan_en inverted"
+            }
+            lappend enable_loads $iterm
+            continue
+        }
+        lappend old_repeaters $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set flip [expr {[[$output getMTerm] getName] eq "Y"}]
+                lappend pending [$output getNet] [expr {$inverted ^ $flip}]
+            }
+        }
+    }
+}
+foreach iterm $enable_loads {
+    $iterm disconnect
+}
+foreach inst $old_repeaters {
+    set net [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+}
+
+set level 0
+set loads $enable_loads
+set enable_master [[ord::get_db] findMaster $scan_enable_buffer]
+foreach tile $scan_enable_tiles {
+    set loads [buffer_by_tiles $loads $tile $enable_master scan_enable_tree_$level]
+    incr level
+}
+foreach iterm $loads {
+    $iterm connect $enable_net
+}
+puts "scan_en tree: [llength $enable_loads] loads, [llength $old_repeaters] repeaters removed, [llength $loads] at the root"
 
 # ============================================================================
 # Design repair

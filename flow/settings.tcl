@@ -227,6 +227,25 @@ set place_density  0.62
 set mouth_depth    80.0
 set mouth_density  30
 
+# The middle channels carry the ring links between E3, E4 and E5 and lane 2,
+# whose turns at the mouths overflowed 80 um bands. Their bands reach further
+# into the rows and beside the channel.
+set busy_channels    {964.64}
+set busy_mouth_depth 140.0
+set busy_mouth_side  120.0
+
+# Rows along each SRAM pin edge keep room for the hold buffers of the macro
+# inputs, which the clock tree stage adds. The band starts one row behind the
+# fixed capture registers, since their rows are off the SRAM grid and any
+# overlap with a blockage fails legalization.
+set capture_rows     6
+set pin_edge_depth   40.0
+set pin_edge_density 45
+
+# scan_en tree by tiles (um), leaf level first, and its buffer
+set scan_enable_tiles  {120 480 1440}
+set scan_enable_buffer sg13g2_buf_8
+
 # ============================================================================
 # Global route
 # ============================================================================
