@@ -235,8 +235,10 @@ engine that reads it, and a back-to-back pair is 382.68 um tall. Row boundaries
 allow a 10 um halo. The channels are 320 um wide between the columns and
 160 um at the west and east edges. After global placement they hold no cells,
 so that their Metal2 and Metal4 tracks carry the ring links, the input lanes
-and the result paths across the SRAM rows, and the rows within 80 um of each
-channel mouth are held to 30 % density for the wires that turn out of it. The
+and the result paths across the SRAM rows. The rows around each channel mouth
+are held to 30 % density for the wires that turn out of it, and a band behind
+the capture registers of every SRAM is held to 45 % to leave room for the
+hold delay cells of its inputs (section 8.1). The
 regions are listed below.
 
 ============  ==================  =================  ============================
