@@ -11,16 +11,18 @@ an AHB-Lite slave on a 50 MHz fabric clock loads.
 
 ![Placed layout](doc/images/layout_placed.png)
 
-The picture shows the placed block (run R02): the L-shaped outline with the
-north-east notch, the SRAM rows with the channels between them, and the six
-engine regions.
+The picture shows the placed block (run R03, commit 9d3a202): the L-shaped
+outline with the north-east notch, the SRAM rows with the channels between
+them, and the six engine regions.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place. Clock tree, routing, GDS and a whole sign-off
-run are not done yet. The table gives the specification's targets against the
-figures measured so far, with the commit and run that made them.
+The block is **not signed off**. The RTL, testbench, constraints, scan and the
+flow through placement, global route and clock tree are in place. Detailed
+routing, GDS and a whole sign-off run are not done yet, because the global
+route still overflows and hold into the SRAMs is not closed. The table gives
+the specification's targets against the figures measured so far, with the
+commit and run that made them.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -28,33 +30,35 @@ figures measured so far, with the commit and run that made them.
 | Frame spacing, sustained | 4 cycles | 4 | cebb73a, bench (workload) |
 | Table address map | 1024-deep map unchanged | read-back at the unchanged addresses | cebb73a, bench (tables) |
 | Instances | about 110,000 | 100,501 logic cells, 109,327 with buffers (CANDIDATES 24) | 271fea7, R01 |
-| Core clock, slow corner | 7.861 ns | placed WNS +0.061 ns, TNS 0 (ideal clocks) | 47d07b8, R02 |
-| Hold, fast corner | met | not measured (no clock tree) | |
-| Starting utilization | 56 % | 54 % synthesized, 61.4 % placed with scan flops | 47d07b8, R02 |
+| Core clock, slow corner | 7.861 ns | placed WNS +0.228 ns, TNS 0 (ideal clocks); after the clock tree -0.054 ns | 9d3a202, R03 and R04 |
+| Hold, fast corner | met | -0.24 ns after the clock tree, on SRAM inputs | 9d3a202, R04 |
+| Starting utilization | 56 % | 56.2 % placed, engine regions 57 to 61 % | 9d3a202, R03 |
+| SRAM clock early branch | about 0.3 ns | 0.24 to 0.31 ns at the slow corner | 9b95ecc, R04 |
 | Static IR drop | 3 % per rail | not measured | |
-| Routing | Metal1 to Metal5, no overflow | global route overflows by 129,903 tracks | ddf75f4, R02 |
-| Sign-off | SIGNOFF PASS | not run on a layout; early run PARTIAL with lock, sdc, constrained and exceptions passing | 47d07b8, R02 |
+| Routing | Metal1 to Metal5, no overflow | global route overflows by 9,058 tracks | 9d3a202, R03 |
+| Sign-off | SIGNOFF PASS | not run on a routed layout; early run on the placed DEF passes lock, sdc, constrained and exceptions; gatesim, crossings and structure pass on the placed netlist | 47d07b8, R02 |
 
 Closed:
 
-- RTL at full size with `CANDIDATES` = 24, lint clean.
+- RTL at full size with `CANDIDATES` = 24, lint clean, and bench runs at
+  `CANDIDATES` 12 and 13.
 - Testbench: 12 runs pass (`signoff run --only lock,design,bench`), coverage
   98.95 % of lines and 98.69 % of branches, mutants 29 of 30 and 19 of 20 in
   control logic.
 - Equivalence of the synthesized netlist with the RTL.
 - Placed timing at the slow corner with scan flops, clock gates, 5 % OCV and the
   specification's uncertainty.
-- Own checks: floorplan and scan targets, scan shift through all 16 chains,
-  four-state reset check, each seen to fail on a planted fault.
+- Scan: 16 chains stitched by location (15 of 1,380 or 1,381 `clk_core`
+  flops, one of 94 `hclk` flops), shifted through in simulation.
+- Own checks: floorplan and scan targets, scan shift, four-state reset check,
+  each seen to fail on a planted fault.
 
-Open (each listed with its figure in `signoff/pending`):
+Open:
 
-- The engine regions and the top row are placed at 62 to 66 % against the 62 %
-  bound that the plan's starting figures give, because the block has 20,775
-  flops rather than 18,000 and the scan flops are larger.
-- Global-route overflow across the upper SRAM row.
-- Clock tree, hold repair, detailed routing, GDS, IR drop, DRC and LVS, and a
-  whole sign-off run.
+- Global-route overflow at the input strip corner and in the top row.
+- Hold into the SRAM inputs after the clock tree, where repair finds no room.
+- Detailed routing, antenna repair, GDS, IR drop, DRC and LVS, and a whole
+  sign-off run in both modes at every corner.
 
 ## Documents
 
@@ -78,6 +82,7 @@ names the flow tools stands in `tools/`.
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan, scan swap, grid, placement, repair, scan chains |
 | `make groute` | global route and congestion picture |
+| `make cts`, `make clock-report` | clock tree with the early SRAM branch, and its arrival and skew report |
 | `make check` | floorplan and scan target check of the placed design |
 | `make scan-shift`, `make reset-x` | scan shift and four-state reset simulations |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
