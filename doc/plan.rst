@@ -247,12 +247,12 @@ Region        x (um)              y (um)             Contents
 S0 row        three columns       10 to 201.34       MX, pins up: sectors 0, 2, 4
 R1            0 to 1124.8,        211 to 781         engines E0, E1,
               1124.8 to 2249.6                       ``track_output``
-East column   2249.6 to 3374.4    211 to 1190        engine E2
+East column   2249.6 to 3374.4    211 to 940         engine E2
 B1 row        west and middle     791 to 1173.68     lower R0, pins down: sectors
                                                      1, 3; upper MX, pins up:
                                                      sectors 10 (west), 6
-B1 east       2419.76 to 3204.24  1200 to 1391.34    R0, pins down: sector 5
-Input strip   2249.6 to 3374.4    1401.34 to 1512    ``seg_input`` lanes 0 and 1
+B1 east       2419.76 to 3204.24  950 to 1141.34     R0, pins down: sector 5
+Input strip   2249.6 to 3374.4    1151.34 to 1512    ``seg_input`` lanes 0 and 1
 R2            0 to 1124.8,        1183.68 to 1754    engines E5, E3
               1124.8 to 2244.48
 B2 row        west and middle     1764 to 2146.68    lower R0, pins down: sectors
@@ -265,7 +265,10 @@ R3            0 to 2244.48        2156.68 to 2521.3  engine E4, ``ahb_slave`` an
 
 The ring E0, E1, E2, E3, E4, E5 runs through neighbouring regions, so every
 link between sector neighbours, the wrap from sector 11 to sector 0 included,
-crosses at most one SRAM row through a channel. The top row R3 is 365 um tall,
+crosses at most one SRAM row through a channel. The sector 5 bank stands low
+in the east column, because E2 needs little of its 1.1 mm2 while lanes 0 and 1
+need horizontal tracks under the notch on their way west, so the input strip
+is 361 um tall. The top row R3 is 365 um tall,
 because it carries the ring links to E3 and E5 and lane 2 along its length as
 well as E4. The longest wires are lane 0 from the notch to E0 (about 4.7 mm)
 and the table write bus from ``core_regs`` to the sector 4 bank (about
