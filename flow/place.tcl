@@ -228,6 +228,9 @@ adopt_new_cells
 detailed_placement
 check_placement -verbose
 
+# Supply pins of the cells added since the grid
+global_connect
+
 save_stage place
 
 # ============================================================================
