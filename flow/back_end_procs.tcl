@@ -168,3 +168,115 @@ proc report_corner_slack {label} {
         puts [format "%-10s %-5s %-5s wns %8.3f tns %10.3f" $label $side $corner $worst $total]
     }
 }
+
+# ============================================================================
+# Hold padding
+# ============================================================================
+
+# Slack by pin of a report in end format
+proc end_slacks {path_delay corner pins} {
+    with_output_to_variable text [list report_checks -path_delay $path_delay -scene $corner \
+        -to $pins -group_path_count 100000 -endpoint_path_count 1 -format end -digits 4]
+    set slacks [dict create]
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
+            dict set slacks $pin $slack
+        }
+    }
+    return $slacks
+}
+
+# Smallest delay cell of the list that covers a hold need in ns, else the
+# largest
+proc pad_cell_for {need} {
+    foreach {cell delay} $::pad_cells {
+        if {$delay >= $need} {
+            return [list $cell $delay]
+        }
+    }
+    list $cell $delay
+}
+
+# Point in the rows behind the capture registers, across from a macro pin
+proc pad_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    lassign [iterm_location $iterm] x y
+    set centre [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set step [expr {$::macro_halo + ($::capture_rows + 1) * $::row_height + $::pin_edge_depth / 2}]
+    list $x [expr {$y > $centre ? $y + $step : $y - $step}]
+}
+
+# Point on top of a register pin, which legalizing moves to the nearest
+# free site
+proc pin_location {iterm} {
+    iterm_location $iterm
+}
+
+# One delay cell on each net into the given pins that misses the hold margin
+# at either corner, sized by the slow corner, where the SRAMs ask the most.
+# The cell goes after the driver where every load misses, since a
+# write_data bit feeds two A_DIN pins, and before the missing pins
+# otherwise. The locate proc gives its place from each pin. Pins whose setup
+# slack would not take the delay are left to hold repair. Returns the new
+# cells.
+proc pad_hold {patterns margin locate} {
+    set block [ord::get_db_block]
+    set ::row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set pins [get_pins -hierarchical $patterns]
+    set slow_hold [end_slacks min slow $pins]
+    set fast_hold [end_slacks min fast $pins]
+    set setup     [end_slacks max slow $pins]
+
+    set missing [dict create]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $slow_hold $name] || ![dict exists $fast_hold $name]} {
+            continue
+        }
+        set slow [dict get $slow_hold $name]
+        set fast [dict get $fast_hold $name]
+        if {min($slow, $fast) >= $margin} {
+            continue
+        }
+        set setup_slack [expr {[dict exists $setup $name] ? [dict get $setup $name] : inf}]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend missing $net [list $pin [expr {$margin - $slow}] $setup_slack]
+    }
+
+    set added {}
+    set skipped 0
+    dict for {net entries} $missing {
+        set need 0.0
+        set least_setup inf
+        set pad_pins {}
+        set xs {}
+        set ys {}
+        foreach entry $entries {
+            lassign $entry pin pin_need setup_slack
+            set need [expr {max($need, $pin_need)}]
+            set least_setup [expr {min($least_setup, $setup_slack)}]
+            lappend pad_pins $pin
+            lassign [$locate [sta::sta_to_db_pin $pin]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        lassign [pad_cell_for $need] cell delay
+        if {$least_setup - $::pad_late * $delay < $::pad_setup_keep} {
+            incr skipped
+            continue
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                           [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+        if {[llength $loads] == [llength $pad_pins]} {
+            set buffer [insert_buffer -buffer_cell $cell -net $net -location $location \
+                            -buffer_name hold_pad -net_name hold_pad]
+        } else {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $pad_pins -location $location \
+                            -buffer_name hold_pad -net_name hold_pad]
+        }
+        lappend added $buffer
+    }
+    puts "nets missing hold: [dict size $missing], padded [llength $added], left to repair $skipped"
+    return $added
+}

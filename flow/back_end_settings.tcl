@@ -45,6 +45,24 @@ set sram_clock_slew    0.20
 set setup_margin       0.0
 set hold_margin        0.10
 
+# Pins that miss hold get delay cells of their own ahead of hold repair, in
+# up to three rounds: the SRAM inputs, the segment input registers and the
+# scan inputs of the fixed capture registers. Each cell is listed with the
+# hold it wins at the slow corner, which is its delay less the rise in the
+# SRAM hold time that its slower edge brings. A net is padded only if its
+# setup slack keeps the margin below after the late delay, about 1.1 times
+# that.
+set sram_hold_pins     {*u_macro/A_DIN* *u_macro/A_ADDR* *u_macro/A_BM* *u_macro/A_MEN *u_macro/A_WEN *u_macro/A_REN}
+set register_hold_pins {u_seg_input.word_data*/D u_seg_input.word_valid*/D *cap_data*/SCD}
+set pad_rounds         3
+set pad_cells {
+    sg13g2_dlygate4sd1_1  0.20
+    sg13g2_dlygate4sd2_1  0.28
+    sg13g2_dlygate4sd3_1  0.52
+}
+set pad_late           1.1
+set pad_setup_keep     0.20
+
 # ============================================================================
 # Clock report
 # ============================================================================

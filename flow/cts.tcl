@@ -16,6 +16,23 @@ set block [ord::get_db_block]
 set core_net [[$block findBTerm clk_core] getNet]
 
 # ============================================================================
+# Rows behind the capture registers
+# ============================================================================
+
+# The legalizer takes a blockage with a density limit as a full one, so the
+# 45 % bands that placement leaves behind the capture rows hold no cells at
+# all. They are removed here, which gives the tree and the hold cells of the
+# SRAM inputs eleven free rows along each pin edge.
+set opened_bands 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == $pin_edge_density} {
+        odb::dbBlockage_destroy $blockage
+        incr opened_bands
+    }
+}
+puts "pin edge bands opened: $opened_bands"
+
+# ============================================================================
 # SRAM clock pins
 # ============================================================================
 
@@ -184,11 +201,39 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 adopt_new_cells
 detailed_placement
 
+# ============================================================================
+# Hold
+# ============================================================================
+
+# The SRAM inputs, the segment input registers and the capture registers'
+# scan inputs get delay cells of their own first. Hold repair looks for room
+# only in the packed rows right at these pins, and stalled there after about
+# 100 cells.
 set cells_before_hold [llength [$block getInsts]]
+set pads {}
+for {set round 0} {$round < $pad_rounds} {incr round} {
+    lappend pads {*}[pad_hold $sram_hold_pins $hold_margin pad_location]
+    lappend pads {*}[pad_hold $register_hold_pins $hold_margin pin_location]
+    adopt_new_cells
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "hold pad cells: [llength $pads]"
+report_corner_slack padded
+
+# Kept from here on, so that setup repair cannot take the delay out again
+foreach pad $pads {
+    set_dont_touch $pad
+}
+
 repair_timing -hold -hold_margin $hold_margin -verbose
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
-puts "cells added by hold repair: $hold_cells"
+puts "cells added for hold: $hold_cells"
+adopt_new_cells
+detailed_placement
 
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -verbose
 adopt_new_cells
 detailed_placement
 check_placement -verbose
