@@ -253,14 +253,14 @@ B1 row        west and middle     791 to 1173.68     lower R0, pins down: sector
                                                      sectors 10 (west), 6
 B1 east       2419.76 to 3204.24  950 to 1141.34     R0, pins down: sector 5
 Input strip   2249.6 to 3374.4    1151.34 to 1512    ``seg_input`` lanes 0 and 1
-R2            0 to 1124.8,        1183.68 to 1754    engines E5, E3
-              1124.8 to 2244.48
+R2            0 to 1124.8,        1183.68 to 1754    engines E5, E3, lane 2
+              1124.8 to 2244.48                      input registers at the
+                                                     notch
 B2 row        west and middle     1764 to 2146.68    lower R0, pins down: sectors
                                                      11 (west), 7; upper MX, pins
                                                      up: sectors 9 (west), 8
 R3            0 to 2244.48        2156.68 to 2521.3  engine E4, ``ahb_slave`` and
-                                                     ``core_regs`` west, lane 2
-                                                     input registers at the notch
+                                                     ``core_regs`` west
 ============  ==================  =================  ============================
 
 The ring E0, E1, E2, E3, E4, E5 runs through neighbouring regions, so every
@@ -269,8 +269,10 @@ crosses at most one SRAM row through a channel. The sector 5 bank stands low
 in the east column, because E2 needs little of its 1.1 mm2 while lanes 0 and 1
 need horizontal tracks under the notch on their way west, so the input strip
 is 361 um tall. The top row R3 is 365 um tall,
-because it carries the ring links to E3 and E5 and lane 2 along its length as
-well as E4. The longest wires are lane 0 from the notch to E0 (about 4.7 mm)
+because it carries the ring links to E3 and E5 along its length as well as E4.
+Lane 2 enters on the lowest part of the notch's west edge, and its input
+registers stand at the east end of R2, so that it reaches E5 along R2 and E4
+through the east channel of the upper SRAM row. The longest wires are lane 0 from the notch to E0 (about 4.7 mm)
 and the table write bus from ``core_regs`` to the sector 4 bank (about
 5.1 mm). At about 0.45 ns/mm with repeaters at the slow corner both fit one
 cycle.
@@ -279,7 +281,7 @@ cycle.
 ---------
 
 Segment inputs enter on the notch's two edges (``seg_frame`` and lane 2 on the
-west edge, lanes 0 and 1 on the south edge), sector outputs leave on the south
+lowest 230 um of the west edge, lanes 0 and 1 on the south edge), sector outputs leave on the south
 edge in the SRAM gaps, and AHB and scan ports are on the west edge. Port
 registers sit next to their pins.
 

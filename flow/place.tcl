@@ -86,6 +86,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_groute_adjustments
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Legalization would treat the pin-edge bands as full blockages and empty
+# them, so they go once global placement has spread the cells there.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] == $pin_edge_density} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Timing-driven placement lets late gates drift out of their fences, and its
 # buffers join none and stand in the channels. Each buffer joins its nearest
 # fence, and legalizing brings every cell into its own.

@@ -104,10 +104,13 @@ set spread_passes  12
 set spread_fanout  16
 set refine_passes  8
 
-# Input registers by lane (220 bits each). Lane 2 sits at the notch in the
-# top row, lanes 0 and 1 with the rest of u_seg_input in the input strip.
+# Input registers by lane (220 bits each). Lanes 0 and 1 sit with the rest of
+# u_seg_input in the input strip. Lane 2 enters on the lowest part of the
+# notch's west edge and sits at the east end of R2, from where it reaches E5
+# along R2 and E4 through the east channel of the upper SRAM row, instead of
+# running the length of the top row.
 set seg_lane_bits    220
-set seg_lane_regions {0 input_strip 1 input_strip 2 top_row}
+set seg_lane_regions {0 input_strip 1 input_strip 2 engine_3}
 set seg_lane_pattern {u_seg_input[./]word_data(_reg)?\[([0-9]+)\]}
 
 # Utilization bounds in percent: cells over the free rows of each region, and
@@ -160,8 +163,8 @@ set pin_depth      1.0
 set pin_rows {
     notch_south  2259.60  2805.00  {seg_data[0:219]}
     notch_south  2815.00  3364.40  {seg_data[220:439]}
-    notch_west   1533.40  1533.40  {seg_frame}
-    notch_west   2166.68  2519.00  {seg_data[440:659]}
+    notch_west   1750.00  1750.00  {seg_frame}
+    notch_west   1525.00  1745.00  {seg_data[440:659]}
     south         974.64  1114.80  {trk_valid trk_first trk_data[0:23]}
     south        1119.80  1129.80  {clk_core rst_core_n}
     south        1134.80  1274.96  {trk_data[24:47]}
@@ -251,15 +254,15 @@ set scan_enable_buffer sg13g2_buf_8
 # ============================================================================
 
 # Share of each layer's tracks that global routing leaves to the detailed
-# router. Metal2 carries the pin access of every cell, so it keeps 0.65 over
+# router. Metal2 carries the pin access of every cell, so it keeps 0.55 over
 # the region boxes. The channels hold no cells and lend their Metal2 tracks to
 # the wires that cross the SRAM rows.
 set groute_adjustments {
     Metal2  0.15
-    Metal3  0.50
-    Metal4  0.15
+    Metal3  0.40
+    Metal4  0.10
     Metal5  0.15
 }
 set groute_region_adjustments {
-    Metal2  0.65
+    Metal2  0.55
 }
