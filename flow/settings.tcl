@@ -259,9 +259,9 @@ set scan_enable_buffer sg13g2_buf_8
 # the wires that cross the SRAM rows.
 set groute_adjustments {
     Metal2  0.15
-    Metal3  0.40
+    Metal3  0.35
     Metal4  0.10
-    Metal5  0.15
+    Metal5  0.10
 }
 set groute_region_adjustments {
     Metal2  0.55
