@@ -20,6 +20,9 @@ R02c   47d07b8   placement   +0.061      0           --         --        --    
 R03a   30080c6   groute      +0.529      0           --         49,372    --     --           r03
 R03b   9b95ecc   groute      -0.258      -2.0        --         26,352    --     --           r03
 R04    9b95ecc   cts         -0.718      -1.8        -0.217     --        --     --           r04
+R05a   862228c   groute      +0.165      0           --         8,236     --     --           r05
+R05b   9b487ed   groute      +0.109      0           --         416       --     --           r05
+R06    9b487ed   cts         +0.261      0           +0.083     --        --     --           r06
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
