@@ -11,18 +11,18 @@ an AHB-Lite slave on a 50 MHz fabric clock loads.
 
 ![Placed layout](doc/images/layout_placed.png)
 
-The picture shows the placed block (run R03, commit 9d3a202): the L-shaped
-outline with the north-east notch, the SRAM rows with the channels between
-them, and the six engine regions.
+The picture shows the placed block (commit 9b487ed): the L-shaped outline with
+the north-east notch, the SRAM rows with the channels between them, and the
+engine regions, with the cell-free channels and channel mouths.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints, scan and the
-flow through placement, global route and clock tree are in place. Detailed
-routing, GDS and a whole sign-off run are not done yet, because the global
-route still overflows and hold into the SRAMs is not closed. The table gives
-the specification's targets against the figures measured so far, with the
-commit and run that made them.
+The block is **not signed off**. The RTL, testbench, constraints, scan, and the
+flow through placement, global route and clock tree are in place, and timing
+after the clock tree meets setup and hold at both corners. Detailed routing,
+GDS and a whole sign-off run are not done yet, because the global route still
+overflows by 416 tracks. The table gives the specification's targets against
+the figures measured so far, with the commit and run that made them.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -30,13 +30,13 @@ commit and run that made them.
 | Frame spacing, sustained | 4 cycles | 4 | cebb73a, bench (workload) |
 | Table address map | 1024-deep map unchanged | read-back at the unchanged addresses | cebb73a, bench (tables) |
 | Instances | about 110,000 | 100,501 logic cells, 109,327 with buffers (CANDIDATES 24) | 271fea7, R01 |
-| Core clock, slow corner | 7.861 ns | placed WNS +0.228 ns, TNS 0 (ideal clocks); after the clock tree -0.054 ns | 9d3a202, R03 and R04 |
-| Hold, fast corner | met | -0.24 ns after the clock tree, on SRAM inputs | 9d3a202, R04 |
-| Starting utilization | 56 % | 56.2 % placed, engine regions 57 to 61 % | 9d3a202, R03 |
-| SRAM clock early branch | about 0.3 ns | 0.24 to 0.31 ns at the slow corner | 9b95ecc, R04 |
+| Core clock, slow corner | 7.861 ns | placed WNS +0.109 ns (ideal clocks); +0.261 ns after the clock tree, TNS 0 | 9b487ed, R05 and R06 |
+| Hold, fast and slow corners | met | +0.083 ns at fast, +0.116 ns at slow after the clock tree | 9b487ed, R06 |
+| Starting utilization | 56 % | 56.2 % placed, engine regions 57 to 61 % | 9b487ed, R05 |
+| SRAM clock early branch | about 0.3 ns | 0.30 ns at the slow corner | 9b487ed, R06 |
 | Static IR drop | 3 % per rail | not measured | |
-| Routing | Metal1 to Metal5, no overflow | global route overflows by 9,058 tracks | 9d3a202, R03 |
-| Sign-off | SIGNOFF PASS | not run on a routed layout; early run on the placed DEF passes lock, sdc, constrained and exceptions; gatesim, crossings and structure pass on the placed netlist | 47d07b8, R02 |
+| Routing | Metal1 to Metal5, no overflow | global route overflows by 416 tracks, no edge short of tracks | 9b487ed, R05 |
+| Sign-off | SIGNOFF PASS | not run on a routed layout; early run on the placed DEF passes lock, sdc, constrained and exceptions; gatesim, crossings, structure, placement, macros and grid pass on the placed layout | 47d07b8 and 499b5bd |
 
 Closed:
 
@@ -46,19 +46,22 @@ Closed:
   98.95 % of lines and 98.69 % of branches, mutants 29 of 30 and 19 of 20 in
   control logic.
 - Equivalence of the synthesized netlist with the RTL.
-- Placed timing at the slow corner with scan flops, clock gates, 5 % OCV and the
-  specification's uncertainty.
+- Placed and post-tree timing at both corners with scan flops, clock gates,
+  5 % OCV and the specification's uncertainty.
 - Scan: 16 chains stitched by location (15 of 1,380 or 1,381 `clk_core`
   flops, one of 94 `hclk` flops), shifted through in simulation.
 - Own checks: floorplan and scan targets, scan shift, four-state reset check,
-  each seen to fail on a planted fault.
+  clock report, each failing on a missing input and seen to fail on a planted
+  fault.
 
 Open:
 
-- Global-route overflow at the input strip corner and in the top row.
-- Hold into the SRAM inputs after the clock tree, where repair finds no room.
-- Detailed routing, antenna repair, GDS, IR drop, DRC and LVS, and a whole
-  sign-off run in both modes at every corner.
+- Global-route overflow of 416 tracks at the mouths of the lower SRAM row's
+  middle and east channels and in R1.
+- Detailed routing, antenna repair, GDS, IR drop, DRC and LVS, the hand-off
+  views, and a whole sign-off run in both modes at every corner.
+- RTL freeze, equivalence of the routed netlist, and CI through detailed
+  routing.
 
 ## Documents
 
