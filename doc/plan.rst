@@ -302,8 +302,8 @@ a reset. In ``shift`` the synchronizer passes the pin. ``hresetn`` resets
 ``ahb_slave`` directly, and its release is timed against ``hclk`` within the AHB
 input budget, so the slave takes a transfer in the first cycle after the reset.
 
-The block is signed off as one flat level, so flat timing across a hierarchy
-does not apply and the IR-drop limit of the specification is the block's own.
+The block is signed off as one flat level with no hardened partitions, so flat
+timing across a hierarchy does not apply.
 
 The SRAM clock pins hang on an early branch of the ``clk_core`` tree, about
 0.3 ns ahead of the engine flops, which buys back read-path margin and reduces
