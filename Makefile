@@ -24,7 +24,7 @@ FLOW_COMMON  := flow/settings.tcl flow/procs.tcl
 KIT_STAMP    := $(BUILD)/platform/.kit_setup
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan scan grid place groute check check-selftest early equiv function test clean FORCE
+.PHONY: all platform synth floorplan scan grid place groute check check-selftest early layout-checks equiv function test clean FORCE
 
 all: place
 
@@ -151,6 +151,10 @@ early: $(BUILD)/place/$(DESIGN).odb
 equiv: $(NETLIST)
 	$(call equivalence,$(NETLIST),$(BUILD)/equiv)
 
+# Placement, macros, grid, structure and crossings of the placed layout
+layout-checks: $(BUILD)/place/$(DESIGN).odb
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only placement,macros,grid,structure,crossings -D stage=place --out $(BUILD)/signoff_layout
+
 # RTL, testbench, coverage and mutants
 function:
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
@@ -160,7 +164,7 @@ function:
 # ============================================================================
 
 # Everything that CI runs, in order, from an empty build folder
-test: function candidates candidates-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early equiv
+test: function candidates candidates-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv
 
 # ============================================================================
 # Scan and reset checks

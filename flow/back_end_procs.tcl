@@ -270,10 +270,10 @@ proc pad_hold {patterns margin locate} {
         set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
         if {[llength $loads] == [llength $pad_pins]} {
             set buffer [insert_buffer -buffer_cell $cell -net $net -location $location \
-                            -buffer_name hold_pad -net_name hold_pad]
+                            -buffer_name hold_pad -net_name hold_pad_net]
         } else {
             set buffer [insert_buffer -buffer_cell $cell -load_pins $pad_pins -location $location \
-                            -buffer_name hold_pad -net_name hold_pad]
+                            -buffer_name hold_pad -net_name hold_pad_net]
         }
         lappend added $buffer
     }

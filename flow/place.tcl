@@ -138,7 +138,7 @@ proc buffer_by_tiles {loads tile master prefix} {
     dict for {key members} $groups {
         set name ${prefix}_$index
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         set sum_x 0
         set sum_y 0
         foreach member $members {
