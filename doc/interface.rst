@@ -112,8 +112,8 @@ handshake. The slave holds address, data and direction in registers, raises a
 request and keeps HREADYOUT low. The core performs the access once, returns read
 data in a register and raises the acknowledge. The slave completes the transfer
 when it sees the acknowledge, then drops the request. The next request waits for
-the acknowledge to fall. A register access takes about 6 ``hclk`` cycles and a
-table access up to 7.
+the acknowledge to fall. The time an access takes is set by the two
+synchronizers and is not a fixed number of cycles.
 
 A table access uses a core cycle in which the engine does not read that bank.
 The engine has priority, so an access waits at most two core cycles and never
