@@ -218,7 +218,7 @@ map of the earlier plan is kept, so existing table images load unchanged.
 The die is a 4:3 bounding box less a north-east notch of a third of its width
 and 40 % of its height, which is left for the link receiver. It is sized so
 that the block as first placed fills 56 % of the core. That block covers
-4.14 mm2: 1.80 mm2 of SRAMs (12 x 784.48 x 191.34 um) and 2.34 mm2 of standard
+4.14 mm2 (runs R02 and R03): 1.80 mm2 of SRAMs (12 x 784.48 x 191.34 um) and 2.34 mm2 of standard
 cells, which is more than the 2.0 mm2 of the first estimate because of the
 20,775 flops, their scan versions and the repair buffers (section 8.3). An
 L-shaped core of 0.8667 W H at 56 % needs W H = 8.53 mm2, so the bounding box
