@@ -24,7 +24,36 @@ mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/drizzly_ptd.v"
+# REMOVE_PORTS names outputs that the layout drives and the RTL ties off,
+# such as the stitched scan outputs: they become wires in a copy of the
+# netlist and leave the reference
+remove_ports=()
+if [[ -n ${REMOVE_PORTS:-} ]]; then
+    read -r -a removed <<< "$REMOVE_PORTS"
+    python3 - "$netlist" "$work/in/drizzly_ptd.v" "${removed[@]}" <<'PY'
+import re, sys
+source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+for port in ports:
+    declaration = re.compile(r'^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)' + re.escape(port) + r'\s*;', re.M)
+    text, found = declaration.subn(r'\1wire\2' + port + ';', text, count=1)
+    if found != 1:
+        sys.exit(f'equiv.sh: no output declaration of {port} in {source}')
+    header = re.compile(r'(module\s+drizzly_ptd\s*\()(.*?)(\)\s*;)', re.S)
+    match = header.search(text)
+    names = [name.strip() for name in match.group(2).split(',')]
+    if port not in names:
+        sys.exit(f'equiv.sh: {port} is not in the port list of {source}')
+    names.remove(port)
+    text = text[:match.start(2)] + ', '.join(names) + text[match.end(2):]
+open(target, 'w').write(text)
+PY
+    for port in "${removed[@]}"; do
+        remove_ports+=(--remove-port "$port")
+    done
+else
+    cp "$netlist" "$work/in/drizzly_ptd.v"
+fi
 if [[ -d $stages ]]; then
     cp -r "$stages" "$work/in/stages"
 fi
@@ -34,7 +63,7 @@ parameters=()
 if [[ -n ${CANDIDATES:-} ]]; then
     parameters=(-G "CANDIDATES=$CANDIDATES")
 fi
-"${SYNTH:-gatesyn}" ref --top drizzly_ptd --lib "$stdcell_lib" --lib "$sram_lib" "${parameters[@]}" \
+"${SYNTH:-gatesyn}" ref --top drizzly_ptd --lib "$stdcell_lib" --lib "$sram_lib" "${parameters[@]}" "${remove_ports[@]}" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl_files[@]}"
 
 # An x written in the RTL may take any value in the netlist.
