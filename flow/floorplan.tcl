@@ -365,14 +365,16 @@ foreach {edge first last names} $pin_rows {
     set count [llength $ports]
     set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0}]
     set index 0
+    set inset [expr {[string match notch_* $edge] ? $notch_pin_inset : 0.0}]
+    set offset [expr {$inward * ($inset + $pin_depth / 2)}]
     foreach port $ports {
         set along [expr {$first + $index * $step}]
         if {$y0 == $y1} {
-            set location [list [snap $along $pitch_x] [expr {$y0 + $inward * $pin_depth / 2}]]
+            set location [list [snap $along $pitch_x] [expr {$y0 + $offset}]]
             place_pin -pin_name $port -layer $pin_layer_horizontal_edge \
                 -location $location -pin_size [list 0.2 $pin_depth]
         } else {
-            set location [list [expr {$x0 + $inward * $pin_depth / 2}] [snap $along $pitch_y]]
+            set location [list [expr {$x0 + $offset}] [snap $along $pitch_y]]
             place_pin -pin_name $port -layer $pin_layer_vertical_edge \
                 -location $location -pin_size [list $pin_depth 0.2]
         }

@@ -159,6 +159,11 @@ set pin_layer_horizontal_edge Metal2
 set pin_layer_vertical_edge   Metal3
 set pin_depth      1.0
 
+# The router takes the notch for an obstruction, so a pin that touches the
+# notch's edges shorts to it. Pins there stand back by the least spacing of
+# Metal2 and Metal3.
+set notch_pin_inset 0.21
+
 # Each entry: edge, first and last position along it, ports in order
 set pin_rows {
     notch_south  2259.60  2805.00  {seg_data[0:219]}
