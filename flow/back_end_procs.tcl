@@ -280,3 +280,98 @@ proc pad_hold {patterns margin locate} {
     puts "nets missing hold: [dict size $missing], padded [llength $added], left to repair $skipped"
     return $added
 }
+
+# ============================================================================
+# Antenna diodes
+# ============================================================================
+
+# The SRAM abstract carries no antenna values either, so a wire into an SRAM
+# input, or a wire from an SRAM output to a gate, could break the rule unseen.
+# Each SRAM input net gets a diode across from its pin, and each gate that an
+# SRAM output drives gets one beside its input. Tied pins are left out.
+# Returns the SRAM input pins, by net, whose net has no diode.
+proc add_sram_diodes {} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster $::antenna_diode]
+    set ::row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            # A tied pin has its tie cell's diffusion, or that of a buffer
+            # behind it, a short wire away
+            set driver [driver_of [lindex [tree_root $net] 0]]
+            if {$driver ne "NULL" && [string match *tie* [[$driver getMaster] getName]]} {
+                continue
+            }
+            set sites {}
+            if {[$iterm isInputSignal]} {
+                if {![has_diode $net]} {
+                    set sites [list [pad_location $iterm]]
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[$load getInst] isBlock] && [[[$load getInst] getMaster] getName] ne $::antenna_diode} {
+                        lappend sites [pin_location $load]
+                    }
+                }
+                if {[has_diode $net]} {
+                    set sites {}
+                }
+            }
+            # The read data nets are kept from buffering, which also bars new
+            # connections: the mark is lifted for the diodes and set again
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            foreach site $sites {
+                lassign [point_in_fences {*}$site] fence_x fence_y
+                set diode [odb::dbInst_create $block $diode_master sram_diode_[$net getId]_$added]
+                [$diode findITerm A] connect $net
+                $diode setLocation [dbu $fence_x] [dbu $fence_y]
+                $diode setPlacementStatus PLACED
+                incr added
+            }
+            $net setDoNotTouch $kept
+        }
+    }
+    return $added
+}
+
+proc has_diode {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# SRAM input pins, not tied, whose net holds no diode
+proc sram_pins_without_diode {} {
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set driver [driver_of [lindex [tree_root $net] 0]]
+            if {$driver ne "NULL" && [string match *tie* [[$driver getMaster] getName]]} {
+                continue
+            }
+            if {![has_diode $net]} {
+                lappend missing "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $missing
+}

@@ -80,6 +80,10 @@ set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
 set antenna_rounds     3
 
+# Rounds of repair on extracted routes, and the hold margin kept there
+set routed_rounds      3
+set routed_hold_margin 0.05
+
 # ============================================================================
 # Finish
 # ============================================================================

@@ -20,7 +20,7 @@ file mkdir $report_dir
 set_groute_adjustments
 
 # The stage records the congestion it finds, so a route with overflow is kept
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -keep_to_tracks \
     -congestion_report_file $report_dir/congestion.rpt
 
 save_stage groute
