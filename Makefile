@@ -24,7 +24,7 @@ FLOW_COMMON  := flow/settings.tcl flow/procs.tcl
 KIT_STAMP    := $(BUILD)/platform/.kit_setup
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan scan grid place groute check check-selftest early layout-checks equiv function test clean FORCE
+.PHONY: all platform synth floorplan scan grid place groute check check-selftest early layout-checks equiv equiv-routed function test clean FORCE
 
 all: place
 
@@ -150,6 +150,11 @@ early: $(BUILD)/place/$(DESIGN).odb
 # Synthesized netlist against the RTL
 equiv: $(NETLIST)
 	$(call equivalence,$(NETLIST),$(BUILD)/equiv)
+
+# Routed netlist against the RTL, scan held off and the stitched scan outputs
+# left out, since the RTL ties them low
+equiv-routed: $(BUILD)/final/$(DESIGN).odb
+	REMOVE_PORTS=scan_out $(call equivalence,$(BUILD)/final/$(DESIGN).v,$(BUILD)/equiv_routed)
 
 # Placement, macros, grid, structure and crossings of the placed layout
 layout-checks: $(BUILD)/place/$(DESIGN).odb

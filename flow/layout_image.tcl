@@ -40,9 +40,26 @@ proc draw_congestion {report path} {
     save_image -resolution 2.0 $path
 }
 
+# Placement: share of each 20 um tile that cells fill, over the outline
+proc draw_density {path} {
+    gui::fit
+    gui::set_display_controls "*"                          visible false
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_display_controls "Misc/Scale bar"             visible true
+    gui::set_heatmap Placement GridX 20
+    gui::set_heatmap Placement GridY 20
+    gui::set_heatmap Placement ShowLegend 1
+    gui::set_heatmap Placement rebuild
+    gui::dump_heatmap Placement [file rootname $path].csv
+    save_image -resolution 2.0 $path
+}
+
 set congestion $build_dir/$stage/congestion.rpt
 if {[file exists $congestion]} {
     gui::show [list draw_congestion $congestion $build_dir/$stage/congestion.png] false
 } else {
     gui::show [list draw_layout $build_dir/$stage/layout.png] false
+}
+if {$stage eq "place"} {
+    gui::show [list draw_density $build_dir/$stage/density.png] false
 }

@@ -35,6 +35,15 @@ sdc  = ["constraints/drizzly_ptd_shift.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's main rules. The extra rules are left out as at a release, which
+# leaves them out for any block of over 10,000 cells.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
