@@ -32,7 +32,7 @@ set sram_tap_reach     800.0
 # Each SRAM clock pin gets a buffer of its own. Taps are ranked by their
 # arrival plus the buffer and wire delays below (ns and ns/um at the slow
 # corner), and the first few are tried.
-set sram_clock_buffer  sg13g2_buf_4
+set sram_clock_buffer  sg13g2_buf_8
 set sram_buffer_delay  0.12
 set sram_wire_delay    0.00020
 set sram_tap_tries     16
@@ -83,6 +83,19 @@ set antenna_rounds     3
 # Rounds of repair on extracted routes, and the hold margin kept there
 set routed_rounds      3
 set routed_hold_margin 0.05
+
+# ============================================================================
+# ECO on sign-off parasitics
+# ============================================================================
+
+# One SPEF a corner from the sign-off command's extraction, and the margins
+# that the repair keeps on them
+set eco_spef_files {
+    slow slow_1p08V_125C.spef
+    fast fast_1p32V_m40C.spef
+}
+set eco_setup_margin   0.03
+set eco_hold_margin    0.05
 
 # ============================================================================
 # Finish

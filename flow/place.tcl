@@ -81,6 +81,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     create_blockage -region [list $x0 $band_y0 $x1 $band_y1] -max_density $pin_edge_density
 }
 
+# Every port gets a buffer of its own, as an integrator expects of a hard
+# block: the outside wire then sees one known load or driver. Clock inputs
+# are left out; the scan_en buffer is taken into the tree built below.
+buffer_ports -inputs -outputs
+
 # The placer judges room for wires by the capacities that global routing
 # will have
 set_groute_adjustments
