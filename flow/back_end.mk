@@ -12,7 +12,7 @@ VIEW_CORNERS    := slow fast
 FINAL_VIEWS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib)
 
-.PHONY: cts clock-report route finish gds views
+.PHONY: cts clock-report route eco finish gds views
 
 # ============================================================================
 # Clock tree
@@ -45,6 +45,24 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call layout_stage,flow/route.tcl,$(@D)/route.log)
 
 # ============================================================================
+# ECO on sign-off parasitics
+# ============================================================================
+
+# The sign-off command's extraction of the routed layout, one SPEF a corner
+ECO_RC := $(BUILD)/eco_rc
+
+$(ECO_RC)/parasitics/slow_1p08V_125C.spef: $(BUILD)/route/$(DESIGN).odb
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics -D stage=route --out $(ECO_RC)
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(ECO_RC)/parasitics/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(BUILD)/route/inputs.sha flow/eco.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	ECO_SPEF_DIR=$(abspath $(ECO_RC))/parasitics $(call layout_stage,flow/eco.tcl,$(@D)/eco.log)
+
+# ============================================================================
 # Finish
 # ============================================================================
 
@@ -52,8 +70,8 @@ finish: $(FINAL_VIEWS)
 gds:    $(BUILD)/final/$(DESIGN).gds
 views:  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib)
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/route/inputs.sha flow/finish.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/eco/inputs.sha flow/finish.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call layout_stage,flow/finish.tcl,$(@D)/finish.log)
