@@ -349,16 +349,18 @@ foreach bterm [$block getBTerms] {
         continue
     }
     lassign [dict get $edges $edge] ex0 ey0 ex1 ey1
+    # Pins on the notch's edges stand back from it by the set inset
+    set inset [expr {[string match notch_* $edge] ? $notch_pin_inset : 0.0}]
     foreach pin $pins {
         foreach shape [$pin getBoxes] {
             lassign [box_microns $shape] x0 y0 x1 y1
             set cx [expr {($x0 + $x1) / 2}]
             set cy [expr {($y0 + $y1) / 2}]
             if {$ey0 == $ey1} {
-                set on_edge [expr {(abs($y0 - $ey0) < 0.01 || abs($y1 - $ey0) < 0.01)
+                set on_edge [expr {(abs(abs($y0 - $ey0) - $inset) < 0.01 || abs(abs($y1 - $ey0) - $inset) < 0.01)
                                    && $cx >= $ex0 && $cx <= $ex1}]
             } else {
-                set on_edge [expr {(abs($x0 - $ex0) < 0.01 || abs($x1 - $ex0) < 0.01)
+                set on_edge [expr {(abs(abs($x0 - $ex0) - $inset) < 0.01 || abs(abs($x1 - $ex0) - $inset) < 0.01)
                                    && $cy >= $ey0 && $cy <= $ey1}]
             }
             if {$on_edge && $edge eq "south"} {
