@@ -165,11 +165,40 @@ function:
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # ============================================================================
+# Routed layout
+# ============================================================================
+
+# Sign-off checks of the routed layout short of the decks, power and the
+# netlist checks: placement, macros, grid, router rules with opens and
+# shorts, antennas, constraints and slack in both modes at every corner. An
+# item that fails and is not in signoff/pending fails the target.
+ROUTE_CHECKS := placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical,clocks,parasitics,corners
+
+route-checks: $(BUILD)/final/$(DESIGN).gds
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
+
+# Four-state reset check of the routed netlist
+reset-x-final: $(BUILD)/final/$(DESIGN).odb
+	python3 tests/reset_x/run_reset_x.py --netlist $(BUILD)/final/$(DESIGN).v --out $(BUILD)/reset_x_final
+
+# Clock report of the routed design
+clock-report-final: $(BUILD)/final/$(DESIGN).odb
+	$(MAKE) clock-report CLOCK_STAGE=eco
+
+# The whole sign-off run on the routed layout, after the own checks that it
+# does not make. SIGNOFF_FLAGS takes --record once the figures move.
+signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final scan-shift equiv-routed
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
+
+.PHONY: route-checks reset-x-final clock-report-final signoff
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
 # Everything that CI runs, in order, from an empty build folder
-test: function candidates candidates-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv
+test: function candidates candidates-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
+      gds route-checks equiv-routed reset-x-final clock-report-final
 
 # ============================================================================
 # Scan and reset checks

@@ -381,3 +381,13 @@ is 50 % of the core at the floorplan. The scan flops (64 um2 in place of 49 um2)
 add about 0.30 mm2 when they are swapped in after the floorplan, and placement
 and repair bring the block to 4.14 mm2, the 56 % from which the outline of
 section 5.1 is derived.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 4f4d5df, its last change, which returned table
+reads on one 32-bit bus. The first full pass to a routed layout (run R07)
+called for no further RTL change: its setup misses lie on long ring-link and
+lane wires, which the layout's repair closes. A later change to ``rtl/`` needs
+a reason from a report, a review finding or a failing test, named in its
+commit message.
