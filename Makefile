@@ -177,20 +177,26 @@ ROUTE_CHECKS := placement,macros,grid,routing,antenna,sdc,constrained,exceptions
 route-checks: $(BUILD)/final/$(DESIGN).gds
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
 
+# SRAM read path and input hold of the final layout on the sign-off
+# parasitics that route-checks extracted
+sram-timing: $(BUILD)/final/$(DESIGN).odb
+	SRAM_STAGE=final SRAM_SPEF_DIR=$(BUILD_DIR)/signoff_route/parasitics \
+	    $(call layout_stage,flow/sram_timing.tcl,$(BUILD)/final/sram_timing.log)
+
 # Four-state reset check of the routed netlist
 reset-x-final: $(BUILD)/final/$(DESIGN).odb
 	python3 tests/reset_x/run_reset_x.py --netlist $(BUILD)/final/$(DESIGN).v --out $(BUILD)/reset_x_final
 
 # Clock report of the routed design
 clock-report-final: $(BUILD)/final/$(DESIGN).odb
-	$(MAKE) clock-report CLOCK_STAGE=eco
+	$(MAKE) clock-report CLOCK_STAGE=eco2
 
 # The whole sign-off run on the routed layout, after the own checks that it
 # does not make. SIGNOFF_FLAGS takes --record once the figures move.
 signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final scan-shift equiv-routed
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
 
-.PHONY: route-checks reset-x-final clock-report-final signoff
+.PHONY: route-checks sram-timing reset-x-final clock-report-final signoff
 
 # ============================================================================
 # Continuous integration
@@ -198,7 +204,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final sca
 
 # Everything that CI runs, in order, from an empty build folder
 test: function candidates candidates-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
-      gds route-checks equiv-routed reset-x-final clock-report-final
+      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final
 
 # ============================================================================
 # Scan and reset checks

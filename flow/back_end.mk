@@ -7,12 +7,13 @@
 
 BACK_END_COMMON := flow/back_end_settings.tcl flow/back_end_procs.tcl $(FLOW_COMMON)
 KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
+KLAYOUT         ?= klayout
 VIEW_CORNERS    := slow fast
 
 FINAL_VIEWS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib)
 
-.PHONY: cts clock-report route eco finish gds views
+.PHONY: cts clock-report route eco finish gds views picture
 
 # ============================================================================
 # Clock tree
@@ -48,19 +49,32 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 # ECO on sign-off parasitics
 # ============================================================================
 
-# The sign-off command's extraction of the routed layout, one SPEF a corner
-ECO_RC := $(BUILD)/eco_rc
+# The sign-off command's extraction of a routed stage, one SPEF a corner
+# $(call signoff_rc,STAGE,FOLDER)
+define signoff_rc
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics -D stage=$(1) --out $(2)
+endef
 
-$(ECO_RC)/parasitics/slow_1p08V_125C.spef: $(BUILD)/route/$(DESIGN).odb
-	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics -D stage=route --out $(ECO_RC)
+# Two rounds: the second repairs what the first round's new wires missed
+$(BUILD)/eco_rc/parasitics/slow_1p08V_125C.spef: $(BUILD)/route/$(DESIGN).odb
+	$(call signoff_rc,route,$(BUILD)/eco_rc)
 
-eco: $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/eco2_rc/parasitics/slow_1p08V_125C.spef: $(BUILD)/eco/$(DESIGN).odb
+	$(call signoff_rc,eco,$(BUILD)/eco2_rc)
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(ECO_RC)/parasitics/slow_1p08V_125C.spef FORCE
+eco: $(BUILD)/eco2/$(DESIGN).odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(BUILD)/eco_rc/parasitics/slow_1p08V_125C.spef FORCE
 	$(call stamp,$(BUILD)/route/inputs.sha flow/eco.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	ECO_SPEF_DIR=$(abspath $(ECO_RC))/parasitics $(call layout_stage,flow/eco.tcl,$(@D)/eco.log)
+	ECO_FROM=route ECO_TO=eco ECO_SPEF_DIR=$(BUILD_DIR)/eco_rc/parasitics $(call layout_stage,flow/eco.tcl,$(@D)/eco.log)
+
+$(BUILD)/eco2/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco2_rc/parasitics/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(BUILD)/eco/inputs.sha flow/eco.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(BUILD)/eco2/$(DESIGN).odb: $(BUILD)/eco2/inputs.sha
+	ECO_FROM=eco ECO_TO=eco2 ECO_SPEF_DIR=$(BUILD_DIR)/eco2_rc/parasitics $(call layout_stage,flow/eco.tcl,$(@D)/eco.log)
 
 # ============================================================================
 # Finish
@@ -70,8 +84,8 @@ finish: $(FINAL_VIEWS)
 gds:    $(BUILD)/final/$(DESIGN).gds
 views:  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib)
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/eco/inputs.sha flow/finish.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco2/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/eco2/inputs.sha flow/finish.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call layout_stage,flow/finish.tcl,$(@D)/finish.log)
@@ -89,6 +103,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 	    --gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	    --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	    --out $@ > $(@D)/gds_merge.log 2>&1
+
+# Picture of the routed layout
+picture: $(BUILD)/final/layout.png
+
+$(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).gds flow/gds_image.py
+	$(KLAYOUT) -zz -r flow/gds_image.py -rd gds=$(BUILD_DIR)/final/$(DESIGN).gds \
+	    -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$(BUILD_DIR)/final/layout.png > $(@D)/gds_image.log 2>&1
 
 # One session a corner, with the test pins held as sign-off holds them
 $(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/timing_view.tcl

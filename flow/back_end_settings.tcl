@@ -94,7 +94,7 @@ set eco_spef_files {
     slow slow_1p08V_125C.spef
     fast fast_1p32V_m40C.spef
 }
-set eco_setup_margin   0.03
+set eco_setup_margin   0.10
 set eco_hold_margin    0.05
 
 # ============================================================================

@@ -394,7 +394,10 @@ set max_layer [$block getMaxRoutingLayer]
 result layers:database [expr {$max_layer > 0 && $max_layer <= $top_level}] \
     "highest signal routing level $max_layer, $top_signal_layer is $top_level"
 
+# Routed wires are read shape by shape where the database offers it; where
+# it does not, the item fails rather than pass unread
 set high_wires 0
+set unread_wires 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -403,15 +406,23 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
+    if {[catch {$wire getShapes} shapes]} {
+        incr unread_wires
+        continue
+    }
+    foreach shape $shapes {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
             incr high_wires
             break
         }
     }
 }
-result layers:pins_and_wires [expr {![llength $high_pins] && $high_wires == 0}] \
-    "[llength $high_pins] pins and $high_wires nets above $top_signal_layer"
+if {$unread_wires} {
+    result layers:pins_and_wires false "$unread_wires routed nets whose wire shapes this session cannot read"
+} else {
+    result layers:pins_and_wires [expr {![llength $high_pins] && $high_wires == 0}] \
+        "[llength $high_pins] pins and $high_wires nets above $top_signal_layer"
+}
 
 set free_layer TopMetal2
 set free_shapes 0

@@ -8,7 +8,10 @@
 # the fast one. This stage reads the sign-off command's parasitics of the
 # routed layout (ECO_SPEF_DIR, one SPEF a corner), repairs setup, hold and the
 # slew and load limits on them, places and routes what changed, and mends
-# antennas. Wires of untouched nets stay.
+# antennas. Wires of untouched nets stay. Nets that a round lays anew are
+# timed on estimates, which read the first round's new paths up to 0.8 ns
+# better than sign-off did, so a second round repeats the stage on the first
+# one's result (ECO_FROM, ECO_TO).
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/procs.tcl
@@ -16,9 +19,11 @@ source [file dirname [info script]]/back_end_settings.tcl
 source [file dirname [info script]]/back_end_procs.tcl
 set_thread_count $route_threads
 
-open_corner_stage route
+set from_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set to_stage   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+open_corner_stage $from_stage
 
-set report_dir $build_dir/eco
+set report_dir $build_dir/$to_stage
 file mkdir $report_dir
 set block [ord::get_db_block]
 
@@ -35,6 +40,49 @@ foreach {corner file} $eco_spef_files {
     read_spef -corner $corner $spef
 }
 report_corner_slack signoff_rc
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# An input port that meets logic with no buffer gets one beside its pin. The
+# scan inputs had no loads when the ports were buffered, and scan stitching
+# joined five of them straight to their first flops.
+set port_buffer_cell sg13g2_buf_2
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+global_route -start_incremental
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}
+            || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![is_repeater $inst] && [[$inst getMaster] getName] ne $antenna_diode} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set location [point_in_fences [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                  [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location $location \
+        -buffer_name port_buffer -net_name port_buffer_net
+    incr port_buffers
+}
+detailed_placement
+global_route -end_incremental
+puts "input ports given a buffer: $port_buffers"
 
 # ============================================================================
 # Repair
@@ -83,7 +131,7 @@ detailed_route -check_only -output_drc $report_dir/drc_check.rpt -verbose 0
 set drc_violations [count_markers $report_dir/drc_check.rpt]
 puts "eco result: antenna violations $antenna_violations, router DRC violations $drc_violations, SRAM inputs without diode [llength $undiode]"
 
-save_stage eco
+save_stage $to_stage
 
 # ============================================================================
 # Reports

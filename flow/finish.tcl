@@ -8,7 +8,7 @@ source [file dirname [info script]]/back_end_settings.tcl
 source [file dirname [info script]]/back_end_procs.tcl
 set_thread_count $::env(THREADS)
 
-open_corner_stage eco
+open_corner_stage eco2
 
 set final_dir $build_dir/final
 file mkdir $final_dir
