@@ -23,7 +23,7 @@ The findings are listed below.
 ID      Severity  Failing case                                    Fix                                             Covered by
 ======  ========  ==============================================  ==============================================  ==================================
 DR-1    serious   Metal1 rails and Metal5 straps both run         Metal1 rails join vertical TopMetal1 straps     sign-off grid and ir checks on the
-                  horizontally, so a rail between two straps      through via stacks at every crossing. Metal5    first routed layout (not run yet)
+                  horizontally, so a rail between two straps      through via stacks at every crossing. Metal5    routed layout (R07a, R07b)
                   never reaches the grid.                         straps run only over the SRAMs and tie up to
                                                                   TopMetal1.
 DR-2    serious   Dphi taken as outer minus inner, the reverse    Dphi = phi_seed - (phi_outer + offset), track   ``band``
@@ -36,7 +36,7 @@ DR-4    serious   A configuration snapshot reloaded at edge 6     RATIO and TOL 
                   while slot 3 still matches, so a TOL change     edge 2 (see DR-20).
                   reaches 6 of the previous frame's 24 seeds.
 DR-5    serious   With ``hresetn`` through a synchronizer, a      ``hresetn`` resets the slave directly, and its  ``ahb_reset``; recovery and
-                  write in the first cycle after reset is         release is timed against ``hclk``.              removal in sign-off (not run yet)
+                  write in the first cycle after reset is         release is timed against ``hclk``.              removal in sign-off slack (R07)
                   answered OKAY by a slave still in reset.
 DR-6    serious   A core reset between a read's acknowledge and   Read data register without reset, core-ready    ``core_reset``
                   its sampling in ``hclk`` leaves a stale         rises only after the request is seen low, an
@@ -48,15 +48,18 @@ DR-8    serious   An ``hresetn`` pulse during a table read lets   No request is 
                   with old data.                                  cycles.
 DR-9    serious   A core reset 0.4 ns after a table write edge    Registers driving macro inputs have no          floorplan and scan target check
                   clears the grant, so A_ADDR moves inside its    asynchronous reset. Enables are cleared         (``make check``), seen to fail on a
-                  hold window and another row is written.         synchronously.                                  planted reset pin
+                  hold window and another row is written.         synchronously.                                  planted reset pin; its DR-9 item on
+                                                                                                                  the routed netlist (R07)
 DR-10   serious   The plan gave 12 cycles of latency where 14     Exactly 14 cycles, with a bank-select stage     assertion on every frame in every
                   are fixed.                                      (WS) and a third rank stage (R3).               run, goal ``bench_latency_cycles``
 DR-11   minor     The read-path budget used too small a setup     Budget restated (0.61 ns left), hold delay      placed timing of the read path at
-                  time and ignored the hold of about 1 ns on      cells counted in the area.                      the slow corner (runs/)
-                  1,700 SRAM inputs.
+                  time and ignored the hold of about 1 ns on      cells counted in the area.                      the slow corner (R02); read path
+                  1,700 SRAM inputs.                                                                              and SRAM-input hold on sign-off
+                                                                                                                  parasitics at both corners
+                                                                                                                  (``make sram-timing``, R07)
 DR-12   minor     Engine regions started near 58 % and reached    Rows rederived with a 10 um halo, engine        floorplan check of macro overlap
                   68 % after the tree, while the input hub was    regions 0.59 to 0.64 mm2, the hub reduced to a  and region utilization; placement
-                  a third full.                                   strip along the notch.                          density picture (runs/)
+                  a third full.                                   strip along the notch.                          density map (R07)
 DR-13   minor     After a core reset the configuration is         No output until processing is enabled and a     ``core_reset``
                   disabled, yet an output was promised 12 cycles  frame is then taken.
                   after the first frame.
@@ -75,7 +78,7 @@ DR-18   serious   With fewer than 24 candidates and fixed edge    The neighbours
                   left neighbour (phi 2047) is never paired,      left neighbour and the lowest-numbered of the
                   and no fixed packing serves both sides.         right.
 DR-19   serious   A core reset during a table write clears the    The core reset is asserted and released         reset synchronizer structure
-                  request and arbiter state asynchronously, so    synchronously, so every register feeding the    (sign-off crossings, not run yet),
+                  request and arbiter state asynchronously, so    synchronously, so every register feeding the    (sign-off crossings, R07),
                   A_MEN and A_WEN can capture 1 while A_ADDR      macro input registers changes only at clock     ``core_reset``
                   bits capture another row.                       edges.
 DR-20   serious   D and tol registered per slot at IS (edges 3    RATIO and TOL are captured once per frame at    ``config``

@@ -251,3 +251,38 @@ Some behaviour is not reached by the runs, or cannot be seen at the ports.
 * Whether an AHB reset really catches a late acknowledge depends on the
   crossing delay. The run prints, for each pulse, whether the interrupted read
   was still open.
+
+6. Netlists and CI
+==================
+
+The bench also runs on the netlists: the sign-off command's gatesim check runs
+it on the synthesized and on the final routed netlist (R07). The own checks
+below run on the netlists and layouts of the flow; each fails on a missing
+input or report line, and each was seen to fail once on a planted fault.
+
+=====================  =======================================================  ============================
+Command                What it checks                                           Seen to fail on
+=====================  =======================================================  ============================
+``make reset-x``,      four-state simulation of the synthesized and the         a control flop with its
+``reset-x-final``      routed netlist: no control output unknown after the      reset cut (trk_valid)
+                       core reset and after the AHB reset
+``make scan-shift``    a pattern shifted through all 16 chains of the placed    chain 7 cut
+                       netlist and checked at ``scan_out``
+``make check``         utilization of the L-shaped core and of each region,     a rotated SRAM, an SRAM
+                       SRAM places, keep-outs, pins, scan flops, the DR-9 rule  input register on a reset
+``make clock-report``  insertion delay and skew by register group, SRAM         a late SRAM branch
+                       clock lead at both corners                               (banks 7 and 8, R07)
+``make sram-timing``   read path and SRAM-input hold on sign-off parasitics     missing parasitics
+``make equiv``,        the synthesized and the routed netlist proved equal to   the routed netlist with its
+``equiv-routed``       the RTL                                                  nand2_1 cells made nor2_1
+=====================  =======================================================  ============================
+
+CI (``.ci/run``, which runs ``make test``) starts from an empty build folder
+and runs the bench with coverage and mutants, the runs at other
+``CANDIDATES`` values, every check above with its self-test where it has one,
+the flow through detailed routing, the ECO and the GDS merge, and the sign-off
+checks of the routed layout short of the decks and power
+(``make route-checks``). An item that fails there and is not listed in
+signoff/pending fails CI. Coverage is judged in CI by the sign-off
+command's coverage check (90 % of lines and branches; the bench reaches
+98.95 % and 98.69 %).

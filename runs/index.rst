@@ -23,9 +23,17 @@ R04    9b95ecc   cts         -0.718      -1.8        -0.217     --        --    
 R05a   862228c   groute      +0.165      0           --         8,236     --     --           r05
 R05b   9b487ed   groute      +0.109      0           --         416       --     --           r05
 R06    9b487ed   cts         +0.261      0           +0.083     --        --     --           r06
+R07-1  8b6f13d   route       +0.043      0           +0.053     --        0      --           r07
+R07a   673a0c4   sign-off    -0.621      -3.08       +0.066     --        0      2.501        r07
+R07b   7ad524c   sign-off    -0.498      -2.23       see r07    2,533     0      see r07      r07
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
 wires estimated by fanout. Placement and global-route timing have ideal clocks,
 and hold is the fast corner's. Hold is not judged before the clock tree, and DRC
-only after detailed routing.
+only after detailed routing. R07-1 is timed by the layout tool on its own
+extraction; R07a and R07b are whole sign-off runs, timed by the sign-off
+command on its own extraction, with hold the worst over all corners and DRC
+the sign-off deck's. Overflow is counted against the capacity that global
+routing leaves to the detailed router. runs/signoff.csv holds the main figures
+of the last whole run (written by ``signoff run --record``).

@@ -9,69 +9,83 @@ best track, 14 cycles after the frame's last word. It is one flat block on IHP
 SG13G2 at 127.2 MHz with twelve 512x64 SRAMs holding the momentum windows, which
 an AHB-Lite slave on a 50 MHz fabric clock loads.
 
-![Placed layout](doc/images/layout_placed.png)
+![Routed layout](doc/images/layout_routed.png)
 
-The picture shows the placed block (commit 9b487ed): the L-shaped outline with
-the north-east notch, the SRAM rows with the channels between them, and the
-engine regions, with the cell-free channels and channel mouths.
+The picture is the merged GDS of run R07b (commit 7ad524c), drawn by KLayout:
+the L-shaped outline with the north-east notch, the twelve SRAMs in three rows
+(yellow, each with its decoder column), the channels between them, and the
+routed standard-cell regions.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints, scan, and the
-flow through placement, global route and clock tree are in place, and timing
-after the clock tree meets setup and hold at both corners. Detailed routing,
-GDS and a whole sign-off run are not done yet, because the global route still
-overflows by 416 tracks. The table gives the specification's targets against
-the figures measured so far, with the commit and run that made them.
+The block is **not signed off**. The whole sign-off run on the routed layout
+(R07b, commit 7ad524c) passed 28 checks, DRC and LVS among them, and failed
+one: setup at the slow corner in `func`, -0.498 ns on 7 of 43,283 ends in
+engine 5. That item now stands in signoff/pending, so the verdict reads
+`SIGNOFF OPEN` (R07c). The RTL is frozen at 4f4d5df
+(doc/plan.rst, section 9). The table gives the specification's targets against
+the figures measured, with the commit and run that made them; runs/ holds the
+records.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Latency, last input word to first output word | 14 cycles, every frame | 14 on every frame of every run | cebb73a, bench |
-| Frame spacing, sustained | 4 cycles | 4 | cebb73a, bench (workload) |
-| Table address map | 1024-deep map unchanged | read-back at the unchanged addresses | cebb73a, bench (tables) |
-| Instances | about 110,000 | 100,501 logic cells, 109,327 with buffers (CANDIDATES 24) | 271fea7, R01 |
-| Core clock, slow corner | 7.861 ns | placed WNS +0.109 ns (ideal clocks); +0.261 ns after the clock tree, TNS 0 | 9b487ed, R05 and R06 |
-| Hold, fast and slow corners | met | +0.083 ns at fast, +0.116 ns at slow after the clock tree | 9b487ed, R06 |
-| Starting utilization | 56 % | 56.2 % placed, engine regions 57 to 61 % | 9b487ed, R05 |
-| SRAM clock early branch | about 0.3 ns | 0.30 ns at the slow corner | 9b487ed, R06 |
-| Static IR drop | 3 % per rail | not measured | |
-| Routing | Metal1 to Metal5, no overflow | global route overflows by 416 tracks, no edge short of tracks | 9b487ed, R05 |
-| Sign-off | SIGNOFF PASS | not run on a routed layout; early run on the placed DEF passes lock, sdc, constrained and exceptions; gatesim, crossings, structure, placement, macros and grid pass on the placed layout | 47d07b8 and 499b5bd |
+| Latency, last input word to first output word | 14 cycles, every frame | 14 on every frame of every run | 7ad524c, R07b (bench) |
+| Frame spacing, sustained | 4 cycles | 4 | 7ad524c, R07b (bench) |
+| Table address map | 1024-deep map unchanged | read-back at the unchanged addresses | 7ad524c, R07b (bench, tables) |
+| Instances | about 110,000 | 103,329 logic cells, 112,707 with buffers and ties (synthesis) | 7ad524c, R07b |
+| Core clock, slow corner | 7.861 ns | setup -0.498 ns in `func` (7 ends, TNS -2.23 ns); +1.820 ns typical, +2.504 ns fast; `shift` +1.305, +3.778, +5.083 ns | 7ad524c, R07b |
+| Hold, every corner | met | `func` +0.161 ns slow, +0.132 ns typical, +0.072 ns fast; `shift` the same within 0.001 ns | 7ad524c, R07b |
+| Starting utilization | 56 % | 56.2 % placed, engines 57 to 61 %; 58.7 % after the tree and ECO | 9b487ed, R05; 7ad524c, R07 |
+| SRAM clock early branch | about 0.3 ns | 0.31 ns mean lead at slow, at least 0.12 ns at fast | 7ad524c, R07 |
+| Static IR drop | 3 % per rail | 0.048 % (0.57 mV) at 89.1 mW on the bench workload | 7ad524c, R07b |
+| Routing | Metal2 to Metal5, clean | no router marker, no open or short, no antenna violation; the global route ends 2,533 tracks over its adjusted capacity (see Open) | 7ad524c, R07b |
+| Sign-off | SIGNOFF PASS | 28 checks pass, slack fails (R07b); SIGNOFF OPEN with it pending (R07c) | 7ad524c, R07b and R07c |
 
 Closed:
 
-- RTL at full size with `CANDIDATES` = 24, lint clean, and bench runs at
+- RTL at full size with `CANDIDATES` = 24, frozen at 4f4d5df; bench runs at
   `CANDIDATES` 12 and 13.
-- Testbench: 12 runs pass (`signoff run --only lock,design,bench`), coverage
-  98.95 % of lines and 98.69 % of branches, mutants 29 of 30 and 19 of 20 in
-  control logic.
-- Equivalence of the synthesized netlist with the RTL.
-- Placed and post-tree timing at both corners with scan flops, clock gates,
-  5 % OCV and the specification's uncertainty.
-- Scan: 16 chains stitched by location (15 of 1,380 or 1,381 `clk_core`
-  flops, one of 94 `hclk` flops), shifted through in simulation.
-- Own checks: floorplan and scan targets, scan shift, four-state reset check,
-  clock report, each failing on a missing input and seen to fail on a planted
-  fault.
+- Testbench: 12 runs pass on the RTL and, in the sign-off gatesim check, on
+  the synthesized and the routed netlist; coverage 98.95 % of lines and
+  98.69 % of branches; mutants 29 of 30 and 19 of 20 in control logic.
+- Equivalence with the RTL of the synthesized netlist and of the routed
+  netlist (scan held off, scan outputs left out), both in CI.
+- Scan: 16 chains stitched by location (15 on `clk_core`, one on `hclk`),
+  shifted through in simulation; every port has a buffer.
+- Layout to GDS: detailed routing with no router marker, antenna diodes at the
+  ports and the SRAM pins, fill, GDS merged with KLayout; sign-off DRC (main
+  rules), LVS, routing, antenna, grid, macros, IR and power pass.
+- ECO on the sign-off parasitics, in two rounds, as a scripted stage.
+- Own checks on the routed design: four-state reset check, clock report,
+  SRAM read-path and input-hold report, DR-9 rule; each fails on a missing
+  input and was seen to fail once on a planted fault (doc/verification.rst).
 
 Open:
 
-- Global-route overflow of 416 tracks at the mouths of the lower SRAM row's
-  middle and east channels and in R1.
-- Detailed routing, antenna repair, GDS, IR drop, DRC and LVS, the hand-off
-  views, and a whole sign-off run in both modes at every corner.
-- RTL freeze, equivalence of the routed netlist, and CI through detailed
-  routing.
+- Setup in `func` at the slow corner, pending in signoff/pending: the slot
+  select of engine 5 runs to gates that the region assignment put in the top
+  row beside engine 4's candidates and back, about 1.2 mm; sizing and
+  buffering do not close it.
+- The global route ends with 2,533 tracks over the capacity that it leaves to
+  the detailed router, on 1,913 gcell edges, every one with free physical
+  tracks: the router stops once no edge is short of tracks. Detailed routing
+  converges from it to no marker in 14 rounds.
+- The sign-off DRC runs the kit's main rules; the extra rules are left out,
+  as a release of this size leaves them out.
+- IR drop is computed with the block fed over its TopMetal1 supply pins along
+  their whole length, which is how the sign-off command feeds a block; the
+  top level's real feed points are not known here.
 
 ## Documents
 
 - `doc/plan.rst`: the block specification and plan (function, pipeline,
-  memories, floorplan, clocking, budgets).
+  memories, floorplan, clocking, budgets, RTL freeze).
 - `doc/interface.rst`: ports, registers, table address map, colliding requests
   and resets.
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them.
-- `doc/verification.rst`: the testbench runs and what each checks.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `doc/verification.rst`: the testbench runs, the own checks and CI.
+- `runs/`: the table of runs and a record of each run that decided something;
+  `runs/signoff.csv` holds the main figures of the last whole sign-off run.
 
 ## Building
 
@@ -83,15 +97,21 @@ names the flow tools stands in `tools/`.
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
-| `make place` | floorplan, scan swap, grid, placement, repair, scan chains |
+| `make place` | floorplan, scan swap, grid, placement, repair, scan chains, pictures |
 | `make groute` | global route and congestion picture |
 | `make cts`, `make clock-report` | clock tree with the early SRAM branch, and its arrival and skew report |
+| `make route` | detailed route, repair on extracted routes, antenna diodes |
+| `make eco` | two ECO rounds on the sign-off command's parasitics |
+| `make finish gds picture` | fill, final database, netlists, abstract, timing views, merged GDS and its picture |
 | `make check` | floorplan and scan target check of the placed design |
-| `make scan-shift`, `make reset-x` | scan shift and four-state reset simulations |
-| `make equiv` | equivalence of the synthesized netlist with the RTL |
+| `make scan-shift`, `make reset-x`, `make reset-x-final` | scan shift and four-state reset simulations |
+| `make equiv`, `make equiv-routed` | equivalence of the synthesized and routed netlists with the RTL |
+| `make sram-timing`, `make clock-report-final` | SRAM timing and clock report of the routed design |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make early` | `signoff run --early` on the placed DEF |
-| `make test` | all of the above, as CI runs it (`.ci/run`) |
+| `make early`, `make layout-checks` | sign-off checks of the placed layout |
+| `make route-checks` | sign-off checks of the routed layout short of the decks and power |
+| `make signoff` | the own checks, then the whole `signoff run` |
+| `make test` | what CI runs (`.ci/run`), through detailed routing and GDS |
 
 `build/` is a link to a folder outside the repository, made by hand. Every
 result is rebuilt from the committed files, and a stage is redone only when
