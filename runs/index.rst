@@ -25,7 +25,8 @@ R05b   9b487ed   groute      +0.109      0           --         416       --    
 R06    9b487ed   cts         +0.261      0           +0.083     --        --     --           r06
 R07-1  8b6f13d   route       +0.043      0           +0.053     --        0      --           r07
 R07a   673a0c4   sign-off    -0.621      -3.08       +0.066     --        0      2.501        r07
-R07b   7ad524c   sign-off    -0.498      -2.23       see r07    2,533     0      see r07      r07
+R07b   7ad524c   sign-off    -0.498      -2.23       +0.072     2,533     0      2.497        r07
+R07c   0a01b9e   sign-off    -0.498      -2.23       +0.072     2,533     0      2.497        r07
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and

@@ -136,8 +136,15 @@ the select's net does not count. A third ECO round on R07b's parasitics,
 tried outside the flow, gained 0.07 ns by its own estimate with the flow's
 0.10 ns of margin and a higher price put on area, and 0.13 ns with 0.7 ns of
 margin; the layout tool judged further steps not worth their area. The
-item stands in signoff/pending. R07c is the same layout run again with that
-list, and reads ``SIGNOFF OPEN``.
+item stands in signoff/pending. R07c (0a01b9e) is the same layout run again
+with that list (runs/excerpts/r07c_signoff.txt, 2,216 s):
+
+::
+
+    OPEN  slack        41 of 42 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF OPEN drizzly_ptd (not signed off): 29 passed; open: slack;
+          not applicable: frozen, rebuilt, levels, faults
 
 4. Own checks of the routed design
 ==================================

@@ -22,7 +22,7 @@ The block is **not signed off**. The whole sign-off run on the routed layout
 (R07b, commit 7ad524c) passed 28 checks, DRC and LVS among them, and failed
 one: setup at the slow corner in `func`, -0.498 ns on 7 of 43,283 ends in
 engine 5. That item now stands in signoff/pending, so the verdict reads
-`SIGNOFF OPEN` (R07c). The RTL is frozen at 4f4d5df
+`SIGNOFF OPEN` (R07c, commit 0a01b9e, same layout). The RTL is frozen at 4f4d5df
 (doc/plan.rst, section 9). The table gives the specification's targets against
 the figures measured, with the commit and run that made them; runs/ holds the
 records.
@@ -39,7 +39,7 @@ records.
 | SRAM clock early branch | about 0.3 ns | 0.31 ns mean lead at slow, at least 0.12 ns at fast | 7ad524c, R07 |
 | Static IR drop | 3 % per rail | 0.048 % (0.57 mV) at 89.1 mW on the bench workload | 7ad524c, R07b |
 | Routing | Metal2 to Metal5, clean | no router marker, no open or short, no antenna violation; the global route ends 2,533 tracks over its adjusted capacity (see Open) | 7ad524c, R07b |
-| Sign-off | SIGNOFF PASS | 28 checks pass, slack fails (R07b); SIGNOFF OPEN with it pending (R07c) | 7ad524c, R07b and R07c |
+| Sign-off | SIGNOFF PASS | 28 checks pass, slack fails (R07b); SIGNOFF OPEN with it pending, 29 pass with the record check (R07c) | 7ad524c, R07b; 0a01b9e, R07c |
 
 Closed:
 
