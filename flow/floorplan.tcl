@@ -231,6 +231,7 @@ for {set pass 1} {$pass <= $spread_passes && [llength $open_insts]} {incr pass} 
 # that leaves the fewest of its nets spanning more than one region.
 array set net_regions {}
 set gate_nets [dict create]
+set output_net [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue
@@ -253,6 +254,9 @@ foreach net [$block getNets] {
         }
         dict incr net_regions($id) $region
         dict lappend gate_nets $name $id
+        if {[$iterm isOutputSignal]} {
+            dict set output_net $name $id
+        }
     }
 }
 
@@ -285,6 +289,21 @@ for {set pass 1} {$pass <= $refine_passes} {incr pass} {
                 dict incr present $region
             }
         }
+        # On a tie the gate follows the loads of its output, so that a path
+        # crosses between regions once on the way to its register rather
+        # than out and back
+        set follow ""
+        if {[dict exists $output_net $name]} {
+            set loads [dict get $net_regions([dict get $output_net $name])]
+            dict incr loads $from -1
+            set most 0
+            dict for {region count} $loads {
+                if {$count > $most} {
+                    set follow $region
+                    set most $count
+                }
+            }
+        }
         set best ""
         set best_gain 0
         dict for {region count} $present {
@@ -292,7 +311,7 @@ for {set pass 1} {$pass <= $refine_passes} {incr pass} {
                 continue
             }
             set gain [expr {$alone - [llength $nets] + $count}]
-            if {$gain > $best_gain} {
+            if {$gain > $best_gain || ($gain == 0 && $best eq "" && $region eq $follow)} {
                 set best $region
                 set best_gain $gain
             }
