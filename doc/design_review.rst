@@ -59,7 +59,7 @@ DR-11   minor     The read-path budget used too small a setup     Budget restate
                                                                                                                   (``make sram-timing``, R07)
 DR-12   minor     Engine regions started near 58 % and reached    Rows rederived with a 10 um halo, engine        floorplan check of macro overlap
                   68 % after the tree, while the input hub was    regions 0.59 to 0.64 mm2, the hub reduced to a  and region utilization; placement
-                  a third full.                                   strip along the notch.                          density map (R07)
+                  a third full.                                   strip along the notch.                          density map (R07, R08)
 DR-13   minor     After a core reset the configuration is         No output until processing is enabled and a     ``core_reset``
                   disabled, yet an output was promised 12 cycles  frame is then taken.
                   after the first frame.

@@ -386,8 +386,10 @@ section 5.1 is derived.
 =============
 
 The RTL is frozen at commit 4f4d5df, its last change, which returned table
-reads on one 32-bit bus. The first full pass to a routed layout (run R07)
-called for no further RTL change: its setup misses lie on long ring-link and
-lane wires, which the layout's repair closes. A later change to ``rtl/`` needs
-a reason from a report, a review finding or a failing test, named in its
+reads on one 32-bit bus. The first full pass to a routed layout (runs R07 and
+R08) called for no further RTL change: its setup misses lay on long wires
+that the ECO on sign-off parasitics closed, and on a path that the region
+assignment sent out to the top row and back, which a change to the
+assignment removed (R08, signed off). A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its
 commit message.

@@ -27,6 +27,7 @@ R07-1  8b6f13d   route       +0.043      0           +0.053     --        0     
 R07a   673a0c4   sign-off    -0.621      -3.08       +0.066     --        0      2.501        r07
 R07b   7ad524c   sign-off    -0.498      -2.23       +0.072     2,533     0      2.497        r07
 R07c   0a01b9e   sign-off    -0.498      -2.23       +0.072     2,533     0      2.497        r07
+R08    2111075   sign-off    +0.135      0           +0.033     1,461     0      2.504        r08
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and

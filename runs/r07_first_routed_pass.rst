@@ -146,6 +146,9 @@ with that list (runs/excerpts/r07c_signoff.txt, 2,216 s):
     SIGNOFF OPEN drizzly_ptd (not signed off): 29 passed; open: slack;
           not applicable: frozen, rebuilt, levels, faults
 
+R08 (runs/r08_region_tie_break.rst) removes the cause in the region
+assignment, and the pending row with it.
+
 4. Own checks of the routed design
 ==================================
 

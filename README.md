@@ -11,35 +11,33 @@ an AHB-Lite slave on a 50 MHz fabric clock loads.
 
 ![Routed layout](doc/images/layout_routed.png)
 
-The picture is the merged GDS of run R07b (commit 7ad524c), drawn by KLayout:
+The picture is the merged GDS of run R08 (commit 2111075), drawn by KLayout:
 the L-shaped outline with the north-east notch, the twelve SRAMs in three rows
 (yellow, each with its decoder column), the channels between them, and the
 routed standard-cell regions.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on the routed layout
-(R07b, commit 7ad524c) passed 28 checks, DRC and LVS among them, and failed
-one: setup at the slow corner in `func`, -0.498 ns on 7 of 43,283 ends in
-engine 5. That item now stands in signoff/pending, so the verdict reads
-`SIGNOFF OPEN` (R07c, commit 0a01b9e, same layout). The RTL is frozen at 4f4d5df
-(doc/plan.rst, section 9). The table gives the specification's targets against
-the figures measured, with the commit and run that made them; runs/ holds the
-records.
+The block is **signed off**: the whole `signoff run` on the routed layout of
+commit 2111075 (run R08) ends `SIGNOFF PASS`, with 29 checks passed in `func`
+and `shift` at every corner and signoff/pending empty (the file is absent).
+The RTL is frozen at 4f4d5df (doc/plan.rst, section 9). The table gives the
+specification's targets against the figures measured, with the commit and run
+that made them; runs/ holds the records and report excerpts.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Latency, last input word to first output word | 14 cycles, every frame | 14 on every frame of every run | 7ad524c, R07b (bench) |
-| Frame spacing, sustained | 4 cycles | 4 | 7ad524c, R07b (bench) |
-| Table address map | 1024-deep map unchanged | read-back at the unchanged addresses | 7ad524c, R07b (bench, tables) |
-| Instances | about 110,000 | 103,329 logic cells, 112,707 with buffers and ties (synthesis) | 7ad524c, R07b |
-| Core clock, slow corner | 7.861 ns | setup -0.498 ns in `func` (7 ends, TNS -2.23 ns); +1.820 ns typical, +2.504 ns fast; `shift` +1.305, +3.778, +5.083 ns | 7ad524c, R07b |
-| Hold, every corner | met | `func` +0.161 ns slow, +0.132 ns typical, +0.072 ns fast; `shift` the same within 0.001 ns | 7ad524c, R07b |
-| Starting utilization | 56 % | 56.2 % placed, engines 57 to 61 %; 58.7 % after the tree and ECO | 9b487ed, R05; 7ad524c, R07 |
-| SRAM clock early branch | about 0.3 ns | 0.31 ns mean lead at slow, at least 0.12 ns at fast | 7ad524c, R07 |
-| Static IR drop | 3 % per rail | 0.048 % (0.57 mV) at 89.1 mW on the bench workload | 7ad524c, R07b |
-| Routing | Metal2 to Metal5, clean | no router marker, no open or short, no antenna violation; the global route ends 2,533 tracks over its adjusted capacity (see Open) | 7ad524c, R07b |
-| Sign-off | SIGNOFF PASS | 28 checks pass, slack fails (R07b); SIGNOFF OPEN with it pending, 29 pass with the record check (R07c) | 7ad524c, R07b; 0a01b9e, R07c |
+| Latency, last input word to first output word | 14 cycles, every frame | 14 on every frame of every run | 2111075, R08 (bench) |
+| Frame spacing, sustained | 4 cycles | 4 | 2111075, R08 (bench) |
+| Table address map | 1024-deep map unchanged | read-back at the unchanged addresses | 2111075, R08 (bench, tables) |
+| Instances | about 110,000 | 103,329 logic cells, 112,707 with buffers and ties (synthesis) | 2111075, R08 |
+| Core clock, every corner | 7.861 ns | `func` setup +0.135 ns slow, +1.719 typical, +2.439 fast; `shift` (25 MHz) +2.412 ns slow; TNS 0 | 2111075, R08 |
+| Hold, every corner | met | `func` +0.205 ns slow, +0.131 typical, +0.059 fast; `shift` +0.068, +0.046, +0.033 | 2111075, R08 |
+| Starting utilization | 56 % | 56.2 % placed, engines 46 to 61.5 %; 58.7 % after the tree and ECO | 2111075, R08 |
+| SRAM clock early branch | about 0.3 ns | 0.36 ns mean lead at slow (least 0.31), at least 0.11 ns at fast | 2111075, R08 |
+| Static IR drop | 3 % per rail | 0.043 % (0.52 mV) at 88.7 mW on the bench workload | 2111075, R08 |
+| Routing | Metal2 to Metal5, clean | no router or DRC marker, no open or short, no antenna violation | 2111075, R08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 2111075, R08 |
 
 Closed:
 
@@ -53,28 +51,28 @@ Closed:
 - Scan: 16 chains stitched by location (15 on `clk_core`, one on `hclk`),
   shifted through in simulation; every port has a buffer.
 - Layout to GDS: detailed routing with no router marker, antenna diodes at the
-  ports and the SRAM pins, fill, GDS merged with KLayout; sign-off DRC (main
-  rules), LVS, routing, antenna, grid, macros, IR and power pass.
-- ECO on the sign-off parasitics, in two rounds, as a scripted stage.
+  ports and the SRAM pins, fill, GDS merged with KLayout; two ECO rounds on
+  the sign-off command's parasitics, as scripted stages.
 - Own checks on the routed design: four-state reset check, clock report,
   SRAM read-path and input-hold report, DR-9 rule; each fails on a missing
   input and was seen to fail once on a planted fault (doc/verification.rst).
+- CI (`.ci/run`) runs the flow at full size through detailed routing and GDS
+  and the sign-off checks of the routed layout short of the decks and power.
 
 Open:
 
-- Setup in `func` at the slow corner, pending in signoff/pending: the slot
-  select of engine 5 runs to gates that the region assignment put in the top
-  row beside engine 4's candidates and back, about 1.2 mm; sizing and
-  buffering do not close it.
-- The global route ends with 2,533 tracks over the capacity that it leaves to
-  the detailed router, on 1,913 gcell edges, every one with free physical
+- The global route ends with 1,461 tracks over the capacity that it leaves to
+  the detailed router, on 1,116 gcell edges, every one with free physical
   tracks: the router stops once no edge is short of tracks. Detailed routing
-  converges from it to no marker in 14 rounds.
+  converges from it to no marker (R08); the rule of starting detailed routing
+  only at zero overflow is not met.
 - The sign-off DRC runs the kit's main rules; the extra rules are left out,
   as a release of this size leaves them out.
 - IR drop is computed with the block fed over its TopMetal1 supply pins along
   their whole length, which is how the sign-off command feeds a block; the
   top level's real feed points are not known here.
+- The sign-off rtl check proves all but 133 of 65,961 compare points, which
+  rest on 20,000 random cycles.
 
 ## Documents
 
