@@ -98,3 +98,9 @@ max    = 14
 [[goal]]
 figure = "bench_cycles_per_frame"
 max    = 4
+
+# L-shaped outline at 56 % starting utilization, fixed at RTL freeze:
+# bounding box 3374.4 x 2529 um (4:3) with the north-east notch cut out
+[[goal]]
+figure = "die_area_um2"
+max    = 8534000
