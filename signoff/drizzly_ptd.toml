@@ -2,13 +2,14 @@
 # drizzly_ptd.toml: sign-off configuration of the block
 # ----------------------------------------------------------------------------
 
-include  = "signoff/drizzly_ptd.limits.toml"
+include  = ["signoff/drizzly_ptd.limits.toml", "signoff/decks/$decks.toml"]
 design   = "design.json"
 patience = 3
 
 # The layout stage to judge: final, or an earlier one with -D stage=place
 [vars]
 stage = "final"
+decks = "main"
 
 [files]
 synth = "build/synth/drizzly_ptd.v"
@@ -35,13 +36,8 @@ sdc  = ["constraints/drizzly_ptd_shift.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
-# Decks
+# Decks: signoff/decks/$decks.toml, the main rules unless -D decks=extra
 # ----------------------------------------------------------------------------
-
-# The kit's main rules. The extra rules are left out as at a release, which
-# leaves them out for any block of over 10,000 cells.
-[decks]
-extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Structure
