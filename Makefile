@@ -145,7 +145,7 @@ check-selftest: $(BUILD)/place/$(DESIGN).odb
 	done
 
 early: $(BUILD)/place/$(DESIGN).odb
-	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff_early
 
 # Synthesized netlist against the RTL
 equiv: $(NETLIST)
@@ -177,11 +177,15 @@ ROUTE_CHECKS := placement,macros,grid,routing,antenna,sdc,constrained,exceptions
 route-checks: $(BUILD)/final/$(DESIGN).gds
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
 
-# SRAM read path and input hold of the final layout on the sign-off
-# parasitics that route-checks extracted
-sram-timing: $(BUILD)/final/$(DESIGN).odb
-	SRAM_STAGE=final SRAM_SPEF_DIR=$(BUILD_DIR)/signoff_route/parasitics \
+# SRAM read path and input hold of the final layout on sign-off parasitics
+# $(call sram_timing,SPEF_FOLDER)
+define sram_timing
+	SRAM_STAGE=final SRAM_SPEF_DIR=$(1) \
 	    $(call layout_stage,flow/sram_timing.tcl,$(BUILD)/final/sram_timing.log)
+endef
+
+sram-timing: route-checks
+	$(call sram_timing,$(BUILD_DIR)/signoff_route/parasitics)
 
 # Four-state reset check of the routed netlist
 reset-x-final: $(BUILD)/final/$(DESIGN).odb
@@ -189,12 +193,14 @@ reset-x-final: $(BUILD)/final/$(DESIGN).odb
 
 # Clock report of the routed design
 clock-report-final: $(BUILD)/final/$(DESIGN).odb
-	$(MAKE) clock-report CLOCK_STAGE=eco2
+	CLOCK_STAGE=eco2 $(call layout_stage,flow/clock_report.tcl,$(BUILD)/eco2/clock_report.log)
 
 # The whole sign-off run on the routed layout, after the own checks that it
-# does not make. SIGNOFF_FLAGS takes --record once the figures move.
+# does not make, and SRAM timing on its parasitics. SIGNOFF_FLAGS takes
+# --record once the figures move, and --release for a release.
 signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final scan-shift equiv-routed
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
+	$(call sram_timing,$(BUILD_DIR)/signoff/$(DESIGN)/parasitics)
 
 .PHONY: route-checks sram-timing reset-x-final clock-report-final signoff
 
