@@ -40,6 +40,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+# Counter-limit runs, beyond the twelve that the design's bench may hold. The
+# coverage and mutant checks run them, and the bench check does not.
+[[extra_bench]]
+top      = "drizzly_ptd_tb"
+files    = ["tb/drizzly_ptd_tb.sv"]
+plusargs = ["+test=error_limit", "+test=frame_limit"]
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 

@@ -34,6 +34,8 @@ module drizzly_ptd_tb;
   localparam int OP_TEST_MODE      = 21;
   localparam int OP_TIMED_RESET    = 22;
   localparam int OP_STOPPED_RESET  = 23;
+  localparam int OP_STROBES        = 24;
+  localparam int OP_REPEAT         = 25;
 
   localparam int PROG_DEPTH   = 1024;
   localparam int SEG_DEPTH    = 4096;
@@ -148,6 +150,7 @@ module drizzly_ptd_tb;
   logic [383:0] exp_mem  [0:EXP_DEPTH-1];
 
   string test_name  = "workload";
+  string case_dir   = "tests/cases";
   int    candidates = 24;
 
   // --------------------------------------------------------------------------
@@ -384,6 +387,44 @@ module drizzly_ptd_tb;
     seg_frame   = 1'b0;
     seg_data    = '0;
     stream_pos  = -1;
+    stream_busy = 1'b0;
+  endtask
+
+  // The strobe is left high, so the stream that follows carries on in the next cycle.
+  task automatic strobes(input int count);
+    repeat (count) begin
+      @(negedge clk_core);
+      seg_frame = 1'b1;
+      seg_data  = '0;
+    end
+  endtask
+
+  // a block of whole frames sent passes times back to back, each pass against the same frames
+  task automatic stream_repeat(input int count, input int passes);
+    int first_word;
+    int first_frame;
+
+    first_word  = seg_pointer;
+    first_frame = exp_pointer;
+    stream_busy = 1'b1;
+    for (int pass = 0; pass < passes; pass++) begin
+      seg_pointer = first_word;
+      exp_pointer = first_frame;
+      for (int i = 0; i < count; i++) begin
+        @(negedge clk_core);
+        seg_frame = seg_mem[seg_pointer][660];
+        seg_data  = seg_mem[seg_pointer][659:0];
+        if (seg_mem[seg_pointer][661]) begin
+          if (enabled)
+            push_frame(1'b0, 1);
+          exp_pointer++;
+        end
+        seg_pointer++;
+      end
+    end
+    @(negedge clk_core);
+    seg_frame   = 1'b0;
+    seg_data    = '0;
     stream_busy = 1'b0;
   endtask
 
@@ -844,6 +885,10 @@ module drizzly_ptd_tb;
           timed_reset(arg(0), arg(1), arg(2), arg(3));
         OP_STOPPED_RESET:
           stopped_reset(arg(0), arg(1));
+        OP_STROBES:
+          strobes(arg(0));
+        OP_REPEAT:
+          stream_repeat(arg(0), arg(1));
         OP_WATCHDOG: begin
           automatic real limit = arg(0) * 1000.0;
           fork
@@ -869,6 +914,7 @@ module drizzly_ptd_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("candidates=%d", candidates));
     $display("run %s, CANDIDATES %0d", test_name, candidates);
 
@@ -882,11 +928,11 @@ module drizzly_ptd_tb;
       config_start[k] = 0.0;
       config_done[k]  = 0.0;
     end
-    $readmemh($sformatf("tests/cases/%s.prog", test_name), prog_mem);
-    $readmemh($sformatf("tests/cases/%s.seg", test_name), seg_mem);
-    $readmemh($sformatf("tests/cases/%s.exp", test_name), exp_mem);
+    $readmemh($sformatf("%s/%s.prog", case_dir, test_name), prog_mem);
+    $readmemh($sformatf("%s/%s.seg", case_dir, test_name), seg_mem);
+    $readmemh($sformatf("%s/%s.exp", case_dir, test_name), exp_mem);
     if (candidates != 24)
-      $readmemh($sformatf("tests/cases/c%0d/%s.exp", candidates, test_name), exp_mem);
+      $readmemh($sformatf("%s/c%0d/%s.exp", case_dir, candidates, test_name), exp_mem);
 
     // both resets together, then the program
     repeat (8) @(negedge clk_core);
