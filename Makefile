@@ -203,7 +203,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final sca
 # ============================================================================
 
 # Everything that CI runs, in order, from an empty build folder
-test: function candidates candidates-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
+test: function candidates candidates-selftest limits-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
       gds route-checks sram-timing equiv-routed reset-x-final clock-report-final
 
 # ============================================================================
@@ -256,7 +256,12 @@ candidates-selftest:
 	fi
 	@echo "candidates-selftest: caught: $$(grep -c ' FAIL,' $(BUILD)/candidates_selftest.txt) runs differ"
 
-.PHONY: scan-shift scan-selftest reset-x reset-x-selftest candidates candidates-selftest
+# Counter-limit runs in four states, then against counters that wrap at 16
+# bits, which each run must fail on the reads of its own register
+limits-selftest:
+	SIM_THREADS=$(SIM_THREADS) python3 tests/limits/run_limits.py --plant wrapping_counters --out $(BUILD)/limits_selftest
+
+.PHONY: scan-shift scan-selftest reset-x reset-x-selftest candidates candidates-selftest limits-selftest
 
 # ============================================================================
 # Housekeeping
