@@ -27,7 +27,9 @@ generator is seeded, so it writes the same files on every run. The bench reads
 them with ``$readmemh`` and writes nothing.
 
 A run is selected with ``+test=NAME``. ``+candidates=N`` selects the expected
-frames for the ``CANDIDATES`` value that the RTL is built with (24 when absent).
+frames for the ``CANDIDATES`` value that the RTL is built with (24 when absent),
+and ``+cases=DIR`` reads the case files from another folder than
+``tests/cases``.
 ``clk_core`` runs at ``+period_ns`` (7.861 ns unless given) and ``hclk`` at 20 ns,
 started 3.7 ns late so that the two clocks are not in phase. Every run ends with
 ``BENCH PASS`` or ``BENCH FAIL``, and a failing run also raises ``$error``. A
@@ -198,13 +200,106 @@ other seed made valid, or another class forced on the winning index. It asserts
 that the frames of a setting cover every index of every engine with the four
 quality pairs and a decoy.
 
+3.2 Counter-limit runs
+----------------------
+
+Two more runs take FRAME_ERRORS and FRAMES to 0xFFFF and past it. The
+design's bench already holds the twelve runs that the sign-off allows, and
+the gatesim check repeats each of those on two netlists from four starts. At
+the gate-level pace of R08 (658 s for 96 runs of about 37 us each, builds
+included), the 2.08 ms of ``frame_limit`` could add up to an hour there. The
+two runs are therefore an extra bench of the sign-off configuration (same top
+and file, own plusargs). The sign-off's coverage and mutant checks run them
+and fail when one of them fails. Its bench check does not run them, and
+whether its gatesim check does was not tried. Every frame output by the two
+runs is checked against the model as in every other run. The runs are listed
+below.
+
+===============  ==============================================================
+Run              Checks
+===============  ==============================================================
+``error_limit``  Four frames, then 65,535 strobes in consecutive cycles with
+                 zero data, so that every strobe after the first abandons a
+                 frame. The frame started by the last strobe is completed.
+                 FRAME_ERRORS must read 0xFFFE. Two more abandoned frames give
+                 0xFFFF (read twice, so reading does not clear it) and
+                 0xFFFF again. Then 3,000 strobes in a row and 160 cycles of
+                 random strobes, and 16 frames back to back: FRAME_ERRORS stays
+                 at 0xFFFF (68,568 errors by then) while FRAMES counts every
+                 frame taken. A core reset clears both to 0, and one abandoned
+                 frame then reads 1.
+``frame_limit``  65,535 frames back to back (a block of five frames sent
+                 13,107 times), then FRAMES must read 0x0000FFFF. One more
+                 frame must give 0x00010000. Three frames with gaps and an
+                 abandoned frame follow: FRAMES reads 0x00010004 twice, and
+                 FRAME_ERRORS reads 1.
+===============  ==============================================================
+
+Two program steps keep the case files short: a burst of strobes with zero
+data, and a stored block of whole frames sent a given number of times, each
+pass checked against the same expected frames. The generator models every
+cycle of both, so the counter values that the runs expect come from the
+model's framing rules and not from a count written into the case.
+
+The figures below were measured on commit b61e34b with
+``signoff run signoff/drizzly_ptd.toml --only lock,design,bench,coverage -j 2``,
+which passed. The times are those that Verilator printed in the coverage
+check, on a machine with a load average of about 27.
+
+===============  ===============  ==============  ==============  ==============
+Run              Simulated time   Core cycles     Frames checked  Wall time
+===============  ===============  ==============  ==============  ==============
+``error_limit``  565 us           about 71,900    46              0.58 s
+``frame_limit``  2.08 ms          about 265,000   65,540          4.6 s
+===============  ===============  ==============  ==============  ==============
+
+Run back to back with commit c0936f6, from before the runs were added, the
+command took 65 s against 53 s (115 s of CPU time against 86 s). The two runs
+take about 4 s of that, and the rest is the second model that the coverage
+check builds for the extra bench. Line and branch coverage stay at 98.95 % and
+98.69 %, since the twelve runs already reach every line and branch that the
+two runs pass through.
+
+``signoff run signoff/drizzly_ptd.toml --only mutants -j 2`` on the same commit
+passed in 802 s, with 29 of 30 mutants and 19 of 20 in control logic caught.
+The two survivors are those of section 5.2, and both ran every run to the end,
+``frame_limit`` taking 6.6 s of that in each. No mutant of the draw was first
+caught by a counter-limit run.
+
+3.3 Counter-limit self-test
+---------------------------
+
+``make limits-selftest`` runs both runs in the simulator in four states, first
+on their cases, where they must pass, and then on cases written by
+``python3 tests/gen_cases.py --plant wrapping_counters`` into the build folder.
+Those cases model FRAMES and FRAME_ERRORS as 16-bit wrapping counters, and
+each run must fail there on reads of its own register alone. The results on
+commit b61e34b are given below (48 s in all).
+
+===============  ============  =====================================================
+Run              Own cases     Planted cases
+===============  ============  =====================================================
+``error_limit``  pass, 2.7 s   fail with 3 mismatches, the first ``read of 0000c:
+                               expected 00000000, seen 0000ffff`` (one error past
+                               the limit)
+``frame_limit``  pass, 22.5 s  fail with 3 mismatches, the first ``read of 00008:
+                               expected 00000000, seen 00010000``
+===============  ============  =====================================================
+
+The sign-off judges these runs in the same way. With the extra bench pointed
+at the planted cases of ``error_limit`` (``+cases=``), the coverage check
+ended with ``run test=error_limit,cases=cases of drizzly_ptd_tb does not pass:
+BENCH FAIL``. That change of the configuration was not kept.
+
 4. Regenerating the cases
 =========================
 
 The case files are regenerated from the project root with
-``python3 tests/gen_cases.py``, which takes about seven seconds and writes about
-1.2 MB. The first line of every file names that command. The program opcodes
-are shared by the generator and the testbench and must be changed in both.
+``python3 tests/gen_cases.py``, which takes about 11 seconds and writes about
+1.27 MB. Run names given as arguments limit it to those runs, and ``--out``
+writes to another folder. The first line of every file names the command. The
+program opcodes are shared by the generator and the testbench and must be
+changed in both.
 
 4.1 Other CANDIDATES values
 ---------------------------
@@ -221,10 +316,45 @@ size.
 5. Limits
 =========
 
+5.1 Counters and saturating values
+----------------------------------
+
+The interface specification and the block plan give the counters and
+saturating values below. The register map has no status or overflow flag.
+Each is listed with its limit and the runs that reach it.
+
+================  ================================  ==================================
+Item              Limit                             Reached by
+================  ================================  ==================================
+FRAMES            32 bits, wraps, cleared by the    0x0000FFFF to 0x00010000
+                  core reset only                   (``frame_limit``), the clear
+                                                    (``core_reset``, ``error_limit``).
+                                                    The wrap is not reached (5.2).
+FRAME_ERRORS      16 bits, saturates at 0xFFFF,     0xFFFE, 0xFFFF, 3,000 errors past
+                  cleared by the core reset only    it and the clear (``error_limit``)
+Threshold counts  0 to 2 seeds of a sector          2 at every threshold (``workload``,
+                                                    ``config``, ``ring`` and others)
+Track phi         saturated to 0 to 4095            both ends (``ring``)
+Bend              saturated to -256 to 255          not reachable (5.2)
+Frame word        words 0 to 3, a strobe in word    every word (``framing``,
+                  1 to 3 starts a new frame         ``error_limit``)
+Core-ready        at least 16 core cycles after     the lower bound (``core_reset``,
+                  the release                       ``test_mode``)
+AHB quiet time    8 ``hclk`` cycles with the        an access in the first cycle after
+                  acknowledge low                   each release (``ahb_reset``)
+================  ================================  ==================================
+
+5.2 Not reached
+---------------
+
 Some behaviour is not reached by the runs, or cannot be seen at the ports.
 
-* FRAME_ERRORS saturation at 0xFFFF and FRAMES wrapping need more than 65,000
-  frames and are not run.
+* FRAMES wraps from 0xFFFFFFFF to 0 after 2^32 frames, which take 2^34 core
+  cycles (135 s of block time). At the 57,600 cycles per second of
+  ``frame_limit`` in Verilator that is about 3.5 days of simulation. Bits 17
+  to 31 of FRAMES are never set, so a fault confined to them is not seen (a
+  counter of 17 to 31 bits, for example). FRAMES is read-only, and the bench
+  drives the ports alone, so the counter cannot be preloaded near the wrap.
 * Bend saturation is unreachable, because a matched pair has
   abs(dphi) <= 164 at slope -128, D = 20 and tol = 3.
 * Both band bounds are D times an odd number, which is never a multiple of 32,
@@ -256,29 +386,34 @@ Some behaviour is not reached by the runs, or cannot be seen at the ports.
 ==================
 
 The bench also runs on the netlists: the sign-off command's gatesim check runs
-it on the synthesized and on the final routed netlist (R07). The own checks
-below run on the netlists and layouts of the flow; each fails on a missing
-input or report line, and each was seen to fail once on a planted fault.
+its twelve runs on the synthesized and on the final routed netlist (R07). The
+own checks below run on the RTL and on the netlists and layouts of the flow.
+Each fails on a missing input or report line, and each was seen to fail once
+on a planted fault.
 
-=====================  =======================================================  ============================
-Command                What it checks                                           Seen to fail on
-=====================  =======================================================  ============================
-``make reset-x``,      four-state simulation of the synthesized and the         a control flop with its
-``reset-x-final``      routed netlist: no control output unknown after the      reset cut (trk_valid)
-                       core reset and after the AHB reset
-``make scan-shift``    a pattern shifted through all 16 chains of the placed    chain 7 cut
-                       netlist and checked at ``scan_out``
-``make check``         utilization of the L-shaped core and of each region,     a rotated SRAM, an SRAM
-                       SRAM places, keep-outs, pins, scan flops, the DR-9 rule  input register on a reset
-``make clock-report``  insertion delay and skew by register group, SRAM         a late SRAM branch
-                       clock lead at both corners                               (banks 7 and 8, R07)
-``make sram-timing``   read path and SRAM-input hold on sign-off parasitics     missing parasitics
-``make equiv``,        the synthesized and the routed netlist proved equal to   the routed netlist with its
-``equiv-routed``       the RTL                                                  nand2_1 cells made nor2_1
-=====================  =======================================================  ============================
+=========================  =======================================================  ============================
+Command                    What it checks                                           Seen to fail on
+=========================  =======================================================  ============================
+``make reset-x``,          four-state simulation of the synthesized and the         a control flop with its
+``reset-x-final``          routed netlist: no control output unknown after the      reset cut (trk_valid)
+                           core reset and after the AHB reset
+``make scan-shift``        a pattern shifted through all 16 chains of the placed    chain 7 cut
+                           netlist and checked at ``scan_out``
+``make check``             utilization of the L-shaped core and of each region,     a rotated SRAM, an SRAM
+                           SRAM places, keep-outs, pins, scan flops, the DR-9 rule  input register on a reset
+``make clock-report``      insertion delay and skew by register group, SRAM         a late SRAM branch
+                           clock lead at both corners                               (banks 7 and 8, R07)
+``make sram-timing``       read path and SRAM-input hold on sign-off parasitics     missing parasitics
+``make equiv``,            the synthesized and the routed netlist proved equal to   the routed netlist with its
+``equiv-routed``           the RTL                                                  nand2_1 cells made nor2_1
+``make limits-selftest``   ``error_limit`` and ``frame_limit`` in four-state        FRAMES and FRAME_ERRORS
+                           simulation of the RTL (section 3.3)                      expected as 16-bit wrapping
+                                                                                    counters
+=========================  =======================================================  ============================
 
 CI (``.ci/run``, which runs ``make test``) starts from an empty build folder
-and runs the bench with coverage and mutants, the runs at other
+and runs the bench with coverage and mutants (the counter-limit runs
+included), the runs at other
 ``CANDIDATES`` values, every check above with its self-test where it has one,
 the flow through detailed routing, the ECO and the GDS merge, and the sign-off
 checks of the routed layout short of the decks and power

@@ -46,6 +46,10 @@ Closed:
 - Testbench: 12 runs pass on the RTL and, in the sign-off gatesim check, on
   the synthesized and the routed netlist; coverage 98.95 % of lines and
   98.69 % of branches; mutants 29 of 30 and 19 of 20 in control logic.
+- Counter limits: FRAME_ERRORS saturation and the FRAMES carry into bit 16
+  in two more runs (68,568 framing errors, 65,540 frames), which the
+  coverage and mutant checks run. The FRAMES wrap at 2^32 frames is out of
+  reach in simulation (doc/verification.rst, section 5).
 - Equivalence with the RTL of the synthesized netlist and of the routed
   netlist (scan held off, scan outputs left out), both in CI.
 - Scan: 16 chains stitched by location (15 on `clk_core`, one on `hclk`),
@@ -106,6 +110,7 @@ names the flow tools stands in `tools/`.
 | `make equiv`, `make equiv-routed` | equivalence of the synthesized and routed netlists with the RTL |
 | `make sram-timing`, `make clock-report-final` | SRAM timing and clock report of the routed design |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make limits-selftest` | counter-limit runs in four states, and against wrapping counters, which they must fail |
 | `make early`, `make layout-checks` | sign-off checks of the placed layout |
 | `make route-checks` | sign-off checks of the routed layout short of the decks and power |
 | `make signoff` | the own checks, then the whole `signoff run` |
