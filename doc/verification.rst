@@ -275,6 +275,10 @@ Command                What it checks                                           
 ``make sram-timing``   read path and SRAM-input hold on sign-off parasitics     missing parasitics
 ``make equiv``,        the synthesized and the routed netlist proved equal to   the routed netlist with its
 ``equiv-routed``       the RTL                                                  nand2_1 cells made nor2_1
+``handoff-checks``     the integration views: abstract against the netlist      nine faults planted in
+                       ports and the pin plan, notch and TopMetal2 free,        copies of the views
+                       clock pins and port arcs of the timing views, the        (``make handoff-selftest``)
+                       hand-off SDCs against the flow's worst slack
 =====================  =======================================================  ============================
 
 CI (``.ci/run``, which runs ``make test``) starts from an empty build folder

@@ -82,6 +82,8 @@ Open:
   and resets.
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them.
 - `doc/verification.rst`: the testbench runs, the own checks and CI.
+- `doc/integration.rst`: outline, pins, supply, clocks, budgets and the
+  integration views with their checks.
 - `runs/`: the table of runs and a record of each run that decided something;
   `runs/signoff.csv` holds the main figures of the last whole sign-off run.
 
@@ -109,6 +111,8 @@ names the flow tools stands in `tools/`.
 | `make early`, `make layout-checks` | sign-off checks of the placed layout |
 | `make route-checks` | sign-off checks of the routed layout short of the decks and power |
 | `make signoff` | the own checks, then the whole `signoff run` |
+| `make handoff` | integration views in `build/handoff/`: GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDCs |
+| `make handoff-checks`, `make handoff-selftest` | checks of the integration views, and a planted fault for each |
 | `make test` | what CI runs (`.ci/run`), through detailed routing and GDS |
 
 `build/` is a link to a folder outside the repository, made by hand. Every
