@@ -295,7 +295,7 @@ the same parasitics as the R08 run. The files name the antenna diodes at the por
 (``input_diode_*``), which only the netlist with supply pins holds.
 
 The hand-off SDC files stand alone. Where the flow's constraints take the
-mean register arrival from a helper of the sign-off command, they give it as
+mean register arrival from a procedure of the sign-off command, they give it as
 numbers for each corner, each with a comment naming the register it was
 measured at. The variable ``sdc_corner`` (slow, typ or fast, slow by
 default) must be set before the file is read, one corner a session. Input
@@ -323,7 +323,7 @@ Timing views             ``clk_core`` and ``hclk`` are clock pins, every       `
 (``check_liberty.py``)   netlist port is a pin, every signal port has an arc,  ``hclk`` not a clock pin
                          except the test pins held in ``func`` and the
                          inputs that sign-off lists as unread
-Constraints              no file sourced and no helper or environment          a port name that matches
+Constraints              no file sourced and no procedure or environment        a port name that matches
 (``check_sdc.py``)       variable used, no object query that matches           nothing, setup uncertainty
                          nothing, worst setup and hold slack equal to the      0.1 ns higher, the slow late
                          flow's within 2 ps in both modes at every corner      arrival of ``clk_core`` 0.1 ns

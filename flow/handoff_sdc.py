@@ -133,7 +133,7 @@ def main():
         else:
             index += 1
 
-    # Clock of each budget variable, and the helper replaced by numbers
+    # Clock of each budget variable, and the arrival procedure replaced by numbers
     clock_of = {}
     for line in lines:
         match = re.match(r"set (\w+)\s+\[at_mean_arrival (\w+)\]", line)

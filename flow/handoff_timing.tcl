@@ -31,7 +31,8 @@ read_spef $handoff_dir/${design_name}_$corner.spef
 
 # Every pattern that matches nothing is listed, each one asked on its own
 # since a list with one good name returns objects. The wrappers are set up
-# only for the hand-off SDC, since the flow's helper queries clocks itself.
+# only for the hand-off SDC, since the flow's arrival procedure queries clocks
+# itself.
 set unmatched {}
 if {[info exists ::env(TIMING_UNMATCHED)]} {
     foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
@@ -87,7 +88,7 @@ foreach {check delay} {setup max hold min} {
     puts $out "slack\t$check\toutputs\t[least_slack [list report_checks -path_delay $delay -to $outputs]]"
 }
 
-# Arrival at the reference register of each clock, from the flow's helper
+# Arrival at the reference register of each clock, from the flow's procedure
 if {[llength [info commands at_mean_arrival]]} {
     foreach clock {clk_core hclk} {
         set pin [lindex [at_mean_arrival $clock] 3]
