@@ -391,25 +391,11 @@ own checks below run on the RTL and on the netlists and layouts of the flow.
 Each fails on a missing input or report line, and each was seen to fail once
 on a planted fault.
 
-=========================  =======================================================  ============================
-Command                    What it checks                                           Seen to fail on
-=========================  =======================================================  ============================
-``make reset-x``,          four-state simulation of the synthesized and the         a control flop with its
-``reset-x-final``          routed netlist: no control output unknown after the      reset cut (trk_valid)
-                           core reset and after the AHB reset
-``make scan-shift``        a pattern shifted through all 16 chains of the placed    chain 7 cut
-                           netlist and checked at ``scan_out``
-``make check``             utilization of the L-shaped core and of each region,     a rotated SRAM, an SRAM
-                           SRAM places, keep-outs, pins, scan flops, the DR-9 rule  input register on a reset
-``make clock-report``      insertion delay and skew by register group, SRAM         a late SRAM branch
-                           clock lead at both corners                               (banks 7 and 8, R07)
-``make sram-timing``       read path and SRAM-input hold on sign-off parasitics     missing parasitics
-``make equiv``,            the synthesized and the routed netlist proved equal to   the routed netlist with its
-``equiv-routed``           the RTL                                                  nand2_1 cells made nor2_1
-``make limits-selftest``   ``error_limit`` and ``frame_limit`` in four-state        FRAMES and FRAME_ERRORS
-                           simulation of the RTL (section 3.3)                      expected as 16-bit wrapping
-                                                                                    counters
-=========================  =======================================================  ============================
+``make handoff-checks``    the integration views: abstract against the netlist      nine faults planted in
+                           ports and the pin plan, notch and TopMetal2 free,        copies of the views
+                           clock pins and port arcs of the timing views, the        (``make handoff-selftest``)
+                           hand-off SDCs against the flow's worst slack
+=========================  =======================================================  =====================
 
 CI (``.ci/run``, which runs ``make test``) starts from an empty build folder
 and runs the bench with coverage and mutants (the counter-limit runs
