@@ -211,7 +211,12 @@ signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final sca
 
 # Everything that CI runs, in order, from an empty build folder
 test: function candidates candidates-selftest limits-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
-      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final
+      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final handoff-checks handoff-selftest
+
+# In CI the views take their SPEF from the routed checks' extraction
+ifneq ($(filter test,$(MAKECMDGOALS)),)
+$(HANDOFF_SPEF): | route-checks
+endif
 
 # ============================================================================
 # Scan and reset checks
