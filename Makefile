@@ -128,21 +128,45 @@ check: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/check
 	CHECK_DB=$(BUILD_DIR)/place/$(DESIGN).odb $(call layout_stage,flow/check_floorplan.tcl,$(BUILD)/check/check.log)
 
-# Each fault is planted in a copy of the placed design, and the check must
+# The same check on a routed stage, which adds the routed wire layers and
+# leaves out the utilization bounds and the fences
+CHECK_STAGE ?= final
+
+check-final: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check_$(CHECK_STAGE)
+	CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb $(call layout_stage,flow/check_floorplan.tcl,$(BUILD)/check_$(CHECK_STAGE)/check.log)
+
+# Each fault is planted in a copy of a stage's database, and the check must
 # fail on that copy and name the item.
-SELFTEST_FAULTS := macro_rotated:macro:orientation sram_input_reset:dr9:sram_input_reset
+# $(call check_selftest,STAGE,FAULT:ITEM ...)
+define check_selftest
+	@for case in $(2); do \
+	    fault=$${case%%:*}; item=$${case#*:}; dir=$(BUILD_DIR)/check_selftest/$(1)_$$fault; \
+	    mkdir -p $$dir; \
+	    FAULT=$$fault FAULT_STAGE=$(1) FAULT_DB=$$dir/$(DESIGN).odb $(call layout_stage,flow/plant_fault.tcl,$$dir/plant.log) > /dev/null || exit 1; \
+	    if CHECK_DB=$$dir/$(DESIGN).odb $(call layout_stage,flow/check_floorplan.tcl,$$dir/check.log) > /dev/null; then \
+	        echo "$@: $$fault was not caught"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$item " $$dir/check.log || { echo "$@: $$fault failed without $$item"; exit 1; }; \
+	    echo "$@: $$fault caught: $$(grep "^FAIL $$item " $$dir/check.log)"; \
+	done
+endef
 
 check-selftest: $(BUILD)/place/$(DESIGN).odb
-	@for case in $(SELFTEST_FAULTS); do \
-	    fault=$${case%%:*}; item=$${case#*:}; dir=$(BUILD_DIR)/check_selftest/$$fault; \
-	    mkdir -p $$dir; \
-	    FAULT=$$fault FAULT_DB=$$dir/$(DESIGN).odb $(call layout_stage,flow/plant_fault.tcl,$$dir/plant.log) > /dev/null || exit 1; \
-	    if CHECK_DB=$$dir/$(DESIGN).odb $(call layout_stage,flow/check_floorplan.tcl,$$dir/check.log) > /dev/null; then \
-	        echo "check-selftest: $$fault was not caught"; exit 1; \
-	    fi; \
-	    grep -q "^FAIL $$item " $$dir/check.log || { echo "check-selftest: $$fault failed without $$item"; exit 1; }; \
-	    echo "check-selftest: $$fault caught: $$(grep "^FAIL $$item " $$dir/check.log)"; \
-	done
+	$(call check_selftest,place,macro_rotated:macro:orientation sram_input_reset:dr9:sram_input_reset)
+
+check-final-selftest: $(BUILD)/final/$(DESIGN).odb
+	$(call check_selftest,final,high_wire:layers:signal_wires sram_input_reset:dr9:sram_input_reset)
+
+# Plants FAULT (flow/plant_fault.tcl) into the database of FAULT_STAGE in
+# place. Run it only in a throw-away copy of the project, as the sign-off
+# faults check does, because it overwrites that stage.
+plant-fault:
+	@test -n "$(FAULT)" -a -n "$(FAULT_STAGE)" || { echo "plant-fault: FAULT and FAULT_STAGE must be given"; exit 1; }
+	FAULT=$(FAULT) FAULT_STAGE=$(FAULT_STAGE) FAULT_DB=$(BUILD_DIR)/$(FAULT_STAGE)/$(DESIGN).odb \
+	    $(call layout_stage,flow/plant_fault.tcl,$(BUILD)/$(FAULT_STAGE)/plant_fault.log)
+
+.PHONY: check-final check-final-selftest plant-fault
 
 early: $(BUILD)/place/$(DESIGN).odb
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
@@ -193,7 +217,7 @@ clock-report-final: $(BUILD)/final/$(DESIGN).odb
 
 # The whole sign-off run on the routed layout, after the own checks that it
 # does not make. SIGNOFF_FLAGS takes --record once the figures move.
-signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final scan-shift equiv-routed
+signoff: $(BUILD)/final/$(DESIGN).gds check check-final reset-x-final clock-report-final scan-shift equiv-routed
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
 
 .PHONY: route-checks sram-timing reset-x-final clock-report-final signoff
@@ -204,7 +228,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final sca
 
 # Everything that CI runs, in order, from an empty build folder
 test: function candidates candidates-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
-      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final
+      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest
 
 # ============================================================================
 # Scan and reset checks
@@ -218,6 +242,13 @@ $(BUILD)/scan_shift/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb
 
 scan-shift: $(BUILD)/scan_shift/$(DESIGN).v
 	python3 tests/scan_shift/run_scan_shift.py --netlist $< --chains $(SCAN_CHAINS) --out $(BUILD)/scan_shift/sim
+
+# Cuts chain 7 in the netlist that scan-shift reads. Run it only in a
+# throw-away copy of the project, as the sign-off faults check does.
+plant-scan-fault:
+	@mkdir -p $(BUILD)/scan_shift
+	SCAN_DB=$(BUILD_DIR)/place/$(DESIGN).odb FAULT_CHAIN=7 FAULT_DIR=$(BUILD_DIR)/scan_shift \
+	    $(call layout_stage,flow/plant_scan_fault.tcl,$(BUILD)/scan_shift/plant.log)
 
 # A chain cut in a copy of the placed design must be reported
 scan-selftest: $(BUILD)/place/$(DESIGN).odb
@@ -256,7 +287,7 @@ candidates-selftest:
 	fi
 	@echo "candidates-selftest: caught: $$(grep -c ' FAIL,' $(BUILD)/candidates_selftest.txt) runs differ"
 
-.PHONY: scan-shift scan-selftest reset-x reset-x-selftest candidates candidates-selftest
+.PHONY: plant-scan-fault scan-shift scan-selftest reset-x reset-x-selftest candidates candidates-selftest
 
 # ============================================================================
 # Housekeeping
@@ -264,7 +295,7 @@ candidates-selftest:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place \
-	    $(BUILD)/groute $(BUILD)/check $(BUILD)/check_selftest \
+	    $(BUILD)/groute $(BUILD)/check $(BUILD)/check_final $(BUILD)/check_eco2 $(BUILD)/check_selftest \
 	    $(BUILD)/scan_shift $(BUILD)/scan_selftest $(BUILD)/reset_x $(BUILD)/reset_x_selftest
 
 FORCE:

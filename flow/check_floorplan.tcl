@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl: placed design against floorplan and scan targets
+# check_floorplan.tcl: placed or routed design against floorplan targets
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/settings.tcl
@@ -44,6 +44,12 @@ proc result {item passed detail} {
     puts [format "%-4s %-28s %s" $status $item $detail]
 }
 
+# An item that does not hold for this kind of database is still printed,
+# with the reason, so that a routed run never reads as a silent pass
+proc not_applied {item detail} {
+    puts [format "%-4s %-28s %s" N/A $item $detail]
+}
+
 proc finish {} {
     foreach item $::pending_items {
         if {[lsearch -exact $::pending_seen $item] < 0} {
@@ -72,7 +78,16 @@ read_libraries
 read_db $database
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
-result input true $database
+
+# A database with any routed signal wire is judged as routed
+set routed_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        incr routed_nets
+    }
+}
+set routed [expr {$routed_nets > 0}]
+result input true [expr {$routed ? "$database, routed ($routed_nets nets with wires)" : "$database, placed"}]
 
 proc box_microns {box} {
     list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
@@ -112,6 +127,11 @@ foreach {region bounds} $utilization_bounds {
     }
     lassign [dict get $figures $region] used area percent
     lassign $bounds low high
+    if {$routed} {
+        not_applied utilization:$region \
+            [format "%.1f %%, bounds %d to %d hold for placement only" $percent $low $high]
+        continue
+    }
     result utilization:$region [expr {$percent >= $low && $percent <= $high}] \
         [format "%.1f %% (bounds %d to %d)" $percent $low $high]
 }
@@ -224,6 +244,10 @@ result placement:placed [expr {$unplaced == 0 && [llength $cells] > 0}] \
 
 foreach {region boxes} $region_boxes {
     set group [$block findGroup $region]
+    if {$group eq "NULL" && $routed} {
+        not_applied fence:$region "no group, since the fences are removed before repair on routed timing"
+        continue
+    }
     if {$group eq "NULL"} {
         result fence:$region false "no group"
         continue
@@ -394,48 +418,107 @@ set max_layer [$block getMaxRoutingLayer]
 result layers:database [expr {$max_layer > 0 && $max_layer <= $top_level}] \
     "highest signal routing level $max_layer, $top_signal_layer is $top_level"
 
-# Routed wires are read shape by shape where the database offers it; where
-# it does not, the item fails rather than pass unread
-set high_wires 0
-set unread_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
+result layers:pins [expr {![llength $high_pins]}] \
+    [expr {[llength $high_pins] ? "[llength $high_pins] pins above $top_signal_layer, first [lindex $high_pins 0]" : "no pin above $top_signal_layer"}]
+
+# Routed wires: every segment, via and patch of each dbWire
+set free_layer TopMetal2
+set free_level [[$tech findLayer $free_layer] getRoutingLevel]
+
+proc layer_level {layer} {
+    if {$layer eq "NULL"} {
+        return 0
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    if {[catch {$wire getShapes} shapes]} {
-        incr unread_wires
-        continue
-    }
-    foreach shape $shapes {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high_wires
-            break
-        }
-    }
-}
-if {$unread_wires} {
-    result layers:pins_and_wires false "$unread_wires routed nets whose wire shapes this session cannot read"
-} else {
-    result layers:pins_and_wires [expr {![llength $high_pins] && $high_wires == 0}] \
-        "[llength $high_pins] pins and $high_wires nets above $top_signal_layer"
+    $layer getRoutingLevel
 }
 
-set free_layer TopMetal2
-set free_shapes 0
-foreach net [$block getNets] {
+# Lowest wire level and highest wire or via level of a dbWire
+proc wire_levels {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set low 99
+    set high 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set level [layer_level [[$decoder getTechVia] getTopLayer]]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set level [layer_level [[$decoder getVia] getTopLayer]]
+        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                                   $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+            set level [layer_level [$decoder getLayer]]
+            set low [expr {min($low, $level)}]
+        } else {
+            continue
+        }
+        set high [expr {max($high, $level)}]
+    }
+    $decoder -delete
+    list $low $high
+}
+
+# Highest routing level of a net's special wires, vias by their top layer
+proc swire_level {net} {
+    set high 0
     foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $free_layer} {
-                incr free_shapes
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set level [layer_level [$via getTopLayer]]
+            } else {
+                set level [layer_level [$box getTechLayer]]
             }
+            set high [expr {max($high, $level)}]
         }
     }
+    return $high
 }
-result layers:grid [expr {$free_shapes == 0}] "$free_shapes grid shapes on $free_layer"
+
+proc level_name {level} {
+    if {$level < 1 || $level == 99} {
+        return none
+    }
+    [[[ord::get_db] getTech] findRoutingLayer $level] getName
+}
+
+set signal_low 99
+set signal_high 0
+set high_nets {}
+set supply_on_free {}
+set supply_high 0
+foreach net [$block getNets] {
+    set low 99
+    set high [swire_level $net]
+    if {[set wire [$net getWire]] ne "NULL"} {
+        lassign [wire_levels $wire] low wire_high
+        set high [expr {max($high, $wire_high)}]
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+        set supply_high [expr {max($supply_high, $high)}]
+        if {$high >= $free_level} {
+            lappend supply_on_free [$net getName]
+        }
+        continue
+    }
+    set signal_low  [expr {min($signal_low, $low)}]
+    set signal_high [expr {max($signal_high, $high)}]
+    if {$high > $top_level} {
+        lappend high_nets "[$net getName] on [level_name $high]"
+    }
+}
+
+if {!$routed} {
+    not_applied layers:signal_wires "placed database, no routed signal wire"
+} else {
+    result layers:signal_wires [expr {![llength $high_nets] && $signal_high > 0}] \
+        [expr {[llength $high_nets] ? "[llength $high_nets] nets above $top_signal_layer, first [lindex $high_nets 0]"
+               : "$routed_nets nets on [level_name $signal_low] to [level_name $signal_high]"}]
+}
+result layers:grid [expr {![llength $supply_on_free]}] \
+    [expr {[llength $supply_on_free] ? "[join $supply_on_free ", "] on $free_layer"
+           : "supply wires up to [level_name $supply_high], none on $free_layer"}]
 
 # ============================================================================
 # Scan

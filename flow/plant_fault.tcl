@@ -1,13 +1,15 @@
 # ----------------------------------------------------------------------------
-# plant_fault.tcl: one known fault in a copy of the placement
+# plant_fault.tcl: one known fault in a copy of a layout stage
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/procs.tcl
 set_thread_count $::env(THREADS)
 
-open_stage place
+set stage [expr {[info exists ::env(FAULT_STAGE)] ? $::env(FAULT_STAGE) : "place"}]
+open_stage $stage
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
 set fault $::env(FAULT)
 
 set macro ""
@@ -45,6 +47,61 @@ switch -- $fault {
         }
         [$address_register findITerm RESET_B] connect $reset_net
         puts "plant_fault: [plain_name $address_register] reset from [$reset_net getName]"
+    }
+    high_wire {
+        # A 20 um segment on TopMetal2 joins the dbWire of the first routed
+        # signal net, from the corner of that wire's box
+        set layer [$tech findLayer TopMetal2]
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                break
+            }
+        }
+        set wire [$net getWire]
+        set box [$wire getBBox]
+        set encoder [odb::dbWireEncoder]
+        $encoder append $wire
+        $encoder newPath $layer ROUTED
+        $encoder addPoint [$box xMin] [$box yMin]
+        $encoder addPoint [expr {[$box xMin] + [dbu 20.0]}] [$box yMin]
+        $encoder end
+        $encoder -delete
+        puts "plant_fault: [$net getName] has a segment on TopMetal2"
+    }
+    sram_clock_late {
+        # The buffer that drives the clock pin of the first SRAM becomes the
+        # slowest delay cell, which holds that pin back from its early branch
+        set branch_net [[$macro findITerm A_CLK] getNet]
+        set branch_buffer [driver_of $branch_net]
+        set old_master [[$branch_buffer getMaster] getName]
+        $branch_buffer swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+        puts "plant_fault: [plain_name $macro] A_CLK on [$branch_net getName], driven by [plain_name $branch_buffer], now sg13g2_dlygate4sd3_1 for $old_master"
+    }
+    sram_read_slow {
+        # Three delay cells go between A_DOUT[0] of the first SRAM and its
+        # capture register, placed at the register. One alone leaves slack.
+        set dout_net [[$macro findITerm {A_DOUT[0]}] getNet]
+        set capture ""
+        foreach load [$dout_net getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+                set capture $load
+                break
+            }
+        }
+        $dout_net setDoNotTouch 0
+        $capture disconnect
+        set box [[$capture getInst] getBBox]
+        set net $dout_net
+        foreach index {0 1 2} {
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] plant_read_delay_$index]
+            [$delay findITerm A] connect $net
+            set net [odb::dbNet_create $block plant_read_delay_net_$index]
+            [$delay findITerm X] connect $net
+            $delay setLocation [$box xMin] [$box yMin]
+            $delay setPlacementStatus PLACED
+        }
+        $capture connect $net
+        puts "plant_fault: three sg13g2_dlygate4sd3_1 between [plain_name $macro] A_DOUT\[0\] and [plain_name [$capture getInst]]"
     }
     default {
         error "plant_fault: unknown fault $fault"
