@@ -98,3 +98,61 @@ reason = "four-phase request and acknowledge, and the core-ready level"
 scheme = "qualified"
 from   = ["u_ahb_slave.req_addr", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata", "u_core_regs.rdata"]
 reason = "held stable by the handshake from before the request rises until the acknowledge falls"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The own checks that make signoff runs, each on the fault it was seen to fail
+# on. Every command passes its database to make with -o, because the content
+# stamps of a copied build name another folder and every stage would be redone.
+
+[[fault]]
+name    = "floorplan_macro_rotated"
+build   = "make plant-fault FAULT=macro_rotated FAULT_STAGE=place"
+command = "make -o build/place/drizzly_ptd.odb check"
+says    = "FAIL macro:orientation"
+needs   = ["build/place/drizzly_ptd.odb", "build/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[fault]]
+name    = "floorplan_routed_topmetal2"
+build   = "make plant-fault FAULT=high_wire FAULT_STAGE=final"
+command = "make -o build/final/drizzly_ptd.odb check-final"
+says    = "FAIL layers:signal_wires"
+needs   = ["build/final/drizzly_ptd.odb"]
+
+[[fault]]
+name    = "dr9_routed_sram_input_reset"
+build   = "make plant-fault FAULT=sram_input_reset FAULT_STAGE=final"
+command = "make -o build/final/drizzly_ptd.odb check-final"
+says    = "FAIL dr9:sram_input_reset"
+needs   = ["build/final/drizzly_ptd.odb"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "make plant-scan-fault"
+command = "make -o build/place/drizzly_ptd.odb scan-shift"
+says    = "SCAN chain 7 length 1381 broken"
+needs   = ["build/place/drizzly_ptd.odb", "build/place/scan_chains.txt"]
+
+[[fault]]
+name    = "reset_x_unreset_output"
+build   = "python3 tests/reset_x/untie_reset.py build/final/drizzly_ptd.v build/final/drizzly_ptd.v --port trk_valid"
+command = "make -o build/final/drizzly_ptd.odb reset-x-final"
+says    = "X on trk_valid"
+needs   = ["build/final/drizzly_ptd.v"]
+
+[[fault]]
+name    = "clock_report_sram_branch_late"
+build   = "make plant-fault FAULT=sram_clock_late FAULT_STAGE=eco2"
+command = "make -o build/eco2/drizzly_ptd.odb clock-report CLOCK_STAGE=eco2"
+says    = "FAIL sram/slow"
+needs   = ["build/eco2/drizzly_ptd.odb", "build/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name    = "sram_timing_read_path_slow"
+build   = "make plant-fault FAULT=sram_read_slow FAULT_STAGE=final"
+command = "make -o build/final/drizzly_ptd.odb sram-timing"
+says    = "SRAM TIMING FAIL"
+needs   = ["build/final/drizzly_ptd.odb", "build/signoff_route/parasitics/slow_1p08V_125C.spef",
+           "build/signoff_route/parasitics/fast_1p32V_m40C.spef"]

@@ -19,8 +19,15 @@ def main():
         text = source.read()
 
     # The flop whose Q is the port itself gets its reset pin held inactive
-    cells = list(re.finditer(r"\n  (\S+) (\S+ ?) \(([^;]*?)\);", text))
-    victims = [cell for cell in cells if re.search(r"\.Q\({}\)".format(re.escape(args.port)), cell.group(3))]
+    cells = list(re.finditer(r"\n +(\S+) (\S+ ?) \(([^;]*?)\);", text))
+    net = args.port
+
+    # A routed netlist buffers the port, so the flop behind that buffer is taken
+    buffers = [cell for cell in cells if re.search(r"\.X\(\s*{}\s*\)".format(re.escape(net)), cell.group(3))]
+    if len(buffers) == 1:
+        net = re.search(r"\.A\(\s*(\\\S+|[^\s)]+)\s*\)", buffers[0].group(3)).group(1)
+
+    victims = [cell for cell in cells if re.search(r"\.Q\(\s*{}\s*\)".format(re.escape(net)), cell.group(3))]
     if len(victims) != 1 or ".RESET_B(" not in victims[0].group(3):
         sys.exit("untie_reset: no single flop with a reset drives {}".format(args.port))
     cell = victims[0]
