@@ -47,9 +47,11 @@ DR-8    serious   An ``hresetn`` pulse during a table read lets   No request is 
                   the late acknowledge complete the next read     the acknowledge has read low for 8 ``hclk``
                   with old data.                                  cycles.
 DR-9    serious   A core reset 0.4 ns after a table write edge    Registers driving macro inputs have no          floorplan and scan target check
-                  clears the grant, so A_ADDR moves inside its    asynchronous reset. Enables are cleared         (``make check``), seen to fail on a
-                  hold window and another row is written.         synchronously.                                  planted reset pin; its DR-9 item on
-                                                                                                                  the routed netlist (R07)
+                  clears the grant, so A_ADDR moves inside its    asynchronous reset. Enables are cleared         (``make check``, ``check-final``),
+                  hold window and another row is written.         synchronously.                                  seen to fail on a planted reset
+                                                                                                                  pin in the placed database and,
+                                                                                                                  as a sign-off fault entry, in the
+                                                                                                                  final database of R08
 DR-10   serious   The plan gave 12 cycles of latency where 14     Exactly 14 cycles, with a bank-select stage     assertion on every frame in every
                   are fixed.                                      (WS) and a third rank stage (R3).               run, goal ``bench_latency_cycles``
 DR-11   minor     The read-path budget used too small a setup     Budget restated (0.61 ns left), hold delay      placed timing of the read path at

@@ -257,25 +257,102 @@ Some behaviour is not reached by the runs, or cannot be seen at the ports.
 
 The bench also runs on the netlists: the sign-off command's gatesim check runs
 it on the synthesized and on the final routed netlist (R07). The own checks
-below run on the netlists and layouts of the flow; each fails on a missing
-input or report line, and each was seen to fail once on a planted fault.
+below run on the netlists and layouts of the flow, and each fails on a missing
+input or report line. Every own check that ``make signoff`` runs is a
+``[[fault]]`` entry of the sign-off configuration. The sign-off faults check
+plants that fault in a throw-away copy of the project and its build, and the
+entry holds only if the check passes on a clean copy and fails on the faulted
+one with the text given.
 
-=====================  =======================================================  ============================
-Command                What it checks                                           Seen to fail on
-=====================  =======================================================  ============================
-``make reset-x``,      four-state simulation of the synthesized and the         a control flop with its
-``reset-x-final``      routed netlist: no control output unknown after the      reset cut (trk_valid)
-                       core reset and after the AHB reset
-``make scan-shift``    a pattern shifted through all 16 chains of the placed    chain 7 cut
-                       netlist and checked at ``scan_out``
-``make check``         utilization of the L-shaped core and of each region,     a rotated SRAM, an SRAM
-                       SRAM places, keep-outs, pins, scan flops, the DR-9 rule  input register on a reset
-``make clock-report``  insertion delay and skew by register group, SRAM         a late SRAM branch
-                       clock lead at both corners                               (banks 7 and 8, R07)
-``make sram-timing``   read path and SRAM-input hold on sign-off parasitics     missing parasitics
-``make equiv``,        the synthesized and the routed netlist proved equal to   the routed netlist with its
-``equiv-routed``       the RTL                                                  nand2_1 cells made nor2_1
-=====================  =======================================================  ============================
+The own checks and the faults that they are seen to fail on are listed below.
+
+=========================  ===================================================  ==========================================
+Command                    What it checks                                       Planted fault (sign-off entry)
+=========================  ===================================================  ==========================================
+``make reset-x``,          four-state simulation of the synthesized and the     the ``trk_valid`` flop with its reset tied
+``reset-x-final``          routed netlist: no control output unknown after the  off in the routed netlist
+                           core reset and after the AHB reset                   (``reset_x_unreset_output``), and in the
+                                                                                synthesized one by ``reset-x-selftest``
+``make scan-shift``        a pattern shifted through all 16 chains of the       chain 7 cut (``scan_chain_cut``)
+                           placed netlist and checked at ``scan_out``
+``make check``             utilization of the L-shaped core and of each         SRAM 0 turned to R90
+                           region, SRAM places, keep-outs, fences, pins,        (``floorplan_macro_rotated``)
+                           layers, scan flops, the DR-9 rule, on the placed
+                           database
+``make check-final``       the same items on the final routed database, with    a 20 um TopMetal2 segment on a signal net
+                           the signal wires held to Metal1 to Metal5 and no     (``floorplan_routed_topmetal2``), an SRAM
+                           wire on TopMetal2 (section 6.1), and the DR-9 rule   address register on the core reset
+                           on the routed netlist                                (``dr9_routed_sram_input_reset``)
+``make clock-report``      insertion delay and skew by register group, SRAM     the buffer of the SRAM 0 clock pin made a
+                           clock lead at both corners                           ``sg13g2_dlygate4sd3_1`` in eco2
+                                                                                (``clock_report_sram_branch_late``)
+``make sram-timing``       read path and SRAM-input hold on sign-off            three ``sg13g2_dlygate4sd3_1`` between
+                           parasitics                                           A_DOUT[0] of SRAM 0 and its capture
+                                                                                register (``sram_timing_read_path_slow``)
+``make equiv``,            the synthesized and the routed netlist proved equal  the routed netlist with its nand2_1 cells
+``equiv-routed``           to the RTL                                           made nor2_1 (no sign-off entry)
+=========================  ===================================================  ==========================================
+
+The faults are planted by ``make plant-fault FAULT=NAME FAULT_STAGE=STAGE``
+(flow/plant_fault.tcl), ``make plant-scan-fault`` and
+``tests/reset_x/untie_reset.py``. Both make targets overwrite the database or
+netlist of the stage in place, so they are run only in a copy. Every command of
+an entry passes its database to make with ``-o``, because the content stamps of
+a copied build name another folder, and make would otherwise redo every stage.
+``make check-selftest`` and ``make check-final-selftest`` plant the floorplan
+faults in copies of the placed and the final database inside the build folder.
+
+6.1 Floorplan check on a routed database
+----------------------------------------
+
+A database with any routed signal wire is judged as routed. The check then
+decodes the dbWire of every net, segment by segment and via by via (a via
+counts at its top layer), and reads the special wires of every net. The items
+that hold for each kind of database are given below. An item that does not
+hold is printed as N/A with its figure or reason, never as a pass.
+
+=========================  ===============================  ===============================================
+Item                       Placed database                  Routed database
+=========================  ===============================  ===============================================
+``utilization:*``          checked against the bounds       N/A, the bounds hold for placement only
+``fence:*``                checked                          N/A, since the fences are removed before the
+                                                            repair on routed timing
+``layers:signal_wires``    N/A, no routed wire              every signal wire and via on Metal1 to Metal5
+``layers:grid``            no supply wire on TopMetal2      no supply wire on TopMetal2
+every other item           checked                          checked
+=========================  ===============================  ===============================================
+
+On the final and the eco2 database of run R08 (commit 2111075), the check
+passes with 144,804 signal nets on Metal1 to Metal5 and supply wires up to
+TopMetal1. The earlier form of the check, which could not read a routed wire,
+failed its wire item on both.
+
+6.2 Sign-off fault run
+----------------------
+
+The faults check was run with ``signoff run signoff/drizzly_ptd.toml --only
+faults -j 2 --out build/so_faults`` on the entries of commit 518e4fc, in a
+build folder holding the stages of run R08 (commit 2111075), with the
+parasitics of the R08 sign-off run as ``build/signoff_route/parasitics``. All
+seven entries were caught, in 76 s in all. The time of each step is given
+below, taken from its log, without the copy of the project. Entries with the
+same command share one clean run.
+
+=====================================  ==========  =============  ===========
+Entry                                  Plant (s)   Faulted (s)    Clean (s)
+=====================================  ==========  =============  ===========
+``floorplan_macro_rotated``            0.3         1.2            1.4
+``floorplan_routed_topmetal2``         0.7         4.6            4.2
+``dr9_routed_sram_input_reset``        0.7         4.0            4.2
+``scan_chain_cut``                     0.5         3.0            3.3
+``reset_x_unreset_output``             1.3         0.9            0.9
+``clock_report_sram_branch_late``      0.7         26.2           26.3
+``sram_timing_read_path_slow``         0.6         13.1           12.1
+=====================================  ==========  =============  ===========
+
+No entry is held back for a release. The SRAM timing entry reads the
+parasitics that ``make route-checks`` extracts, so that target must have run
+on the same layout before the faults check.
 
 CI (``.ci/run``, which runs ``make test``) starts from an empty build folder
 and runs the bench with coverage and mutants, the runs at other

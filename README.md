@@ -53,9 +53,11 @@ Closed:
 - Layout to GDS: detailed routing with no router marker, antenna diodes at the
   ports and the SRAM pins, fill, GDS merged with KLayout; two ECO rounds on
   the sign-off command's parasitics, as scripted stages.
-- Own checks on the routed design: four-state reset check, clock report,
-  SRAM read-path and input-hold report, DR-9 rule; each fails on a missing
-  input and was seen to fail once on a planted fault (doc/verification.rst).
+- Own checks on the routed design: floorplan check with the routed wire
+  layers, four-state reset check, clock report, SRAM read-path and
+  input-hold report, DR-9 rule. Each fails on a missing input, and each is a
+  fault entry of the sign-off configuration, whose faults check plants its
+  fault in a copy of the build and sees the check fail (doc/verification.rst).
 - CI (`.ci/run`) runs the flow at full size through detailed routing and GDS
   and the sign-off checks of the routed layout short of the decks and power.
 
@@ -101,7 +103,7 @@ names the flow tools stands in `tools/`.
 | `make route` | detailed route, repair on extracted routes, antenna diodes |
 | `make eco` | two ECO rounds on the sign-off command's parasitics |
 | `make finish gds picture` | fill, final database, netlists, abstract, timing views, merged GDS and its picture |
-| `make check` | floorplan and scan target check of the placed design |
+| `make check`, `make check-final` | floorplan and scan target check of the placed and of the routed design |
 | `make scan-shift`, `make reset-x`, `make reset-x-final` | scan shift and four-state reset simulations |
 | `make equiv`, `make equiv-routed` | equivalence of the synthesized and routed netlists with the RTL |
 | `make sram-timing`, `make clock-report-final` | SRAM timing and clock report of the routed design |
