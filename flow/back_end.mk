@@ -13,7 +13,7 @@ VIEW_CORNERS    := slow fast
 FINAL_VIEWS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib)
 
-.PHONY: cts clock-report route eco finish gds views picture
+.PHONY: cts clock-report route eco final-rc finish gds views picture
 
 # ============================================================================
 # Clock tree
@@ -61,6 +61,12 @@ $(BUILD)/eco_rc/parasitics/slow_1p08V_125C.spef: $(BUILD)/route/$(DESIGN).odb
 
 $(BUILD)/eco2_rc/parasitics/slow_1p08V_125C.spef: $(BUILD)/eco/$(DESIGN).odb
 	$(call signoff_rc,eco,$(BUILD)/eco2_rc)
+
+# The final layout's, for SRAM timing, the integration views and the faults
+final-rc: $(BUILD)/final_rc/parasitics/slow_1p08V_125C.spef
+
+$(BUILD)/final_rc/parasitics/slow_1p08V_125C.spef: $(BUILD)/final/$(DESIGN).odb
+	$(call signoff_rc,final,$(BUILD)/final_rc)
 
 eco: $(BUILD)/eco2/$(DESIGN).odb
 

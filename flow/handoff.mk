@@ -55,30 +55,12 @@ $(HANDOFF)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb flow/lef_outline.py flow/
 # Parasitics
 # ============================================================================
 
-# The sign-off command's extraction of the final layout, from route-checks or
-# the whole sign-off run, whichever is newer. When both are older than the
-# final DEF, the extraction is run here.
-RC_FOLDERS := $(BUILD)/signoff_route/parasitics $(BUILD)/signoff/$(DESIGN)/parasitics
+# The sign-off command's extraction of the final layout
+RC_FOLDER := $(BUILD)/final_rc/parasitics
 
-$(HANDOFF_SPEF) &: $(BUILD)/final/$(DESIGN).odb
+$(HANDOFF_SPEF) &: $(RC_FOLDER)/slow_1p08V_125C.spef
 	@mkdir -p $(HANDOFF)
-	@source=""; \
-	for folder in $(RC_FOLDERS); do \
-	    current=1; \
-	    for name in $(foreach corner,$(HANDOFF_CORNERS),$(corner_name_$(corner))); do \
-	        [ $$folder/$$name.spef -nt $(BUILD)/final/$(DESIGN).def ] || current=0; \
-	    done; \
-	    if [ $$current = 1 ] && { [ -z "$$source" ] || [ $$folder/$(corner_name_slow).spef -nt $$source/$(corner_name_slow).spef ]; }; then \
-	        source=$$folder; \
-	    fi; \
-	done; \
-	if [ -z "$$source" ]; then \
-	    env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(BUILD)/handoff_rc || exit 1; \
-	    source=$(BUILD)/handoff_rc/parasitics; \
-	fi; \
-	echo "handoff: SPEF from $$source"; \
-	echo "$$source" > $(HANDOFF)/spef_source.txt; \
-	$(foreach corner,$(HANDOFF_CORNERS),cp $$source/$(corner_name_$(corner)).spef $(HANDOFF)/$(DESIGN)_$(corner).spef &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(RC_FOLDER)/$(corner_name_$(corner)).spef $(HANDOFF)/$(DESIGN)_$(corner).spef &&) true
 
 # ============================================================================
 # Constraints
