@@ -20,7 +20,7 @@ export PLATFORM_DIR BUILD_DIR NETLIST SDC THREADS
 export SDC_TEST_PINS_FREE := 1
 
 RTL_FILES    := $(sort $(wildcard rtl/*.v))
-FLOW_COMMON  := flow/settings.tcl flow/procs.tcl
+FLOW_COMMON  := flow/settings.tcl flow/procs.tcl flow/rc.tcl
 KIT_STAMP    := $(BUILD)/platform/.kit_setup
 
 .DELETE_ON_ERROR:

@@ -51,7 +51,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    routed_parasitics
 } else {
     estimate_parasitics -placement
 }

@@ -2,6 +2,9 @@
 # procs.tcl: procedures common to the layout stages
 # ----------------------------------------------------------------------------
 
+# Wire and via RC of the estimates and of the flow's extraction
+source [file join [file dirname [file normalize [info script]]] rc.tcl]
+
 proc read_libraries {} {
     foreach lef [concat [list $::tech_lef] $::cell_lefs] {
         read_lef $lef
@@ -27,6 +30,11 @@ proc save_stage {stage} {
 proc read_constraints {} {
     read_sdc $::env(SDC)
     source $::platform_dir/setRC.tcl
+    # The flow's own RC on top of the platform's, unless a comparison asks
+    # for the platform's alone
+    if {![info exists ::rc_settings_off] || !$::rc_settings_off} {
+        apply_rc_settings
+    }
     set_dont_use $::dont_use_cells
     if {[info exists ::env(LAYOUT_SETUP_TCL)] && $::env(LAYOUT_SETUP_TCL) ne ""} {
         source $::env(LAYOUT_SETUP_TCL)

@@ -119,10 +119,11 @@ foreach group [$block getGroups] {
 puts "fences removed before repair on extracted routes: $fences"
 
 # Each round repairs setup, hold and limits on extracted wires, routes what
-# changed and extracts again, and is undone if it made things worse
+# changed and extracts again, and is undone if it made things worse. Its
+# extraction takes the slow corner's capacitance factor (flow/rc.tcl).
 repair_routed_timing -rounds $routed_rounds -setup_margin $setup_margin \
     -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -extract_args [list -ext_model_file [scaled_rules_file slow]] \
     -route_args [list -output_drc $report_dir/route_drc.rpt]
 
 # Diodes that the repair buffered away from SRAM inputs are put back
@@ -166,7 +167,7 @@ save_stage route
 # Reports
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+routed_parasitics
 report_corner_slack routed
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack func

@@ -36,6 +36,8 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set rc_single_corner $corner
+apply_rc_settings
+routed_parasitics
 
 write_timing_model -library_name ${design_name}_$corner $final_dir/${design_name}_$corner.lib
