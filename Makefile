@@ -199,6 +199,46 @@ signoff: $(BUILD)/final/$(DESIGN).gds check reset-x-final clock-report-final sca
 .PHONY: route-checks sram-timing reset-x-final clock-report-final signoff
 
 # ============================================================================
+# Extraction correlation
+# ============================================================================
+
+# The flow's extraction and estimates against the sign-off command's
+# parasitics of one routed database (its DEF beside it), as the flow reads
+# them before (platform setRC.tcl alone) and after flow/rc.tcl. Report in
+# RC_OUT/rc_compare.txt (runs/rc_correlation.rst).
+RC_DB       ?= $(BUILD_DIR)/route/$(DESIGN).odb
+RC_SPEF_DIR ?= $(BUILD_DIR)/eco_rc/parasitics
+RC_OUT      ?= $(BUILD_DIR)/rc_compare
+RC_SETS     := signoff flow_before flow_after place_before place_after groute_before groute_after
+# C factor of the flow's extraction by corner, from flow/rc.tcl
+rc_factor    = $(shell awk '/^set rc_extract_scale/ {k = $$3} /^ *$(1) [0-9.]+$$/ {s = $$2} END {print s * k}' flow/rc.tcl)
+
+rc-compare: $(KIT_STAMP)
+	@mkdir -p $(RC_OUT)
+	@for set in $(RC_SETS); do \
+	    env -u SDC_TEST_PINS_FREE RC_SET=$$set RC_DB=$(RC_DB) RC_SPEF_DIR=$(RC_SPEF_DIR) RC_OUT=$(RC_OUT) \
+	        $(call layout_stage,flow/rc_compare.tcl,$(RC_OUT)/$$set.log) > /dev/null || exit 1; \
+	    grep -h " wns " $(RC_OUT)/$$set.log; \
+	done
+	python3 flow/rc_compare.py --def $(basename $(RC_DB)).def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(foreach set,$(RC_SETS),--slacks $(set)=$(RC_OUT)/$(set).slack) \
+	    --spef signoff_slow=$(RC_SPEF_DIR)/slow_1p08V_125C.spef \
+	    --spef flow_before_slow=$(RC_OUT)/flow_before.spef \
+	    --spef flow_after_slow=$(RC_OUT)/flow_after.spef@$(call rc_factor,slow) \
+	    --spef place_before_slow=$(RC_OUT)/place_before_slow.spef \
+	    --spef place_after_slow=$(RC_OUT)/place_after_slow.spef \
+	    --spef groute_before_slow=$(RC_OUT)/groute_before_slow.spef \
+	    --spef groute_after_slow=$(RC_OUT)/groute_after_slow.spef \
+	    --spef signoff_fast=$(RC_SPEF_DIR)/fast_1p32V_m40C.spef \
+	    --spef flow_after_fast=$(RC_OUT)/flow_after.spef@$(call rc_factor,fast) \
+	    --spef place_after_fast=$(RC_OUT)/place_after_fast.spef \
+	    --spef groute_after_fast=$(RC_OUT)/groute_after_fast.spef \
+	    --out $(RC_OUT)/rc_compare.txt > /dev/null
+	@echo "rc-compare: $(RC_OUT)/rc_compare.txt"
+
+.PHONY: rc-compare
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
