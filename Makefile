@@ -230,8 +230,11 @@ rc-compare: $(KIT_STAMP)
 	    --spef groute_before_slow=$(RC_OUT)/groute_before_slow.spef \
 	    --spef groute_after_slow=$(RC_OUT)/groute_after_slow.spef \
 	    --spef signoff_fast=$(RC_SPEF_DIR)/fast_1p32V_m40C.spef \
+	    --spef flow_before_fast=$(RC_OUT)/flow_before.spef \
 	    --spef flow_after_fast=$(RC_OUT)/flow_after.spef@$(call rc_factor,fast) \
+	    --spef place_before_fast=$(RC_OUT)/place_before_fast.spef \
 	    --spef place_after_fast=$(RC_OUT)/place_after_fast.spef \
+	    --spef groute_before_fast=$(RC_OUT)/groute_before_fast.spef \
 	    --spef groute_after_fast=$(RC_OUT)/groute_after_fast.spef \
 	    --out $(RC_OUT)/rc_compare.txt > /dev/null
 	@echo "rc-compare: $(RC_OUT)/rc_compare.txt"

@@ -39,3 +39,5 @@ command on its own extraction, with hold the worst over all corners and DRC
 the sign-off deck's. Overflow is counted against the capacity that global
 routing leaves to the detailed router. runs/signoff.csv holds the main figures
 of the last whole run (written by ``signoff run --record``).
+rc_correlation.rst compares the flow's extraction and estimates of R08's
+routed database with the sign-off command's parasitics of it.

@@ -109,6 +109,7 @@ names the flow tools stands in `tools/`.
 | `make early`, `make layout-checks` | sign-off checks of the placed layout |
 | `make route-checks` | sign-off checks of the routed layout short of the decks and power |
 | `make signoff` | the own checks, then the whole `signoff run` |
+| `make rc-compare RC_DB=... RC_SPEF_DIR=...` | the flow's extraction and estimates against sign-off's parasitics of one routed database (`runs/rc_correlation.rst`) |
 | `make test` | what CI runs (`.ci/run`), through detailed routing and GDS |
 
 `build/` is a link to a folder outside the repository, made by hand. Every
