@@ -135,7 +135,7 @@ proc routed_parasitics {args} {
     if {!$keep} {
         set spef [file join $::build_dir rc_[pid].spef]
     }
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
     write_spef $spef
     foreach {corner scale} [rc_corners] {
         set scaled [file rootname $spef]_scaled.spef

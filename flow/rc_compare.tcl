@@ -46,13 +46,11 @@ switch -glob -- $set_name {
         }
     }
     flow_before {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $out_dir/$set_name.spef
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+        write_spef $out_dir/$set_name.spef
     }
     flow_after {
         routed_parasitics -spef $out_dir/$set_name.spef
-        routed_parasitics
     }
     place_* {
         estimate_parasitics -placement -spef_file $out_dir/$set_name.spef
