@@ -36,8 +36,9 @@ alone), "after" is flow/rc.tcl.
    with the vias alone, -0.274 with the factors below).
 3. Residual of the extractor itself: with the same rules, its C per net is
    up to 9 % above sign-off's on short nets and 3 % below on nets over
-   500 um (Metal4 -6 %, Metal2 -3 % per um); its coupling share is 63 %
-   against 42 %. This is what is left after the two above (section 3).
+   500 um (Metal4 -6 %, Metal2 -3 % per um); without -for_timing its
+   coupling share is 63 % against 42 %. This is what is left after the two
+   above (section 3).
 
 2. Layers at the slow corner
 ============================
@@ -108,6 +109,27 @@ flow           0.897        0.989        1.141        0.989        0.279   0.996
 placement      0.810        0.957        1.031        0.957        0.914   0.847
 global route   0.813        0.899        1.034        0.899        0.632   1.180
 =============  ===========  ===========  ===========  ===========  ======  ======
+
+Check on a second database, which the settings were not fitted on: R08's
+final layout after both ECO rounds (``build/final``, 134,600 nets) against
+the parasitics of R08's whole sign-off run (``build/signoff/drizzly_ptd``),
+``make rc-compare`` at 85e0a68 into ``build/rc_compare_final``:
+
+====================  ======  =======  =======  =======  ========
+Set                   Side    Worst    d mean   abs max  abs mean
+====================  ======  =======  =======  =======  ========
+sign-off              setup   +0.134   --       --       --
+flow before           setup   +0.247   +0.087   0.575    0.090
+flow after            setup   +0.055   -0.000   0.087    0.022
+placement after       setup   -0.290   -0.001   0.565    0.059
+global route after    setup   -0.392   -0.010   0.870    0.119
+sign-off              hold    +0.060   --       --       --
+flow before           hold    +0.076   +0.009   0.039    0.011
+flow after            hold    +0.057   -0.000   0.010    0.002
+====================  ======  =======  =======  =======  ========
+
+The same picture: mean on sign-off, 25 of the 200 setup ends beyond 50 ps
+(23 low, 2 high), and here the worst endpoint is one of them (79 ps low).
 
 4. Settings (flow/rc.tcl)
 =========================
