@@ -156,8 +156,8 @@ proc routed_parasitics {args} {
 # numbers of each table line) times a corner's factor and rc_extract_scale,
 # written once into the build folder. repair_routed_timing extracts one model
 # for both corners with it: the slow factor, since setup at slow is what
-# moves with wire C there (hold at fast moved 1 ps between the factors 1.0
-# and 0.88 on R08).
+# moves with wire C there (on R08 it reads setup as routed_parasitics does,
+# -0.274 ns, and hold at fast 5 ps lower, +0.037 against +0.042).
 proc scaled_rules_file {corner} {
     set factor [expr {[dict get $::rc_cap_scale $corner] * $::rc_extract_scale}]
     set path [file join $::build_dir rc rcx_patterns_$corner.rules]
