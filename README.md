@@ -120,6 +120,7 @@ names the flow tools stands in `tools/`.
 | `make signoff` | the own checks, then the whole `signoff run` |
 | `make handoff` | integration views in `build/handoff/`: GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDCs |
 | `make handoff-checks`, `make handoff-selftest` | checks of the integration views, and a planted fault for each |
+| `make rc-compare RC_DB=... RC_SPEF_DIR=...` | the flow's extraction and estimates against sign-off's parasitics of one routed database (`runs/rc_correlation.rst`) |
 | `make test` | what CI runs (`.ci/run`), through detailed routing and GDS |
 
 `build/` is a link to a folder outside the repository, made by hand. Every
