@@ -13,7 +13,7 @@ VIEW_CORNERS    := slow fast
 FINAL_VIEWS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib)
 
-.PHONY: cts clock-report route eco finish gds views picture
+.PHONY: cts clock-report groute-cts congestion-selftest route eco finish gds views picture
 
 # ============================================================================
 # Clock tree
@@ -32,6 +32,29 @@ CLOCK_STAGE ?= cts
 
 clock-report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
 	CLOCK_STAGE=$(CLOCK_STAGE) $(call layout_stage,flow/clock_report.tcl,$(BUILD)/$(CLOCK_STAGE)/clock_report.log)
+
+# ============================================================================
+# Congestion after the tree
+# ============================================================================
+
+# Global route of the tree stage with the route stage's settings, kept on
+# overflow, with the worst areas and the congestion picture
+groute-cts: $(BUILD)/groute_cts/congestion.png
+
+$(BUILD)/groute_cts/congestion.rpt: $(BUILD)/cts/$(DESIGN).odb flow/groute_cts.tcl flow/congestion_summary.py
+	$(call layout_stage,flow/groute_cts.tcl,$(@D)/groute_cts.log)
+	python3 flow/congestion_summary.py $@ | tee $(@D)/congestion_summary.txt
+
+$(BUILD)/groute_cts/congestion.png: $(BUILD)/groute_cts/congestion.rpt flow/layout_image.tcl
+	STAGE=groute_cts QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(@D)/layout_image.log 2>&1
+
+# A report with one entry in another form must stop the summary
+congestion-selftest:
+	@mkdir -p $(BUILD)
+	@if python3 flow/congestion_summary.py tests/congestion/unparsed.rpt > $(BUILD)/congestion_selftest.txt 2>&1; then \
+	    echo "congestion-selftest: the unparsed entry was passed over"; exit 1; \
+	fi
+	@echo "congestion-selftest: caught: $$(tail -1 $(BUILD)/congestion_selftest.txt)"
 
 # ============================================================================
 # Route

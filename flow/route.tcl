@@ -18,26 +18,7 @@ set block [ord::get_db_block]
 # Input diodes
 # ============================================================================
 
-# The block's abstract carries no antenna values, so a top-level wire into
-# an input could break the rule unseen. Each input gets a diode beside its pin
-# before routing.
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set box [$bterm getBBox]
-    lassign [point_in_fences [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                             [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] fence_x fence_y
-    set diode [odb::dbInst_create $block $diode_master input_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation [dbu $fence_x] [dbu $fence_y]
-    $diode setPlacementStatus PLACED
-    incr diodes
-}
-puts "input diodes: $diodes"
+puts "input diodes: [add_input_diodes]"
 
 adopt_new_cells
 detailed_placement
