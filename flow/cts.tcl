@@ -16,23 +16,6 @@ set block [ord::get_db_block]
 set core_net [[$block findBTerm clk_core] getNet]
 
 # ============================================================================
-# Rows behind the capture registers
-# ============================================================================
-
-# The legalizer takes a blockage with a density limit as a full one, so the
-# 45 % bands that placement leaves behind the capture rows hold no cells at
-# all. They are removed here, which gives the tree and the hold cells of the
-# SRAM inputs eleven free rows along each pin edge.
-set opened_bands 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] == $pin_edge_density} {
-        odb::dbBlockage_destroy $blockage
-        incr opened_bands
-    }
-}
-puts "pin edge bands opened: $opened_bands"
-
-# ============================================================================
 # SRAM clock pins
 # ============================================================================
 

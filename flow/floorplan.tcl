@@ -270,6 +270,42 @@ proc cut_nets {} {
     return $cut
 }
 
+# Change in the count of spanning nets, as a gain, for each region that a
+# gate could move to
+proc move_gains {name} {
+    set nets [dict get $::gate_nets $name]
+    set from [dict get $::region_of_inst $name]
+    set alone 0
+    set present [dict create]
+    foreach id $nets {
+        if {[dict get $::net_regions($id) $from] == 1} {
+            incr alone
+        }
+        foreach region [dict keys $::net_regions($id)] {
+            dict incr present $region
+        }
+    }
+    set gains [dict create]
+    dict for {region count} $present {
+        if {$region ni [list $from outside ""]} {
+            dict set gains $region [expr {$alone - [llength $nets] + $count}]
+        }
+    }
+    return $gains
+}
+
+proc move_gate {name to} {
+    set from [dict get $::region_of_inst $name]
+    foreach id [dict get $::gate_nets $name] {
+        dict incr ::net_regions($id) $from -1
+        if {[dict get $::net_regions($id) $from] == 0} {
+            dict unset ::net_regions($id) $from
+        }
+        dict incr ::net_regions($id) $to
+    }
+    dict set ::region_of_inst $name $to
+}
+
 set cut_before [cut_nets]
 for {set pass 1} {$pass <= $refine_passes} {incr pass} {
     set moved 0
@@ -277,18 +313,7 @@ for {set pass 1} {$pass <= $refine_passes} {incr pass} {
         if {![dict exists $gate_nets $name]} {
             continue
         }
-        set nets [dict get $gate_nets $name]
         set from [dict get $region_of_inst $name]
-        set alone 0
-        set present [dict create]
-        foreach id $nets {
-            if {[dict get $net_regions($id) $from] == 1} {
-                incr alone
-            }
-            foreach region [dict keys $net_regions($id)] {
-                dict incr present $region
-            }
-        }
         # On a tie the gate follows the loads of its output, so that a path
         # crosses between regions once on the way to its register rather
         # than out and back
@@ -306,11 +331,7 @@ for {set pass 1} {$pass <= $refine_passes} {incr pass} {
         }
         set best ""
         set best_gain 0
-        dict for {region count} $present {
-            if {$region in [list $from outside ""]} {
-                continue
-            }
-            set gain [expr {$alone - [llength $nets] + $count}]
+        dict for {region gain} [move_gains $name] {
             if {$gain > $best_gain || ($gain == 0 && $best eq "" && $region eq $follow)} {
                 set best $region
                 set best_gain $gain
@@ -319,14 +340,7 @@ for {set pass 1} {$pass <= $refine_passes} {incr pass} {
         if {$best eq ""} {
             continue
         }
-        foreach id $nets {
-            dict incr net_regions($id) $from -1
-            if {[dict get $net_regions($id) $from] == 0} {
-                dict unset net_regions($id) $from
-            }
-            dict incr net_regions($id) $best
-        }
-        dict set region_of_inst $name $best
+        move_gate $name $best
         incr moved
     }
     puts "region refinement pass $pass: $moved gates moved"
@@ -335,6 +349,93 @@ for {set pass 1} {$pass <= $refine_passes} {incr pass} {
     }
 }
 puts "nets spanning regions: $cut_before before refinement, [cut_nets] after"
+
+# ============================================================================
+# Region balance
+# ============================================================================
+
+# Cell area of each region against its row area, less the blocked rows of
+# the mouth bands, which take up to a fifth of an engine row. A region fuller
+# than the whole by more than the tolerance hands gates to a less full
+# neighbour, where the move leaves the count of spanning nets as it is.
+set row_areas [region_row_areas]
+set blocked_share [expr {1.0 - [mouth_open_share]}]
+foreach {region boxes} $region_boxes {
+    set blocked 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        foreach band [mouth_bands] {
+            lassign $band bx0 by0 bx1 by1
+            set blocked [expr {$blocked + [overlap $x0 $x1 $bx0 $bx1] * [overlap $y0 $y1 $by0 $by1]}]
+        }
+    }
+    dict set row_areas $region [expr {[dict get $row_areas $region] - $blocked_share * $blocked}]
+}
+set cell_areas [dict create]
+foreach {region boxes} $region_boxes {
+    dict set cell_areas $region 0.0
+}
+set gate_area [dict create]
+dict for {name region} $region_of_inst {
+    if {$region eq "outside"} {
+        continue
+    }
+    set master [[$block findInst $name] getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    dict set gate_area $name $area
+    dict set cell_areas $region [expr {[dict get $cell_areas $region] + $area}]
+}
+
+proc fill {region} {
+    expr {100.0 * [dict get $::cell_areas $region] / [dict get $::row_areas $region]}
+}
+
+set total_cells 0.0
+set total_rows 0.0
+foreach {region boxes} $region_boxes {
+    set total_cells [expr {$total_cells + [dict get $cell_areas $region]}]
+    set total_rows  [expr {$total_rows + [dict get $row_areas $region]}]
+}
+set fill_target [expr {100.0 * $total_cells / $total_rows + $balance_tolerance}]
+
+set balanced 0
+for {set pass 1} {$pass <= $refine_passes} {incr pass} {
+    set moved 0
+    foreach name $voted_insts {
+        if {![dict exists $gate_nets $name]} {
+            continue
+        }
+        set from [dict get $region_of_inst $name]
+        if {[fill $from] <= $fill_target} {
+            continue
+        }
+        set best ""
+        dict for {region gain} [move_gains $name] {
+            if {$gain == 0 && [fill $region] < $fill_target - $balance_tolerance
+                    && ($best eq "" || [fill $region] < [fill $best])} {
+                set best $region
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        set area [dict get $gate_area $name]
+        dict set cell_areas $from [expr {[dict get $cell_areas $from] - $area}]
+        dict set cell_areas $best [expr {[dict get $cell_areas $best] + $area}]
+        move_gate $name $best
+        incr moved
+    }
+    incr balanced $moved
+    if {$moved == 0} {
+        break
+    }
+}
+puts [format "region balance: %d gates moved, target %.1f %%, nets spanning regions %d" \
+    $balanced $fill_target [cut_nets]]
+foreach {region boxes} $region_boxes {
+    puts [format "region fill %-12s %9.0f um2 of %9.0f um2  %5.1f %%" $region \
+        [dict get $cell_areas $region] [dict get $row_areas $region] [fill $region]]
+}
 
 # Fixed capture registers stay out of the groups, since their rows may lie
 # just outside the region boxes.

@@ -24,43 +24,35 @@ puts "read data nets kept unbuffered: [llength $read_nets]"
 # Global placement
 # ============================================================================
 
-# Channel mouths. Beside a channel the band keeps clear of the rows of fixed
-# capture registers along the SRAM edge, which any blockage over them would
-# fail in legalization.
-set core_ys {}
-foreach {x y} $core_outline {
-    lappend core_ys $y
-}
-set core_y0 [tcl::mathfunc::min {*}$core_ys]
-set core_y1 [tcl::mathfunc::max {*}$core_ys]
+# Channel mouths, as rows of which all but a share are blocked outright.
+# The legalizer takes a blockage with a density limit as a full one, so such
+# a band came out empty with its cells packed at 100 % round its edges.
+# Whole blocked rows hold the same density in placement and legalization.
 set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 set capture_depth [expr {($capture_rows + 1) * $row_height}]
+set core_y0 [lindex $core_outline 1]
+set open_share [mouth_open_share]
 
-proc mouth_band {x0 x1 y0 y1} {
-    set y0 [expr {max($y0, $::core_y0)}]
-    set y1 [expr {min($y1, $::core_y1)}]
-    if {$y1 > $y0} {
-        create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $::mouth_density
-    }
-}
-
-foreach channel $channels {
-    lassign $channel x0 x1 y0 y1
-    set depth $mouth_depth
-    set side 0.0
-    if {[lsearch -real $busy_channels $x0] >= 0} {
-        set depth $busy_mouth_depth
-        set side $busy_mouth_side
-    }
-    mouth_band $x0 $x1 [expr {$y0 - $depth}] $y0
-    mouth_band $x0 $x1 $y1 [expr {$y1 + $depth}]
-    if {$side > 0} {
-        foreach {side_x0 side_x1} [list [expr {$x0 - $side}] $x0 $x1 [expr {$x1 + $side}]] {
-            mouth_band $side_x0 $side_x1 [expr {$y0 - $depth}] [expr {$y0 - $capture_depth}]
-            mouth_band $side_x0 $side_x1 [expr {$y1 + $capture_depth}] [expr {$y1 + $depth}]
+set mouth_blockages 0
+foreach band [mouth_bands] {
+    lassign $band x0 y0 x1 y1
+    set first [expr {int(round(($y0 - $core_y0) / $row_height))}]
+    set last  [expr {int(round(($y1 - $core_y0) / $row_height)) - 1}]
+    set run_start ""
+    for {set row $first} {$row <= $last + 1} {incr row} {
+        set index [expr {$row - $first}]
+        set open [expr {$row > $last || int(($index + 1) * $open_share) > int($index * $open_share)}]
+        if {!$open && $run_start eq ""} {
+            set run_start $row
+        } elseif {$open && $run_start ne ""} {
+            create_blockage -region [list $x0 [expr {$core_y0 + $run_start * $row_height}] \
+                                          $x1 [expr {$core_y0 + $row * $row_height}]]
+            incr mouth_blockages
+            set run_start ""
         }
     }
 }
+puts [format "mouth bands: %d, blocked runs %d, open share %.2f" [llength [mouth_bands]] $mouth_blockages $open_share]
 
 # SRAM pin edges. R0 has its pins on the bottom edge, MX on the top.
 foreach inst [[ord::get_db_block] getInsts] {

@@ -51,19 +51,109 @@ proc plain_name {object} {
 # ============================================================================
 
 # A region's cut applies on top of the layer's, so it is scaled to reach the
-# share given for the region boxes.
+# share given for the region boxes. The mouth bands hold few cells and keep
+# the layer's share, since the wires out of a channel turn there.
 proc set_groute_adjustments {} {
     foreach {layer share} $::groute_adjustments {
         set_global_routing_layer_adjustment $layer $share
     }
+    set bands [mouth_bands]
     foreach {layer share} $::groute_region_adjustments {
         set extra [expr {1.0 - (1.0 - $share) / (1.0 - [dict get $::groute_adjustments $layer])}]
         foreach {region boxes} $::region_boxes {
-            foreach box $boxes {
+            foreach box [subtract_boxes $boxes $bands] {
                 set_global_routing_region_adjustment $box -layer $layer -adjustment $extra
             }
         }
     }
+}
+
+# Boxes less the holes, as a list of boxes {x0 y0 x1 y1}
+proc subtract_boxes {boxes holes} {
+    foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        set pieces {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+                lappend pieces $box
+                continue
+            }
+            if {$hy0 > $y0} {
+                lappend pieces [list $x0 $y0 $x1 $hy0]
+            }
+            if {$hy1 < $y1} {
+                lappend pieces [list $x0 $hy1 $x1 $y1]
+            }
+            set my0 [expr {max($y0, $hy0)}]
+            set my1 [expr {min($y1, $hy1)}]
+            if {$hx0 > $x0} {
+                lappend pieces [list $x0 $my0 $hx0 $my1]
+            }
+            if {$hx1 < $x1} {
+                lappend pieces [list $hx1 $my0 $x1 $my1]
+            }
+        }
+        set boxes $pieces
+    }
+    return $boxes
+}
+
+# ============================================================================
+# Channel mouths
+# ============================================================================
+
+# Share of the rows in a mouth band that stay open, so that placement at its
+# usual density fills the band to mouth_density
+proc mouth_open_share {} {
+    expr {min(1.0, $::mouth_density / (100.0 * $::place_density))}
+}
+
+# Bands {x0 y0 x1 y1} round the channel mouths, on whole rows of the core.
+# Beside a busy channel the band keeps clear of the rows of fixed capture
+# registers along the SRAM edge, which a blockage over them would fail in
+# legalization.
+proc mouth_bands {} {
+    set block [ord::get_db_block]
+    set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set capture_depth [expr {($::capture_rows + 1) * $row_height}]
+    set core_ys {}
+    foreach {x y} $::core_outline {
+        lappend core_ys $y
+    }
+    set core_y0 [tcl::mathfunc::min {*}$core_ys]
+    set core_y1 [tcl::mathfunc::max {*}$core_ys]
+
+    set spans {}
+    foreach channel $::channels {
+        lassign $channel x0 x1 y0 y1
+        set depth $::mouth_depth
+        set side 0.0
+        if {[lsearch -real $::busy_channels $x0] >= 0} {
+            set depth $::busy_mouth_depth
+            set side $::busy_mouth_side
+        }
+        lappend spans [list $x0 $x1 [expr {$y0 - $depth}] $y0]
+        lappend spans [list $x0 $x1 $y1 [expr {$y1 + $depth}]]
+        if {$side > 0} {
+            foreach {side_x0 side_x1} [list [expr {$x0 - $side}] $x0 $x1 [expr {$x1 + $side}]] {
+                lappend spans [list $side_x0 $side_x1 [expr {$y0 - $depth}] [expr {$y0 - $capture_depth}]]
+                lappend spans [list $side_x0 $side_x1 [expr {$y1 + $capture_depth}] [expr {$y1 + $depth}]]
+            }
+        }
+    }
+
+    set bands {}
+    foreach span $spans {
+        lassign $span x0 x1 y0 y1
+        set first [expr {int(ceil((max($y0, $core_y0) - $core_y0) / $row_height - 1e-6))}]
+        set last  [expr {int(floor((min($y1, $core_y1) - $core_y0) / $row_height + 1e-6))}]
+        if {$last > $first} {
+            lappend bands [list $x0 [expr {$core_y0 + $first * $row_height}] \
+                                $x1 [expr {$core_y0 + $last * $row_height}]]
+        }
+    }
+    return $bands
 }
 
 # ============================================================================
@@ -200,19 +290,13 @@ proc overlap {a0 a1 b0 b1} {
     expr {max(0.0, min($a1, $b1) - max($a0, $b0))}
 }
 
-# Dict of region -> {cell area, row area, percent}, and core -> the same with
-# the SRAMs counted as cells over the core outline. Each standard cell counts
-# in the region that holds its centre.
-proc utilization {} {
-    set block [ord::get_db_block]
-    set used [dict create]
+# Row area of each region's boxes in um2
+proc region_row_areas {} {
     set free [dict create]
     foreach {region boxes} $::region_boxes {
-        dict set used $region 0.0
         dict set free $region 0.0
     }
-
-    foreach row [$block getRows] {
+    foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
         set rx0 [microns [$box xMin]]
         set ry0 [microns [$box yMin]]
@@ -226,6 +310,19 @@ proc utilization {} {
             }
         }
     }
+    return $free
+}
+
+# Dict of region -> {cell area, row area, percent}, and core -> the same with
+# the SRAMs counted as cells over the core outline. Each standard cell counts
+# in the region that holds its centre.
+proc utilization {} {
+    set block [ord::get_db_block]
+    set used [dict create]
+    foreach {region boxes} $::region_boxes {
+        dict set used $region 0.0
+    }
+    set free [region_row_areas]
 
     set cell_area 0.0
     foreach inst [$block getInsts] {

@@ -80,10 +80,12 @@ set macro_places {
 
 # Each region lists its boxes (x0 y0 x1 y1) and the blocks placed in it.
 # Engine e takes its own frame buffer and the banks of sectors 2e and 2e+1.
+# E1 reaches to the east SRAM column and takes the whole mouth of the channel
+# over the track output pins of sectors 4 and 5.
 set region_boxes {
     engine_0     {{   4.80   211.00  1124.80   781.00}}
-    engine_1     {{1124.80   211.00  2249.60   781.00}}
-    engine_2     {{2249.60   211.00  3369.60   940.00}}
+    engine_1     {{1124.80   211.00  2409.76   781.00}}
+    engine_2     {{2409.76   211.00  3369.60   940.00} {2249.60   781.00  2409.76   940.00}}
     engine_3     {{1124.80  1183.68  2244.48  1754.00}}
     engine_5     {{   4.80  1183.68  1124.80  1754.00}}
     input_strip  {{2249.60  1151.34  3369.60  1512.00}}
@@ -103,6 +105,10 @@ set region_blocks {
 set spread_passes  12
 set spread_fanout  16
 set refine_passes  8
+
+# A region fuller than the whole by more than this (percent of its rows)
+# gives gates to an emptier neighbour
+set balance_tolerance 2.0
 
 # Input registers by lane (220 bits each). Lanes 0 and 1 sit with the rest of
 # u_seg_input in the input strip. Lane 2 enters on the lowest part of the
@@ -231,9 +237,9 @@ set sram_strap_offset 2.0
 set place_density  0.62
 
 # Wires leaving a channel turn within about 80 um of its mouth, so the rows
-# there are held below this density (percent).
+# there are held near this density (percent).
 set mouth_depth    80.0
-set mouth_density  30
+set mouth_density  10
 
 # The middle channels carry the ring links between E3, E4 and E5 and lane 2,
 # whose turns at the mouths overflowed 80 um bands. Their bands reach further
