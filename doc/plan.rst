@@ -236,18 +236,21 @@ allow a 10 um halo. The channels are 320 um wide between the columns and
 160 um at the west and east edges. After global placement they hold no cells,
 so that their Metal2 and Metal4 tracks carry the ring links, the input lanes
 and the result paths across the SRAM rows. The rows around each channel mouth
-are held to 30 % density for the wires that turn out of it, and a band behind
-the capture registers of every SRAM is held to 45 % to leave room for the
-hold delay cells of its inputs (section 8.1). The
-regions are listed below.
+are held near 10 % density for the wires that turn out of it. Five rows in six
+there are blocked outright, which placement and legalization honour alike,
+and global routing leaves these bands out of the larger Metal2 reserve of
+the regions (R09). A band behind the capture registers of every SRAM is held
+to 45 % to leave room for the hold delay cells of its inputs (section 8.1).
+The regions are listed below.
 
 ============  ==================  =================  ============================
 Region        x (um)              y (um)             Contents
 ============  ==================  =================  ============================
 S0 row        three columns       10 to 201.34       MX, pins up: sectors 0, 2, 4
 R1            0 to 1124.8,        211 to 781         engines E0, E1,
-              1124.8 to 2249.6                       ``track_output``
-East column   2249.6 to 3374.4    211 to 940         engine E2
+              1124.8 to 2409.76                      ``track_output``
+East column   2409.76 to 3374.4   211 to 940         engine E2, also 2249.6
+                                                     to 2409.76 above 781
 B1 row        west and middle     791 to 1173.68     lower R0, pins down: sectors
                                                      1, 3; upper MX, pins up:
                                                      sectors 10 (west), 6

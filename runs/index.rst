@@ -28,6 +28,9 @@ R07a   673a0c4   sign-off    -0.621      -3.08       +0.066     --        0     
 R07b   7ad524c   sign-off    -0.498      -2.23       +0.072     2,533     0      2.497        r07
 R07c   0a01b9e   sign-off    -0.498      -2.23       +0.072     2,533     0      2.497        r07
 R08    2111075   sign-off    +0.135      0           +0.033     1,461     0      2.504        r08
+R09a   --        groute      -0.181      -0.398      -0.645     6,491     --     --           congestion
+R09b   3285792   groute      +0.084      0           -0.057     1,577     --     --           congestion
+R09c   --        groute      -0.076      -0.140      -0.281     4,894     --     --           congestion
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -39,3 +42,5 @@ command on its own extraction, with hold the worst over all corners and DRC
 the sign-off deck's. Overflow is counted against the capacity that global
 routing leaves to the detailed router. runs/signoff.csv holds the main figures
 of the last whole run (written by ``signoff run --record``).
+R09a to R09c route the clock-tree stage globally with the route stage's
+settings (``make groute-cts``); R09a and R09c were not committed.

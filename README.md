@@ -97,6 +97,7 @@ names the flow tools stands in `tools/`.
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan, scan swap, grid, placement, repair, scan chains, pictures |
 | `make groute` | global route and congestion picture |
+| `make groute-cts` | global route of the clock-tree stage as the route stage runs it, with the worst areas |
 | `make cts`, `make clock-report` | clock tree with the early SRAM branch, and its arrival and skew report |
 | `make route` | detailed route, repair on extracted routes, antenna diodes |
 | `make eco` | two ECO rounds on the sign-off command's parasitics |
