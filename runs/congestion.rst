@@ -100,7 +100,9 @@ R09c   2000-2200, 1600-1800            1,663   both        E3 at the lane 2 pins
 R09c   2400-2500, 1100-1200            493     horizontal  strip corner, lanes 0 and 1
 =====  ==============================  ======  ==========  ============================
 
-The R09b summary reads as follows (``make groute-cts``).
+The router's own overflow lines of each run are kept in
+tools/excerpts/congestion_r09.txt. The R09b summary reads as follows
+(``make groute-cts``).
 
 ::
 
