@@ -24,10 +24,9 @@ puts "read data nets kept unbuffered: [llength $read_nets]"
 # Global placement
 # ============================================================================
 
-# Channel mouths, as rows of which all but a share are blocked outright.
-# The legalizer takes a blockage with a density limit as a full one, so such
-# a band came out empty with its cells packed at 100 % round its edges.
-# Whole blocked rows hold the same density in placement and legalization.
+# Channel mouths. Each band is whole rows, all but a share of them blocked
+# outright, because the legalizer takes a blockage with a density limit as a
+# full one and would empty the band and pack its cells round the edge.
 set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 set capture_depth [expr {($capture_rows + 1) * $row_height}]
 set core_y0 [lindex $core_outline 1]
