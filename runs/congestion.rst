@@ -116,7 +116,8 @@ R09b is kept. Its density map (doc/images/density_mouth_rows.png, drawn by
 flow/layout_image.tcl from the R09b placement) shows the mouths at 6 to 19 %
 and no rim. The floorplan check passes all 32 items on that placement, and
 the region fill at the floorplan, blocked rows counted, runs from 45.1 % (top
-row) to 56.6 % (E0), with the input strip at 5.8 %.
+row) to 56.6 % (E0), with the input strip at 5.8 %. The balance moved 276
+gates, and the nets that span regions went from 4,083 to 4,087.
 
 .. image:: ../doc/images/density_mouth_rows.png
 
@@ -138,7 +139,7 @@ The engine rows still average 55 to 60 % tile density. E0, E3 and E5 have
 no emptier neighbour that a gate can join without adding a net that spans
 regions, so the balance moved only 276 gates, and the input strip is no
 spare room, as R09c showed. Setup on global routes is 0.077 ns below R08's,
-within the 0.1 ns allowed.
+within the 0.1 ns allowed, and 0.146 ns above it after the tree.
 
 Not run: detailed routing, the ECO stages, GDS and any sign-off check of
 R09b. The route stage starts detailed routing from an overflowing global
