@@ -112,7 +112,8 @@ tools/excerpts/congestion_r09.txt. The R09b summary reads as follows
     2000-2100, 1600-1700        161     85     55    106
     2300-2400, 1200-1300        122     64      0    122
 
-R09b is kept. Its density map (doc/images/density_mouth_rows.png, drawn by
+R09b is kept, and a run of ``make cts groute-cts`` from the floorplan at
+182ac11 gave the same figures. Its density map (doc/images/density_mouth_rows.png, drawn by
 flow/layout_image.tcl from the R09b placement) shows the mouths at 6 to 19 %
 and no rim. The floorplan check passes all 32 items on that placement, and
 the region fill at the floorplan, blocked rows counted, runs from 45.1 % (top
