@@ -81,9 +81,13 @@ set_input_delay {*}$core_outside -max $core_half [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0.00       [get_ports rst_core_n]
 
 # One core period bounds the wire to the first synchroniser stage. Hold is
-# left to the synchroniser.
+# left to the synchroniser. The layout flow keeps the hold check, because
+# shift mode times this port from the same budget with no exception and the
+# flow repairs in this mode only.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n] ;# asynchronous input into a synchroniser
+if {!$scan_en_free} {
+    set_false_path -hold -from [get_ports rst_core_n] ;# asynchronous input into a synchroniser
+}
 
 # ============================================================================
 # hclk: AHB-Lite slave
