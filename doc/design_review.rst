@@ -97,3 +97,28 @@ DR-23   minor     The candidate index that breaks ties has no     Index order: l
                   defined order, so two natural numberings give   neighbour, each by ascending slot. The index
                   different tracks.                               takes no part between the two seeds.
 ======  ========  ==============================================  ==============================================  ==================================
+
+2. Layout findings after R08
+============================
+
+A reading of the R08 layout, its placement density map and its run records
+gave the findings below. Each is listed with its fix and the run or check
+that covers it.
+
+======  ==============================================  ==============================================  ==================================
+ID      Finding                                         Fix                                             Covered by
+======  ==============================================  ==============================================  ==================================
+LF-1    The flow's extraction read routed setup 0.45    Via resistance, corner factors and layer RC     ``make rc-compare``,
+        ns kinder than the sign-off parasitics, so      fitted on the sign-off extraction               runs/rc_correlation.rst (R08,
+        placement, tree and repair worked on wrong      (flow/rc.tcl)                                   R10)
+        delays and two ECO rounds made up the rest
+LF-2    The legalizer emptied the density-limited       Mouth bands of whole rows, five in six          ``make groute-cts``, density map,
+        mouth bands and packed their edges at 100 %,    blocked, left out of the Metal2 reserve,        runs/congestion.rst (R09a to R09c,
+        and the engine rows ran at 70 to 85 %           region fill balanced with the blocked rows      R10)
+                                                        counted
+LF-3    The sign-off DRC ran the kit's main rules only  A run with the extra rules on the final GDS     runs/r10_final_layout.rst
+LF-4    The floorplan check could not read wires in a   The check decodes every routed wire and via     ``make check-final``,
+        routed database                                                                                 ``floorplan_routed_topmetal2``
+LF-5    FRAME_ERRORS saturation and the FRAMES carry    Directed runs ``error_limit`` and               coverage and mutant checks,
+        were never reached                              ``frame_limit``                                 ``make limits-selftest``
+======  ==============================================  ==============================================  ==================================

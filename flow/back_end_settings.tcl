@@ -24,9 +24,12 @@ set cts_max_skew       0.15
 
 # SRAM clock pins hang on a tap of the built tree this far ahead of the mean
 # register arrival at the slow corner. Taps further than the reach from an
-# A_CLK pin are not considered.
+# A_CLK pin are not considered. The target is 0.2 ns above the lead wanted
+# on the routed design, because the placement estimate of the long branch
+# wires reads them fast: on R10a the routed leads came out up to 0.21 ns
+# (slow) and 0.13 ns (fast) below those at the tree stage.
 set sram_clock_pin     A_CLK
-set sram_clock_lead    0.30
+set sram_clock_lead    0.50
 set sram_tap_reach     800.0
 
 # Each SRAM clock pin gets a buffer of its own. Taps are ranked by their

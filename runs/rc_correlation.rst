@@ -159,3 +159,29 @@ Commands::
         RC_DB=/var/cache/drizzly_ptd/build/route/drizzly_ptd.odb \
         RC_SPEF_DIR=/var/cache/drizzly_ptd/build/eco_rc/parasitics
     # report: build/rc_compare/rc_compare.txt
+
+5. The flow with these settings (R10)
+=====================================
+
+Run R10 (commit aeb735a) is the first layout built with flow/rc.tcl from
+the start, together with the mouth rows of R09b. Its route stage was timed
+by the flow's own extraction and then, for the first ECO round, by the
+sign-off command's parasitics of the same database
+(``build/route/route.log`` and ``build/eco/eco.log``).
+
+===========================  =============  =============  =============
+Worst slack (ns)             Flow           Sign-off       Difference
+===========================  =============  =============  =============
+R08, setup at slow           +0.166         -0.284         0.450
+R08, hold at fast            +0.069         +0.046         0.023
+R10, setup at slow           +0.287         +0.271         0.016
+R10, hold at fast            +0.047         +0.044         0.003
+===========================  =============  =============  =============
+
+The ECO on sign-off parasitics stays in the flow as its last scripted
+stage. On R10 it changed no setup path. The first round resized 109 cells
+and inserted 1,683 hold buffers, which took hold at fast from +0.044 to
++0.083 ns against its margin of 0.05 ns. The second round resized 23 cells
+and inserted 195 hold buffers, which took slow-corner hold from +0.189 to
++0.273 ns, and left setup at +0.269 ns. On R08 the first round had to make up
+0.42 ns of setup.
