@@ -75,14 +75,19 @@ proc upright_taps {root} {
 }
 
 # Taps with room for one more load, ordered by how near their arrival, plus
-# the buffer and the wire to the pin, comes to the target
+# the buffer and the wire to the pin, comes to the target. A tap feeds one
+# SRAM at most: on R10c three branches of 1.5 mm in all on one leaf net
+# arrived 0.3 ns later once routed than the placement estimate said.
 proc tap_candidates {taps x y target added} {
     set ranked {}
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         set name [$net getName]
-        set loads [expr {[sink_count $net] + ([dict exists $added $name] ? [dict get $added $name] : 0)}]
+        if {[dict exists $added $name]} {
+            continue
+        }
+        set loads [sink_count $net]
         if {$distance > $::sram_tap_reach || $loads >= $::cts_max_fanout} {
             continue
         }
