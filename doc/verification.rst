@@ -491,13 +491,17 @@ No entry is held back for a release. The SRAM timing entry reads the
 sign-off extraction of the final layout (``make final-rc``), which ``make
 signoff`` runs before the whole sign-off run.
 
-CI (``.ci/run``, which runs ``make test``) starts from an empty build folder
-and runs the bench with coverage and mutants (the counter-limit runs
-included), the runs at other
-``CANDIDATES`` values, every check above with its self-test where it has one,
-the flow through detailed routing, the ECO and the GDS merge, and the sign-off
-checks of the routed layout short of the decks and power
-(``make route-checks``). An item that fails there and is not listed in
-signoff/pending fails CI. Coverage is judged in CI by the sign-off
+CI (``.ci/run``, which runs ``make -j4 -Otarget test``) starts from an empty
+build folder and runs the bench with coverage and mutants (the counter-limit
+runs included), the runs at other ``CANDIDATES`` values, every check above
+with its self-test where it has one, the flow through detailed routing, the
+ECO and the GDS merge, the sign-off checks of the routed layout short of the
+decks and power (``make route-checks``) and the integration view checks. An
+item that fails there and is not listed in signoff/pending fails CI. The
+bench, coverage, mutants and candidate runs, the equivalence proof of the
+synthesized netlist and the checks of the placed layout run beside the
+layout flow, and the checks of the routed layout beside each other. Every
+tool's thread count is pinned (8 for synthesis and layout, 4 for the
+simulator and the equivalence checker). CI_TIME_TEXT Coverage is judged in CI by the sign-off
 command's coverage check (90 % of lines and branches; the bench reaches
 98.95 % and 98.69 %).

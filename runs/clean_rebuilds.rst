@@ -1,0 +1,48 @@
+.. ----------------------------------------------------------------------------
+.. clean_rebuilds.rst: make signoff from fresh clones
+.. ----------------------------------------------------------------------------
+
+=============================
+Sign-off from fresh clones
+=============================
+
+Each run below cloned the repository at the commit named, started from an
+empty build folder and ran ``make signoff``: synthesis, the layout flow to
+GDS, the own checks and the whole ``signoff run``. The clones sat under
+/var/cache beside a link to the locked limits, so that the lock check
+compared them.
+
+1. R08 again (R08r)
+===================
+
+The layout of record before this work, R08 (2111075), was rebuilt at
+ef9a3c3, which adds only the locked die-area goal, on 8 threads. The flow
+from an empty build folder to the merged GDS took 18 minutes 13 seconds, and
+every routed, ECO and final DEF was equal byte for byte to R08's (the GDS
+differs in its header date only). The own checks of a545a52, which holds the
+routed floorplan check and the final extraction, were then run in the same
+build without any stage being redone, and all passed: the floorplan check of
+the placed and of the final database, the four-state reset check, the clock
+report, scan shift, equivalence of the routed netlist and SRAM timing.
+
+The whole ``signoff run`` of R08r did not finish. The machine's memory
+(47 GB) ran out twice while another deck run and other layout runs shared
+it, and the kernel stopped the sign-off process both times. Before the
+second stop, the run had passed design, bench, coverage, size, placement,
+structure, grid, antenna, macros, crossings, equiv, mutants, gatesim,
+parasitics, electrical, corners, slack (42 of 42 items) and power, with
+figures equal to R08's. The decks, ir, rtl, clocks, sdc, exceptions,
+constrained, routing, faults, goals and lock were not reached. No further
+attempt was made, since the layout of the release changed (R10). A whole
+sign-off run needs about 30 GB here, and a deck run with the extra rules
+about 20 GB, so the two are run one after the other.
+
+2. R10c (record run)
+====================
+
+RECORD_RUN_TEXT
+
+3. Release run
+==============
+
+RELEASE_RUN_TEXT
