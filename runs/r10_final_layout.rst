@@ -22,30 +22,38 @@ agree with sign-off, so placement and the tree stage see about 0.4 ns less
 slack than before and repair for it. Placement ended at +0.526 ns with ideal
 clocks (R08 +0.332 on the old estimates), after resizing 4,316 cells.
 
-The figures of R08 and R10 compare as below. Setup and hold are the worst
-``func`` slack at the slow and the fast corner.
+The figures of R08, R10a and the final R10d compare as below. Setup and hold
+are the worst ``func`` slack at the slow and the fast corner. R10d has the
+placement of R10a (the placed DEF is equal), and differs from the tree stage
+on (sections 2 and 3).
 
-=========================================  ==================  ==================
-Figure                                     R08 (2111075)       R10a (aeb735a)
-=========================================  ==================  ==================
-Placed utilization, core                   56.2 %              56.4 %
-Placed utilization, engine regions         46.0 to 61.5 %      52.0 to 59.9 %
-Engine tiles at 90 % or more (place)       7.8 to 11.2 %       below 1 %
-Setup after the tree (ns)                  +0.329              +0.323
-Hold after the tree (ns)                   +0.100              +0.100
-Global-route overflow, route stage         1,461 on 1,116      1,313 on 988
-                                           edges               edges
-Detailed route, first to last markers      2,695 to 0          3,533 to 0
-Routed setup, flow's extraction (ns)       +0.166              +0.287
-Routed setup, sign-off parasitics (ns)     -0.284              +0.271
-Routed hold, flow's extraction (ns)        +0.069              +0.047
-Routed hold, sign-off parasitics (ns)      +0.046              +0.044
-ECO round 1, cells resized / buffers       34 / 1,923          109 / 1,683
-ECO round 2, cells resized / buffers       12 / 224            23 / 195
-Setup after both rounds, sign-off (ns)     +0.134              +0.269
-=========================================  ==================  ==================
+=========================================  ==============  ==============  ==============
+Figure                                     R08 (2111075)   R10a (aeb735a)  R10d (c28be00)
+=========================================  ==============  ==============  ==============
+Placed utilization, core                   56.2 %          56.4 %          56.4 %
+Placed utilization, engine regions         46.0-61.5 %     52.0-59.9 %     52.0-59.9 %
+Engine tiles at 90 % or more (place)       7.8-11.2 %      below 1 %       below 1 %
+Setup after the tree (ns)                  +0.329          +0.323          +0.056
+Hold after the tree (ns)                   +0.100          +0.100          +0.100
+Global-route overflow, tracks              1,461           1,313           1,277
+Global-route overflow, gcell edges         1,116           988             975
+Detailed route, first to last markers      2,695 to 0      3,533 to 0      3,120 to 0
+Routed setup, flow's extraction (ns)       +0.166          +0.287          +0.014
+Routed setup, sign-off parasitics (ns)     -0.284          +0.271          -0.001
+Routed hold, flow's extraction (ns)        +0.069          +0.047          +0.046
+Routed hold, sign-off parasitics (ns)      +0.046          +0.044          +0.046
+ECO round 1, cells resized / buffers       34 / 1,923      109 / 1,683     40 / 1,420
+ECO round 2, cells resized / buffers       12 / 224        23 / 195        47 / 267
+Setup after both rounds, sign-off (ns)     +0.134          +0.269          +0.111
+Hold after both rounds, sign-off (ns)      +0.060          +0.083          +0.059
+=========================================  ==============  ==============  ==============
 
-The density map of the R10a placement (doc/images/density_r10.png) shows the
+The worst setup of R10d before the ECO is the bound of one core period on
+rst_core_n into the first synchroniser stage (section 2), which the first
+ECO round met. Its worst register-to-register path is +0.22 ns on the flow's
+extraction.
+
+The density map of the R10a and R10d placement (doc/images/density_r10.png) shows the
 channel mouths at low density with no full rim, and the engine rows at 60
 to 80 %.
 
@@ -119,19 +127,20 @@ larger lead takes away.
 4. Global route
 ===============
 
-Global routing still ends with tracks over the capacity that it leaves to
-the detailed router, and detailed routing was started from there, as in
-R08. Every overflowing edge has free physical tracks (0 edges short of
-tracks), and detailed routing converged to no marker. The three attempts of
-runs/congestion.rst moved the hot spot from the channel mouths to the lane 2
-input pins on the notch's west edge, where 220 pins on 220 um feed engine
-3's north-east corner. The rule of starting detailed routing only at zero
-overflow is not met.
+Global routing of R10d still ends 1,277 tracks over the capacity that it
+leaves to the detailed router, on 975 gcell edges, and detailed routing was
+started from there, as in R08 (1,461 on 1,116). Every overflowing edge has
+free physical tracks (0 edges short of tracks), and detailed routing
+converged to no marker. The three attempts of runs/congestion.rst moved the
+hot spot from the channel mouths to the lane 2 input pins on the notch's
+west edge, where 220 pins on 220 um feed engine 3's north-east corner, and
+the corrected RC took off another 140 to 300 tracks. The rule of starting
+detailed routing only at zero overflow is not met.
 
 ::
 
-    [INFO GRT-9038] Overflow: 1318 tracks on 994 gcell edges, 3 edges short of tracks.
-    [INFO GRT-9038] Overflow: 1313 tracks on 988 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9038] Overflow: 1271 tracks on 969 gcell edges, 2 edges short of tracks.
+    [INFO GRT-9038] Overflow: 1277 tracks on 975 gcell edges, 0 edges short of tracks.
 
 5. Sign-off
 ===========
