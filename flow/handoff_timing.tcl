@@ -76,8 +76,10 @@ proc least_slack {command} {
     return $least
 }
 
-set inputs  [all_inputs -no_clocks]
-set outputs [all_outputs]
+set inputs    [all_inputs -no_clocks]
+set outputs   [all_outputs]
+set launches  [all_registers -clock_pins]
+set captures  [all_registers -data_pins]
 
 set out [open $report w]
 puts $out "corner\t$corner"
@@ -86,6 +88,7 @@ foreach {check delay} {setup max hold min} {
     puts $out "slack\t$check\tall\t[least_slack [list report_checks -path_delay $delay]]"
     puts $out "slack\t$check\tinputs\t[least_slack [list report_checks -path_delay $delay -from $inputs]]"
     puts $out "slack\t$check\toutputs\t[least_slack [list report_checks -path_delay $delay -to $outputs]]"
+    puts $out "slack\t$check\tregisters\t[least_slack [list report_checks -path_delay $delay -from $launches -to $captures]]"
 }
 
 # Arrival at the reference register of each clock, from the flow's procedure

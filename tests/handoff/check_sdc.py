@@ -10,7 +10,7 @@ import sys
 
 from views import CheckError
 
-FIGURES = [(check, group) for check in ("setup", "hold") for group in ("all", "inputs", "outputs")]
+FIGURES = [(check, group) for check in ("setup", "hold") for group in ("all", "registers", "inputs", "outputs")]
 MACHINE_WORDS = re.compile(r"^\s*source\b|::env\b|at_mean_arrival|mean_clock_arrival|/opt/|/work/|/var/", re.MULTILINE)
 
 
@@ -91,7 +91,7 @@ def main():
                 continue
             difference = after - before
             print(f"{mode:<6} {corner:<6} {check:<6} {group:<8} {before:10.4f} {after:10.4f} {difference:+10.4f}")
-            if group == "all" and abs(difference) > tolerance:
+            if group in ("all", "registers") and abs(difference) > tolerance:
                 failures.append(f"slack {mode} {corner} {check}: worst {after:.4f} ns against {before:.4f} ns")
             elif group != "all" and not -credit - tolerance <= difference <= tolerance:
                 failures.append(f"slack {mode} {corner} {check} {group}: {after:.4f} ns against {before:.4f} ns, "
