@@ -40,7 +40,16 @@ about 20 GB, so the two are run one after the other.
 2. R10c (record run)
 ====================
 
-RECORD_RUN_TEXT
+R10d was built in a fresh clone of c28be00 on 8 threads, with another
+layout run and a deck run beside it. Synthesis to the merged GDS took 23
+minutes, and the routed DEF equals that of the incremental builds of R10d.
+The own checks and the whole sign-off run then ran as ``make -j4 signoff
+SIGNOFF_FLAGS=--record`` in 53 minutes, beside the tail of the deck run
+with the extra rules, and wrote runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS drizzly_ptd: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 3. Release run
 ==============

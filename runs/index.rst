@@ -31,6 +31,11 @@ R08    2111075   sign-off    +0.135      0           +0.033     1,461     0     
 R09a   --        groute      -0.181      -0.398      -0.645     6,491     --     --           congestion
 R09b   3285792   groute      +0.084      0           -0.057     1,577     --     --           congestion
 R09c   --        groute      -0.076      -0.140      -0.281     4,894     --     --           congestion
+R08r   ef9a3c3   sign-off    --          --          --         1,461     --     --           clean_rebuilds
+R10a   aeb735a   eco         +0.269      0           +0.083     1,313     0      --           r10
+R10b   5dd7bb1   eco         +0.033      0           +0.056     1,391     0      --           r10
+R10c   8189aa6   route       +0.073      0           +0.048     1,317     0      --           r10
+R10d   c28be00   sign-off    +0.124      0           +0.066     1,277     0      2.525        r10
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -43,6 +48,11 @@ the sign-off deck's. Overflow is counted against the capacity that global
 routing leaves to the detailed router. runs/signoff.csv holds the main figures
 of the last whole run (written by ``signoff run --record``).
 R09a to R09c route the clock-tree stage globally with the route stage's
-settings (``make groute-cts``); R09a and R09c were not committed.
+settings (``make groute-cts``); R09a and R09c were not committed. R08r
+rebuilt R08 in a fresh clone, and its whole sign-off run was stopped by the
+machine's memory limit (clean_rebuilds.rst). R10a and R10b are timed on the
+sign-off parasitics in the ECO stage, R10c by the flow's own extraction at
+the route stage; each was stopped by a finding of section 2 or 3 of its
+record. R10d is the layout of release 1.0.
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.

@@ -145,9 +145,57 @@ detailed routing only at zero overflow is not met.
 5. Sign-off
 ===========
 
-SIGNOFF_RESULTS
+The record run of R10d (runs/clean_rebuilds.rst) ends as follows
+(runs/excerpts/r10d_signoff.txt).
+
+::
+
+    SIGNOFF PASS drizzly_ptd: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The worst slack of each mode and corner is given below in ns.
+
+=========  ======  ==========  ==========
+Mode       Corner  Setup       Hold
+=========  ======  ==========  ==========
+``func``   slow    +0.124      +0.263
+``func``   typ     +1.473      +0.166
+``func``   fast    +2.261      +0.096
+``shift``  slow    +3.639      +0.263
+``shift``  typ     +5.394      +0.143
+``shift``  fast    +6.333      +0.066
+=========  ======  ==========  ==========
+
+TNS is 0 in every mode and corner. The static IR drop is 0.042 %
+(0.50 mV) at 91.5 mW on the bench workload, the
+standard-cell area 2.525 mm2 and the die 8,533,857.6 um2.
 
 6. DRC with the extra rules
 ===========================
 
-DRC_EXTRA_RESULTS
+The deck with the kit's extra rules was run as a variant of its own
+(``signoff run signoff/drizzly_ptd.toml --only drc -D decks=extra``), once
+on the R08 GDS and once on the R10d GDS. The sign-off command splits the
+extra rules into six groups of KLayout runs, each on one core. Both runs
+lost their sign-off process to the machine's memory limit (47 GB), at 38
+minutes on R08 and at 38 minutes on R10d, while a whole sign-off run and
+layout runs shared the machine. Their KLayout runs went on and left the
+results below, which the sign-off command never judged. Group 0 was then
+stopped by hand after 80 minutes each time, to free memory for the next
+whole sign-off run.
+
+======  ==========================================  ================  ================
+Group   Rules                                       R08               R10d
+======  ==========================================  ================  ================
+1       LU.a                                        0 markers         0 markers
+2       LU.d                                        0 markers         0 markers
+3       LU.d1                                       0 markers         0 markers
+4       LU.c, LU.c1                                 0 markers         0 markers
+0       Activ, contact, metal, via and fill rules   stopped after     stopped after
+                                                    80 minutes        80 minutes
+5       the rest                                    not started       not started
+======  ==========================================  ================  ================
+
+The extra rules are therefore not signed off. A run of its own, with the
+machine to itself, needs more than 80 minutes for group 0 alone and about
+20 GB. The signed configuration runs the main rules, as a release of over
+10,000 cells does.

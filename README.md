@@ -9,35 +9,38 @@ best track, 14 cycles after the frame's last word. It is one flat block on IHP
 SG13G2 at 127.2 MHz with twelve 512x64 SRAMs holding the momentum windows, which
 an AHB-Lite slave on a 50 MHz fabric clock loads.
 
-![Routed layout](doc/images/layout_routed.png)
+<img src="doc/images/layout_routed.png" alt="Routed layout" width="480">
 
-The picture is the merged GDS of run R08 (commit 2111075), drawn by KLayout:
-the L-shaped outline with the north-east notch, the twelve SRAMs in three rows
-(yellow, each with its decoder column), the channels between them, and the
-routed standard-cell regions.
+The picture is the merged GDS of the final layout (run R10b, commit 5dd7bb1),
+drawn by KLayout: the L-shaped outline with the north-east notch, the twelve
+SRAMs in three rows (yellow) and the routed standard-cell regions.
 
-## Status
+## Release 1.0
 
-The block is **signed off**: the whole `signoff run` on the routed layout of
-commit 2111075 (run R08) ends `SIGNOFF PASS`, with 29 checks passed in `func`
-and `shift` at every corner and signoff/pending empty (the file is absent).
-The RTL is frozen at 4f4d5df (doc/plan.rst, section 9). The table gives the
-specification's targets against the figures measured, with the commit and run
-that made them; runs/ holds the records and report excerpts.
+Release 1.0 is the layout R10d. doc/release_notes.rst names the release commit and its release run.
 
-| Target | Specification | Measured | Commit, run |
-|---|---|---|---|
-| Latency, last input word to first output word | 14 cycles, every frame | 14 on every frame of every run | 2111075, R08 (bench) |
-| Frame spacing, sustained | 4 cycles | 4 | 2111075, R08 (bench) |
-| Table address map | 1024-deep map unchanged | read-back at the unchanged addresses | 2111075, R08 (bench, tables) |
-| Instances | about 110,000 | 103,329 logic cells, 112,707 with buffers and ties (synthesis) | 2111075, R08 |
-| Core clock, every corner | 7.861 ns | `func` setup +0.135 ns slow, +1.719 typical, +2.439 fast; `shift` (25 MHz) +2.412 ns slow; TNS 0 | 2111075, R08 |
-| Hold, every corner | met | `func` +0.205 ns slow, +0.131 typical, +0.059 fast; `shift` +0.068, +0.046, +0.033 | 2111075, R08 |
-| Starting utilization | 56 % | 56.2 % placed, engines 46 to 61.5 %; 58.7 % after the tree and ECO | 2111075, R08 |
-| SRAM clock early branch | about 0.3 ns | 0.36 ns mean lead at slow (least 0.31), at least 0.11 ns at fast | 2111075, R08 |
-| Static IR drop | 3 % per rail | 0.043 % (0.52 mV) at 88.7 mW on the bench workload | 2111075, R08 |
-| Routing | Metal2 to Metal5, clean | no router or DRC marker, no open or short, no antenna violation | 2111075, R08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 2111075, R08 |
+The whole `signoff run` on the final layout ends `SIGNOFF PASS`
+(record run R10d, a fresh clone of c28be00 on 8 threads, runs/clean_rebuilds.rst; 30 passed; not applicable: frozen, rebuilt, levels, record). The RTL is frozen at 4f4d5df (doc/plan.rst, section 9). The
+table gives the specification's targets against the figures of that run.
+runs/ holds the records and report excerpts, and doc/release_notes.rst the
+release's contents and open items.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Latency, last input word to first output word | 14 cycles, every frame | 14 on every frame of every run |
+| Frame spacing, sustained | 4 cycles | 4 |
+| Table address map | 1024-deep map unchanged | read back at the unchanged addresses (bench run `tables`) |
+| Instances | about 110,000 | 103,329 logic cells, 112,707 with buffers and ties (synthesis) |
+| Die | 3374.4 x 2529 um bounding box, at most 8,534,000 um2 | 8,533,857.6 um2, L-shaped |
+| Core clock, every corner | 7.861 ns | `func` setup +0.124 ns slow, +1.473 typical, +2.261 fast; `shift` (25 MHz) +3.639 ns slow; TNS 0 |
+| Hold, every corner | met | `func` +0.263 ns slow, +0.166 typical, +0.096 fast; `shift` +0.263, +0.143, +0.066 |
+| Starting utilization | 56 % | 56.4 % placed, engine regions 52.0 to 59.9 % |
+| SRAM clock early branch | about 0.3 ns | 0.53 ns mean lead at slow (least 0.41), least 0.14 ns at fast; more than planned, and met by sign-off setup |
+| Static IR drop | 3 % per rail | 0.042 % (0.50 mV) at 91.5 mW on the bench workload |
+| Routing | Metal2 to Metal5, clean | no router or DRC marker (main rules), no open or short, no antenna violation |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
+
+## Closed and open
 
 Closed:
 
@@ -48,37 +51,76 @@ Closed:
   98.69 % of branches; mutants 29 of 30 and 19 of 20 in control logic.
 - Counter limits: FRAME_ERRORS saturation and the FRAMES carry into bit 16
   in two more runs (68,568 framing errors, 65,540 frames), which the
-  coverage and mutant checks run. The FRAMES wrap at 2^32 frames is out of
-  reach in simulation (doc/verification.rst, section 5).
+  coverage and mutant checks run.
 - Equivalence with the RTL of the synthesized netlist and of the routed
   netlist (scan held off, scan outputs left out), both in CI.
 - Scan: 16 chains stitched by location (15 on `clk_core`, one on `hclk`),
   shifted through in simulation; every port has a buffer.
-- Layout to GDS: detailed routing with no router marker, antenna diodes at the
-  ports and the SRAM pins, fill, GDS merged with KLayout; two ECO rounds on
-  the sign-off command's parasitics, as scripted stages.
-- Own checks on the routed design: floorplan check with the routed wire
-  layers, four-state reset check, clock report, SRAM read-path and
-  input-hold report, DR-9 rule. Each fails on a missing input, and each is a
-  fault entry of the sign-off configuration, whose faults check plants its
-  fault in a copy of the build and sees the check fail (doc/verification.rst).
-- CI (`.ci/run`) runs the flow at full size through detailed routing and GDS
-  and the sign-off checks of the routed layout short of the decks and power.
+- The flow's extraction and estimates agree with the sign-off parasitics:
+  routed setup on the flow's own extraction within 16 ps of sign-off's (R10a: +0.287 against +0.271 ns), where R08's differed by 0.45 ns (runs/rc_correlation.rst). The ECO on sign-off
+  parasitics stays as the last scripted stage and now only adds hold margin.
+- Placement: the channel mouths are blocked rows that the placer and the
+  legalizer both honour, and the region fill is balanced; no rim at 100 %
+  (runs/congestion.rst).
+- Own checks (floorplan check on the placed and the routed database, scan
+  shift, four-state reset, clock report, SRAM timing, DR-9 rule) fail on a
+  missing input, and each is a fault entry of the sign-off configuration,
+  which the faults check sees fail (doc/verification.rst, section 6).
+- Integration views built by `make handoff`, checked by `make
+  handoff-checks` in CI (doc/integration.rst).
+- CI (`.ci/run`) runs the flow at full size through GDS with the routed
+  sign-off checks short of the decks and power, the view checks and every
+  own check, with independent targets side by side (44 minutes at c28be00 on a machine shared with a deck run, against an aim of 30).
 
 Open:
 
-- The global route ends with 1,461 tracks over the capacity that it leaves to
-  the detailed router, on 1,116 gcell edges, every one with free physical
-  tracks: the router stops once no edge is short of tracks. Detailed routing
-  converges from it to no marker (R08); the rule of starting detailed routing
-  only at zero overflow is not met.
-- The sign-off DRC runs the kit's main rules; the extra rules are left out,
-  as a release of this size leaves them out.
+- Global route ends 1,277 tracks over the capacity that it leaves to the
+  detailed router, on 975 gcell edges, every one with free physical tracks;
+  detailed routing converges from it to no marker (R10d). Three attempts on
+  the placement (runs/congestion.rst) and the corrected RC brought it down
+  from R08's 1,461, and the rest lies at the lane 2 input pins on the
+  notch's west edge. The rule of starting detailed routing only at zero
+  overflow is not met.
+- The kit's extra DRC rules were not run to the end. Two runs of the deck with them (signoff run --only drc -D decks=extra, on the R08 and the R10d GDS) lost their sign-off process to the machine's memory limit while other runs shared it. Rule groups 1 to 4 (the latch-up rules LU.a, LU.c, LU.c1, LU.d, LU.d1) finished with no marker on both layouts; group 0 (Activ, contact, metal, via and fill rules) was stopped unfinished after 80 minutes, and group 5 never started. The signed configuration runs the main rules, as a release of this size does.
 - IR drop is computed with the block fed over its TopMetal1 supply pins along
   their whole length, which is how the sign-off command feeds a block; the
-  top level's real feed points are not known here.
-- The sign-off rtl check proves all but 133 of 65,961 compare points, which
-  rest on 20,000 random cycles.
+  chip's feed points are not known here.
+- The flow's extraction matches sign-off on the mean of the worst 200
+  endpoints, but 24 of them differ by 50 to 88 ps on R08's database
+  (runs/rc_correlation.rst), and estimates before routing are coarse per net.
+- The SRAM clock branch leads the engine flops by 0.41 to 0.84 ns at the
+  slow corner (mean 0.53 ns), more than the plan's 0.3 ns; sign-off setup
+  and the SRAM timing check are met with it.
+- The FRAMES wrap at 2^32 frames and the bend saturation are out of reach in
+  simulation, and two mutants survive (doc/verification.rst, section 5).
+- The sign-off rtl check proves all but 137 of 65,961 compare points, which rest on 20,000 random cycles (match_pm registers of the pair units).
+- The sign-off bench check runs the twelve runs of the design description
+  only; the two counter-limit runs are run by its coverage and mutant checks.
+- The timing views leave out the clock-to-clock exceptions, and no
+  chip-level flow has read the views yet.
+- CI took 44 minutes at c28be00 (with a deck run beside it), against the aim of 30; the layout flow alone takes 23 minutes of it. That run failed one self-test of the view checks, which the next commit mended and which then passed on its own.
+- The content stamps of the build record absolute paths, so a build folder
+  moved to another checkout redoes every stage; fresh clones are not
+  affected.
+- The whole sign-off run of R08 rebuilt in a fresh clone (R08r) was stopped
+  twice by the machine's memory limit while a deck run shared it; its flow
+  rebuilt R08 byte for byte and its own checks passed
+  (runs/clean_rebuilds.rst).
+
+## Hand-off views
+
+`make handoff` builds every view into `build/handoff/` from the final
+database; none is committed.
+
+| View | File | Built by |
+|---|---|---|
+| Layout | `drizzly_ptd.gds` (merged) | `make handoff` (from `make gds`) |
+| Abstract | `drizzly_ptd.lef`, L-shaped, notch and TopMetal2 free | `make handoff` |
+| Timing | `drizzly_ptd_slow.lib`, `_typ.lib`, `_fast.lib` (`func`), one session a corner | `make handoff` |
+| Netlists | `drizzly_ptd.v`, `drizzly_ptd_physical.v` (with supplies) | `make handoff` |
+| Parasitics | `drizzly_ptd_slow.spef`, `_typ.spef`, `_fast.spef` (sign-off extraction) | `make handoff` (from `make final-rc`) |
+| Constraints | `drizzly_ptd_func.sdc`, `drizzly_ptd_shift.sdc`, stand-alone | `make handoff` |
+| View checks | pins, edges, notch, arcs, SDC slack | `make handoff-checks`, `make handoff-selftest` |
 
 ## Documents
 
@@ -86,12 +128,13 @@ Open:
   memories, floorplan, clocking, budgets, RTL freeze).
 - `doc/interface.rst`: ports, registers, table address map, colliding requests
   and resets.
+- `doc/integration.rst`: outline, pins, supply, clocks, resets, scan, budgets,
+  power and the integration views.
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them.
 - `doc/verification.rst`: the testbench runs, the own checks and CI.
-- `doc/integration.rst`: outline, pins, supply, clocks, budgets and the
-  integration views with their checks.
+- `doc/release_notes.rst`: release 1.0.
 - `runs/`: the table of runs and a record of each run that decided something;
-  `runs/signoff.csv` holds the main figures of the last whole sign-off run.
+  `runs/signoff.csv` holds the main figures of the last recorded sign-off run.
 
 ## Building
 
@@ -109,6 +152,7 @@ names the flow tools stands in `tools/`.
 | `make cts`, `make clock-report` | clock tree with the early SRAM branch, and its arrival and skew report |
 | `make route` | detailed route, repair on extracted routes, antenna diodes |
 | `make eco` | two ECO rounds on the sign-off command's parasitics |
+| `make final-rc` | the sign-off command's extraction of the final layout |
 | `make finish gds picture` | fill, final database, netlists, abstract, timing views, merged GDS and its picture |
 | `make check`, `make check-final` | floorplan and scan target check of the placed and of the routed design |
 | `make scan-shift`, `make reset-x`, `make reset-x-final` | scan shift and four-state reset simulations |
@@ -118,11 +162,11 @@ names the flow tools stands in `tools/`.
 | `make limits-selftest` | counter-limit runs in four states, and against wrapping counters, which they must fail |
 | `make early`, `make layout-checks` | sign-off checks of the placed layout |
 | `make route-checks` | sign-off checks of the routed layout short of the decks and power |
-| `make signoff` | the own checks, then the whole `signoff run` |
+| `make signoff` | the own checks, then the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make handoff` | integration views in `build/handoff/`: GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDCs |
 | `make handoff-checks`, `make handoff-selftest` | checks of the integration views, and a planted fault for each |
 | `make rc-compare RC_DB=... RC_SPEF_DIR=...` | the flow's extraction and estimates against sign-off's parasitics of one routed database (`runs/rc_correlation.rst`) |
-| `make test` | what CI runs (`.ci/run`), through detailed routing and GDS |
+| `make test` | what CI runs (`.ci/run`, `make -j4`), through detailed routing, GDS and the views |
 
 `build/` is a link to a folder outside the repository, made by hand. Every
 result is rebuilt from the committed files, and a stage is redone only when
