@@ -14,10 +14,10 @@ supply straps, and leaves TopMetal2 and the notch to the chip. Function,
 ports, registers and resets are specified in the Drizzly-PTD interface
 specification, whose section numbers are used below.
 
-Unless noted otherwise, every figure comes from the whole sign-off run R08 on
-the layout of commit 2111075. Figures marked as view figures come from
-``make handoff`` on the same layout. All of them will be renewed on the final
-layout.
+The figures describe the final layout, run R10d (commit c28be00). Unless
+noted otherwise, they come from the record run R10d, the whole sign-off run
+on that layout, which passed. Figures marked as view figures come from
+``make handoff`` on the same layout.
 
 1. Outline
 ==========
@@ -97,11 +97,11 @@ The chip connects to the block from its own TopMetal2 grid, which crosses
 the straps and drops TopVia2 onto each of them. TopMetal2 is free over the
 whole block for that grid.
 
-The static IR drop of R08 is 0.043 % (0.52 mV) on ``VDD`` and 0.042 %
-(0.51 mV) on ``VSS``, at 88.7 mW (section 8). The sign-off command feeds the
-block over its TopMetal1 supply pins along their whole length as ideal
-sources, so the figure holds only where the chip feeds every strap closely
-along its length. The drop in the chip grid, and any drop along a strap
+The static IR drop of the record run R10d is 0.042 % (0.50 mV) on ``VDD``
+and 0.040 % (0.49 mV) on ``VSS``, at 91.5 mW (section 8). The sign-off
+command feeds the block over its TopMetal1 supply pins along their whole
+length as ideal sources, so the figure holds only where the chip feeds every
+strap closely along its length. The drop in the chip grid, and any drop along a strap
 between the chip's feed points, comes on top of it and has not been analysed
 here.
 
@@ -109,35 +109,41 @@ here.
 =========
 
 Both clocks enter on their own pins and drive the block's own trees, which
-end at 20,807 register clock pins and the twelve SRAM clock pins. The SRAM
-clock pins hang on an early branch, 0.36 ns ahead of the engine registers on
-average at the slow corner (R08 clock report). The insertion delays below
-are the mean arrival at the registers from sign-off, and the least and
-greatest insertion delay of the tree in the timing views (view figures, at
-an input slew of 0.097 ns), in ns.
+end at 20,807 register clock pins and the twelve SRAM clock pins. Each SRAM
+clock pin hangs on a tap of its own, early in the tree. At the slow corner
+the SRAMs are clocked 0.53 ns ahead of the engine registers on average and
+at least 0.41 ns ahead (0.22 and 0.14 ns at the fast corner), against about
+0.3 ns planned. The lead is taken out of the setup of the SRAM inputs, which
+the layout meets, and the SRAM read paths keep 0.793 ns of setup slack at
+the slow corner. These figures come from the clock report and the SRAM
+timing check of run R10d (commit c28be00).
+
+The insertion delays below are the mean arrival at the registers from
+sign-off, and the least and greatest insertion delay of the tree in the
+timing views (view figures of run R10d, at an input slew of 0.097 ns), in
+ns.
 
 ========  ======  ============  =============  =============  ===============
 Clock     Corner  Mean arrival  View, least    View, most     Port registers,
                                                               skew
 ========  ======  ============  =============  =============  ===============
-clk_core  slow    2.703         2.217          2.921          0.111
-clk_core  typ     1.736         1.455          1.941          0.115
-clk_core  fast    1.183         1.008          1.374          0.119
-hclk      slow    0.507         0.428          0.438          0.007
-hclk      typ     0.318         0.288          0.295          0.004
-hclk      fast    0.212         0.204          0.211          0.004
+clk_core  slow    2.869         1.971          3.014          0.184
+clk_core  typ     1.866         1.312          2.025          0.158
+clk_core  fast    1.283         0.930          1.434          0.131
+hclk      slow    0.513         0.423          0.435          0.006
+hclk      typ     0.322         0.285          0.297          0.006
+hclk      fast    0.214         0.203          0.215          0.006
 ========  ======  ============  =============  =============  ===============
 
 The mean arrival of sign-off counts from the input of the sg13g2_buf_4
 driver that the constraints place on every input, clocks included, while
 the views count from the pin. The least insertion delay of ``clk_core`` is
-that of the SRAM branch. The
-skew over all registers of ``clk_core`` is 0.43 ns at the slow corner, and
-the port register skew is measured from the mean arrival. Clock slew at the
-register pins is at most 63 ps at the typical corner. The chip's tree must
-balance its leaf at each clock pin against the insertion delay of the view
-for the corner, because the port budgets of section 7 count from the mean
-arrival inside the block.
+that of an SRAM branch. The skew over all registers of ``clk_core`` is
+0.29 ns at the slow corner, and the port register skew is measured from the
+mean arrival. Clock slew at the register pins is at most 54 ps at the
+typical corner. The chip's tree must balance its leaf at each clock pin against the insertion
+delay of the view for the corner, because the port budgets of section 7
+count from the mean arrival inside the block.
 
 5. Resets
 =========
@@ -152,9 +158,11 @@ Reset            Polarity  Synchronization
                            on ``clk_core`` inside the block asserts and
                            releases the core reset at the second edge that
                            sees the pin. The wire to the first stage is
-                           bounded by one core period, and hold is not
-                           checked. With ``test_mode`` = 1 the synchronizer
-                           is bypassed and the pin acts at once.
+                           bounded by one core period. Its hold is declared
+                           false in mode ``func``, but mode ``shift`` checks
+                           it, and the layout is repaired for it. With
+                           ``test_mode`` = 1 the synchronizer is bypassed
+                           and the pin acts at once.
 ``hresetn``      low       Synchronous to ``hclk``. It resets the AHB slave
                            directly and is timed as an AHB input (9 ns), so
                            the chip must release it on an ``hclk`` edge.
@@ -222,17 +230,17 @@ below in mW.
 ====================  =======
 Part                  Power
 ====================  =======
-Internal              57.59
-Switching             31.08
+Internal              59.33
+Switching             32.14
 Leakage               0.04
-Total                 88.70
-Clock network         18.64
-Registers             48.15
-Combinational         19.86
+Total                 91.51
+Clock network         20.60
+Registers             47.87
+Combinational         20.98
 SRAMs                 2.05
 ====================  =======
 
-The total draws about 74 mA from ``VDD`` at 1.2 V.
+The total draws about 76 mA from ``VDD`` at 1.2 V.
 
 9. Table loading
 ================
@@ -247,9 +255,9 @@ row. Every access crosses to ``clk_core`` as one handshake and takes a
 variable number of cycles.
 
 The bench run ``tables`` writes and reads back entries 0, 1, 511, 512, 513
-and 1023 of all six tables at these addresses. It passed in R08 on the RTL
-and, in the sign-off gate-level check, on the synthesized and the routed
-netlist.
+and 1023 of all six tables at these addresses. It passed in the record run
+R10d on the RTL and, in the sign-off gate-level check, on the synthesized and
+the routed netlist.
 
 10. Views
 =========
@@ -299,7 +307,20 @@ measured at. The variable ``sdc_corner`` (slow, typ or fast, slow by
 default) must be set before the file is read, one corner a session. Input
 delays add the late arrival to the budget for ``-max`` and the early arrival
 for ``-min``, and output delays take the early arrival off ``-max`` and the
-late one off ``-min``.
+late one off ``-min``. The arrivals that they give for run R10d (commit
+c28be00) are listed below in ns, with the derating of the constraints
+applied. Both modes use the same numbers.
+
+========  ======  =======  =======
+Clock     Corner  Early    Late
+========  ======  =======  =======
+clk_core  slow    2.724    3.011
+clk_core  typ     1.771    1.958
+clk_core  fast    1.218    1.346
+hclk      slow    0.485    0.536
+hclk      typ     0.305    0.337
+hclk      fast    0.204    0.225
+========  ======  =======  =======
 
 11. View checks
 ===============
@@ -336,38 +357,36 @@ most the spread between early and late arrival at the flow's reference
 register, because the flow's reference pin shares part of its clock path with
 each port register and earns clock reconvergence credit that a number cannot
 give. They must never lie higher than the flow's by more than 2 ps. The
-comparison on the R08 layout is given below in ns.
+comparison on the layout of run R10d (commit c28be00) is given below in ns.
 
 ======  ======  ======  =======  =======  ===============  ===============
 Mode    Corner  Check   Flow,    SDC,     Flow, outputs    SDC, outputs
                         worst    worst
 ======  ======  ======  =======  =======  ===============  ===============
-func    slow    setup   +0.134   +0.134   +0.872           +0.815
-func    slow    hold    +0.206   +0.206   +0.459           +0.412
-func    typ     setup   +1.722   +1.722   +1.976           +1.940
-func    typ     hold    +0.131   +0.131   +0.252           +0.207
-func    fast    setup   +2.441   +2.441   +2.608           +2.582
-func    fast    hold    +0.060   +0.060   +0.139           +0.100
-shift   slow    setup   +2.412   +2.412   +26.942          +26.884
-shift   slow    hold    +0.066   +0.066   +0.459           +0.412
-shift   typ     setup   +4.636   +4.636   +28.046          +28.009
-shift   typ     hold    +0.045   +0.045   +0.252           +0.207
-shift   fast    setup   +5.885   +5.885   +28.677          +28.652
-shift   fast    hold    +0.033   +0.033   +0.139           +0.100
+func    slow    setup   +0.128   +0.128   +0.977           +0.909
+func    slow    hold    +0.263   +0.263   +0.598           +0.468
+func    typ     setup   +1.476   +1.476   +1.967           +1.872
+func    typ     hold    +0.159   +0.159   +0.285           +0.240
+func    fast    setup   +2.263   +2.263   +2.513           +2.447
+func    fast    hold    +0.092   +0.092   +0.152           +0.120
+shift   slow    setup   +3.638   +3.638   +27.047          +26.979
+shift   slow    hold    +0.263   +0.263   +0.597           +0.468
+shift   typ     setup   +5.394   +5.394   +28.037          +27.941
+shift   typ     hold    +0.141   +0.141   +0.285           +0.240
+shift   fast    setup   +6.333   +6.333   +28.582          +28.516
+shift   fast    hold    +0.066   +0.066   +0.152           +0.120
 ======  ======  ======  =======  =======  ===============  ===============
 
 Input slack is equal under both files in every case. The worst slack of
-these sessions lies within 3 ps of the sign-off figures of R08 (``func``
-setup +0.135 ns and hold +0.205 ns at the slow corner), since they read the
-logic netlist where sign-off reads the layout.
+these sessions lies within 8 ps of the sign-off figures of the record run
+R10d at every corner (``func`` setup +0.124 ns and hold +0.263 ns at the slow
+corner), since they read the logic netlist where sign-off reads the layout.
 
 12. Open items
 ==============
 
 The items below are not closed for integration.
 
-* The figures are those of R08 and will be measured again on the final
-  layout.
 * The IR drop assumes that every supply strap is fed along its whole length
   (section 3). The chip's feed points are not known here.
 * The timing model leaves out exceptions that name a clock or pin with

@@ -502,6 +502,11 @@ bench, coverage, mutants and candidate runs, the equivalence proof of the
 synthesized netlist and the checks of the placed layout run beside the
 layout flow, and the checks of the routed layout beside each other. Every
 tool's thread count is pinned (8 for synthesis and layout, 4 for the
-simulator and the equivalence checker). CI_TIME_TEXT Coverage is judged in CI by the sign-off
+simulator and the equivalence checker). A fresh clone of c28be00 took 44
+minutes (2,660 s) in CI this way, on a machine that ran a deck run beside it,
+against an aim of 30 minutes and 52 minutes one target after the other at
+2111075. The layout flow alone takes 23 minutes of it. That run failed the
+view checks' self-test on one planted fault, which a8391e9 mended, and the
+self-test then passed on its own. Coverage is judged in CI by the sign-off
 command's coverage check (90 % of lines and branches; the bench reaches
 98.95 % and 98.69 %).
