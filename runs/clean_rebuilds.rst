@@ -54,4 +54,16 @@ with the extra rules, and wrote runs/signoff.csv:
 3. Release run
 ==============
 
-RELEASE_RUN_TEXT
+The release run used the clone of the record run, advanced to the
+release commit 77b3d4c, which differs from c28be00 in documents and
+runs/signoff.csv only. No stage was redone, since the content of every
+stage's inputs was unchanged. ``make -j4 signoff SIGNOFF_FLAGS=--release``
+ran the own checks and the whole ``signoff run --release`` in 44
+minutes, and compared the run's figures with runs/signoff.csv (the record
+check):
+
+::
+
+    SIGNOFF PASS drizzly_ptd: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal those of the record run (runs/excerpts/r10d_release.txt).

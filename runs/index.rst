@@ -36,6 +36,7 @@ R10a   aeb735a   eco         +0.269      0           +0.083     1,313     0     
 R10b   5dd7bb1   eco         +0.033      0           +0.056     1,391     0      --           r10
 R10c   8189aa6   route       +0.073      0           +0.048     1,317     0      --           r10
 R10d   c28be00   sign-off    +0.124      0           +0.066     1,277     0      2.525        r10
+R11    77b3d4c   release     +0.124      0           +0.066     1,277     0      2.525        r10
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -53,6 +54,7 @@ rebuilt R08 in a fresh clone, and its whole sign-off run was stopped by the
 machine's memory limit (clean_rebuilds.rst). R10a and R10b are timed on the
 sign-off parasitics in the ECO stage, R10c by the flow's own extraction at
 the route stage; each was stopped by a finding of section 2 or 3 of its
-record. R10d is the layout of release 1.0.
+record. R10d is the layout of release 1.0, and R11 its release run on
+commit 77b3d4c.
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.

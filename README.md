@@ -17,11 +17,14 @@ SRAMs in three rows (yellow) and the routed standard-cell regions.
 
 ## Release 1.0
 
-Release 1.0 is the layout R10d. doc/release_notes.rst names the release commit and its release run.
+Release 1.0 is commit 77b3d4c, with the layout R10d. doc/release_notes.rst
+gives its contents and every open item.
 
-The whole `signoff run` on the final layout ends `SIGNOFF PASS`
-(record run R10d, a fresh clone of c28be00 on 8 threads, runs/clean_rebuilds.rst; 30 passed; not applicable: frozen, rebuilt, levels, record). The RTL is frozen at 4f4d5df (doc/plan.rst, section 9). The
-table gives the specification's targets against the figures of that run.
+The release run, `make signoff SIGNOFF_FLAGS=--release` on commit
+77b3d4c, ends `SIGNOFF PASS`
+(runs/clean_rebuilds.rst, section 3; 31 passed; not applicable: frozen, rebuilt, levels). The RTL is frozen at 4f4d5df (doc/plan.rst, section 9). The
+table gives the specification's targets against the figures of that run,
+which equal those of the record run R10d (runs/signoff.csv).
 runs/ holds the records and report excerpts, and doc/release_notes.rst the
 release's contents and open items.
 
@@ -47,18 +50,20 @@ Closed:
 - RTL at full size with `CANDIDATES` = 24, frozen at 4f4d5df; bench runs at
   `CANDIDATES` 12 and 13.
 - Testbench: 12 runs pass on the RTL and, in the sign-off gatesim check, on
-  the synthesized and the routed netlist; coverage 98.95 % of lines and
-  98.69 % of branches; mutants 29 of 30 and 19 of 20 in control logic.
-- Counter limits: FRAME_ERRORS saturation and the FRAMES carry into bit 16
-  in two more runs (68,568 framing errors, 65,540 frames), which the
-  coverage and mutant checks run.
+  the synthesized and the routed netlist; coverage 98.95 % of lines and 98.69
+  % of branches; mutants 29 of 30 and 19 of 20 in control logic.
+- Counter limits: FRAME_ERRORS saturation and the FRAMES carry into bit 16 in
+  two more runs (68,568 framing errors, 65,540 frames), which the coverage and
+  mutant checks run.
 - Equivalence with the RTL of the synthesized netlist and of the routed
   netlist (scan held off, scan outputs left out), both in CI.
 - Scan: 16 chains stitched by location (15 on `clk_core`, one on `hclk`),
   shifted through in simulation; every port has a buffer.
 - The flow's extraction and estimates agree with the sign-off parasitics:
-  routed setup on the flow's own extraction within 16 ps of sign-off's (R10a: +0.287 against +0.271 ns), where R08's differed by 0.45 ns (runs/rc_correlation.rst). The ECO on sign-off
-  parasitics stays as the last scripted stage and now only adds hold margin.
+  routed setup on the flow's own extraction within 16 ps of sign-off's (R10a:
+  +0.287 against +0.271 ns), where R08's differed by 0.45 ns
+  (runs/rc_correlation.rst). The ECO on sign-off parasitics stays as the last
+  scripted stage and now only adds hold margin.
 - Placement: the channel mouths are blocked rows that the placer and the
   legalizer both honour, and the region fill is balanced; no rim at 100 %
   (runs/congestion.rst).
@@ -66,11 +71,12 @@ Closed:
   shift, four-state reset, clock report, SRAM timing, DR-9 rule) fail on a
   missing input, and each is a fault entry of the sign-off configuration,
   which the faults check sees fail (doc/verification.rst, section 6).
-- Integration views built by `make handoff`, checked by `make
-  handoff-checks` in CI (doc/integration.rst).
+- Integration views built by `make handoff`, checked by `make handoff-checks`
+  in CI (doc/integration.rst).
 - CI (`.ci/run`) runs the flow at full size through GDS with the routed
-  sign-off checks short of the decks and power, the view checks and every
-  own check, with independent targets side by side (44 minutes at c28be00 on a machine shared with a deck run, against an aim of 30).
+  sign-off checks short of the decks and power, the view checks and every own
+  check, with independent targets side by side (44 minutes at c28be00 on a
+  machine shared with a deck run, against an aim of 30).
 
 Open:
 
@@ -78,34 +84,50 @@ Open:
   detailed router, on 975 gcell edges, every one with free physical tracks;
   detailed routing converges from it to no marker (R10d). Three attempts on
   the placement (runs/congestion.rst) and the corrected RC brought it down
-  from R08's 1,461, and the rest lies at the lane 2 input pins on the
-  notch's west edge. The rule of starting detailed routing only at zero
-  overflow is not met.
-- The kit's extra DRC rules were not run to the end. Two runs of the deck with them (signoff run --only drc -D decks=extra, on the R08 and the R10d GDS) lost their sign-off process to the machine's memory limit while other runs shared it. Rule groups 1 to 4 (the latch-up rules LU.a, LU.c, LU.c1, LU.d, LU.d1) finished with no marker on both layouts; group 0 (Activ, contact, metal, via and fill rules) was stopped unfinished after 80 minutes, and group 5 never started. The signed configuration runs the main rules, as a release of this size does.
+  from R08's 1,461, and the rest lies at the lane 2 input pins on the notch's
+  west edge. The rule of starting detailed routing only at zero overflow is
+  not met.
+- The kit's extra DRC rules were not run to the end. Two runs of the deck with
+  them (signoff run --only drc -D decks=extra, on the R08 and the R10d GDS)
+  lost their sign-off process to the machine's memory limit while other runs
+  shared it. Rule groups 1 to 4 (the latch-up rules LU.a, LU.c, LU.c1, LU.d,
+  LU.d1) finished with no marker on both layouts; group 0 (Activ, contact,
+  metal, via and fill rules) was stopped unfinished after 80 minutes, and
+  group 5 never started. The signed configuration runs the main rules, as a
+  release of this size does.
 - IR drop is computed with the block fed over its TopMetal1 supply pins along
   their whole length, which is how the sign-off command feeds a block; the
   chip's feed points are not known here.
 - The flow's extraction matches sign-off on the mean of the worst 200
   endpoints, but 24 of them differ by 50 to 88 ps on R08's database
   (runs/rc_correlation.rst), and estimates before routing are coarse per net.
-- The SRAM clock branch leads the engine flops by 0.41 to 0.84 ns at the
-  slow corner (mean 0.53 ns), more than the plan's 0.3 ns; sign-off setup
-  and the SRAM timing check are met with it.
+- The SRAM clock branch leads the engine flops by 0.41 to 0.84 ns at the slow
+  corner (mean 0.53 ns), more than the plan's 0.3 ns; sign-off setup and the
+  SRAM timing check are met with it.
 - The FRAMES wrap at 2^32 frames and the bend saturation are out of reach in
   simulation, and two mutants survive (doc/verification.rst, section 5).
-- The sign-off rtl check proves all but 137 of 65,961 compare points, which rest on 20,000 random cycles (match_pm registers of the pair units).
+- The sign-off rtl check proves all but 137 of 65,961 compare points, which
+  rest on 20,000 random cycles.
 - The sign-off bench check runs the twelve runs of the design description
   only; the two counter-limit runs are run by its coverage and mutant checks.
-- The timing views leave out the clock-to-clock exceptions, and no
-  chip-level flow has read the views yet.
-- CI took 44 minutes at c28be00 (with a deck run beside it), against the aim of 30; the layout flow alone takes 23 minutes of it. That run failed one self-test of the view checks, which the next commit mended and which then passed on its own.
+- The timing views leave out the clock-to-clock exceptions, and no chip-level
+  flow has read the views yet.
+- CI took 44 minutes at c28be00 (with a deck run beside it), against the aim
+  of 30; the layout flow alone takes 23 minutes of it. That run failed one
+  self-test of the view checks, which a8391e9 mended and which then passed on
+  its own.
 - The content stamps of the build record absolute paths, so a build folder
-  moved to another checkout redoes every stage; fresh clones are not
-  affected.
+  moved to another checkout redoes every stage; fresh clones are not affected.
 - The whole sign-off run of R08 rebuilt in a fresh clone (R08r) was stopped
   twice by the machine's memory limit while a deck run shared it; its flow
   rebuilt R08 byte for byte and its own checks passed
   (runs/clean_rebuilds.rst).
+- One CI run at c28be00 failed at its start in the sign-off command's mutant
+  check ("Text file busy" while a bench run was being started); the same
+  commit passed that check in the next CI run and in the record run.
+- The release run was made in the record run's fresh clone, advanced to the
+  release commit without any stage being rebuilt; a second clone from an empty
+  build folder at the release commit was not run, for time.
 
 ## Hand-off views
 
@@ -130,7 +152,8 @@ database; none is committed.
   and resets.
 - `doc/integration.rst`: outline, pins, supply, clocks, resets, scan, budgets,
   power and the integration views.
-- `doc/design_review.rst`: review findings, fixes and the runs that cover them.
+- `doc/design_review.rst`: review findings, fixes and the runs that cover
+  them.
 - `doc/verification.rst`: the testbench runs, the own checks and CI.
 - `doc/release_notes.rst`: release 1.0.
 - `runs/`: the table of runs and a record of each run that decided something;
