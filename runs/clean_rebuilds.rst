@@ -55,9 +55,10 @@ with the extra rules, and wrote runs/signoff.csv:
 ==============
 
 The release run used the clone of the record run, advanced to the
-release commit 77b3d4c, which differs from c28be00 in documents and
-runs/signoff.csv only. No stage was redone, since the content of every
-stage's inputs was unchanged. ``make -j4 signoff SIGNOFF_FLAGS=--release``
+release commit 77b3d4c, which differs from c28be00 in documents,
+runs/signoff.csv and the hand-off SDC check (a8391e9), none of which a
+layout stage or ``make signoff`` reads. No stage was redone, since the
+content of every stage's inputs was unchanged. ``make -j4 signoff SIGNOFF_FLAGS=--release``
 ran the own checks and the whole ``signoff run --release`` in 44
 minutes, and compared the run's figures with runs/signoff.csv (the record
 check):

@@ -21,8 +21,9 @@ Release 1.0 is commit 77b3d4c, with the layout R10d. doc/release_notes.rst
 gives its contents and every open item.
 
 The release run, `make signoff SIGNOFF_FLAGS=--release` on commit
-77b3d4c, ends `SIGNOFF PASS`
-(runs/clean_rebuilds.rst, section 3; 31 passed; not applicable: frozen, rebuilt, levels). The RTL is frozen at 4f4d5df (doc/plan.rst, section 9). The
+77b3d4c, ends `SIGNOFF PASS` with 31 checks passed and frozen, rebuilt
+and levels not applicable (runs/clean_rebuilds.rst, section 3). The RTL is
+frozen at 4f4d5df (doc/plan.rst, section 9). The
 table gives the specification's targets against the figures of that run,
 which equal those of the record run R10d (runs/signoff.csv).
 runs/ holds the records and report excerpts, and doc/release_notes.rst the
