@@ -75,12 +75,50 @@ Address    Name            Access  Reset        Fields
                                                 [5:4] TOL
 0x008      FRAMES          RO      0x00000000   [31:0] frames taken in, wrapping
 0x00C      FRAME_ERRORS    RO      0x00000000   [15:0] framing errors, saturating
-0x010      ID              RO      0x50544401   block identifier
+0x010      ID              RO      0x50544402   block identifier; [7:0] is the
+                                                revision, 0x01 in release 1.0 and
+                                                0x02 from release 1.1
+0x014      SECTOR_MASK     RW      0x00000000   [11:0] MASK, one bit a sector
+                                                (release 1.1)
 =========  ==============  ======  ===========  ==================================
 
 FRAMES counts frames whose word 3 was taken, and FRAME_ERRORS counts strobes
 that abandoned a frame in progress. Both are cleared by the core reset only, so
 reading never clears them.
+
+2.1 SECTOR_MASK (release 1.1)
+-----------------------------
+
+SECTOR_MASK takes a sector whose chamber wires are noisy out of the trigger
+without losing the rest of the ring. It is a core-domain register like CTRL and
+CONFIG: written and read through the access crossing of section 4, reset to 0
+by the core reset only, and kept through the AHB reset. Bits 31 to 12 read 0
+and ignore writes.
+
+Bit s (0 to 11) set masks sector s. In every frame that uses the mask, each of
+the masked sector's ten segments (seeds 0 and 1 and outer segments 0 to 7)
+counts as not valid, whatever its valid bit on ``seg_data``. So:
+
+- the masked sector's seeds pair with nothing: its counts are 0, its code is 7
+  and its phi and bend are 0;
+- its outer segments are no candidates: not for its own seeds, not in the left
+  list of sector (s+1) mod 12 and not in the right list of sector (s+11) mod 12.
+  This holds across the ring's wrap: a mask on sector 0 takes its segments out
+  of sector 11's right list, and a mask on sector 11 takes them out of sector
+  0's left list. Where the lists are shorter than a neighbour's eight segments
+  (``CANDIDATES`` below 24), they are chosen among the valid segments only, so
+  a masked neighbour leaves its list filled with invalid entries (block plan,
+  section 2.2);
+- the other sectors are unchanged, except that their pairs with the masked
+  sector's segments are gone.
+
+A frame uses the mask as it was when the frame entered the hold copy (the core
+cycle after its word 3), like RATIO and TOL, for all four of its output words.
+Frames already in the hold copy keep the mask they took. The mask does not
+change which frames are taken or counted: FRAMES and FRAME_ERRORS count as
+before, and a masked sector still gives its word in every frame. The latency
+(14 core cycles), the rate (one frame every four cycles), the table address
+map and the ports are those of release 1.0.
 
 3. Table address map
 ====================
@@ -100,7 +138,8 @@ Offset         Row bits
 Each bound is an 8-bit signed number, and threshold t passes when lo_t <= dphi
 <= hi_t. Table contents are not initialized and are kept through both resets.
 
-Any address outside 0x000 to 0x013 and 0x1_0000 to 0x1_BFFF, any size other
+Any address outside 0x000 to 0x017 (0x000 to 0x013 in release 1.0) and
+0x1_0000 to 0x1_BFFF, any size other
 than a word and any unaligned address gets the two-cycle ERROR response, and the
 access is not performed. IDLE and BUSY transfers get a zero-wait OKAY.
 
@@ -141,6 +180,13 @@ CONFIG write while frames are in flight    Each frame uses RATIO and TOL as they
                                            it entered the hold copy (the core cycle after
                                            its word 3), for all of its 24 seeds. Frames
                                            already in the hold copy keep their setting.
+SECTOR_MASK write while frames are in      Each frame uses the mask as it was when it
+flight (release 1.1)                       entered the hold copy (the core cycle after its
+                                           word 3), for all four of its sectors' words and
+                                           its neighbours' candidate lists. Frames already
+                                           in the hold copy keep their mask; a change
+                                           between back-to-back frames applies from the
+                                           next frame whole.
 CTRL.ENABLE cleared during a frame         The frame completes and is output. No new frame
                                            starts.
 CTRL.ENABLE set during a frame's words     The frame is ignored. The first frame taken is
@@ -164,7 +210,8 @@ Event                      Outcome
 ``rst_core_n`` asserted    The reset synchronizer samples the pin, and just after
                            the second ``clk_core`` edge that sees it low the
                            pipeline, counters and configuration are cleared
-                           (ENABLE = 0, RATIO = 0, TOL = 0), ``trk_valid`` and
+                           (ENABLE = 0, RATIO = 0, TOL = 0 and, from release
+                           1.1, SECTOR_MASK = 0), ``trk_valid`` and
                            ``trk_first`` are low and core-ready falls. SRAM contents are kept. An AHB
                            access that finds core-ready low, or is outstanding
                            when core-ready falls, ends with ERROR. A register
