@@ -120,6 +120,7 @@ $(BUILD)/groute/congestion.png: $(BUILD)/groute/image.sha
 # Clock tree, routing and finish
 include flow/back_end.mk
 include flow/handoff.mk
+include flow/mask_eco.mk
 
 # ============================================================================
 # Checks
