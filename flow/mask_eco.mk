@@ -33,3 +33,91 @@ $(R11_SRC)/.applied: $(R11)/src.sha
 	for patch in $(R11_PATCHES); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done
 	python3 $(R11_SRC)/tests/gen_cases.py > $(R11)/gen_cases.log
 	touch $@
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+R11_RTL     := $(patsubst rtl/%,$(R11_SRC)/rtl/%,$(RTL_FILES))
+R11_NETLIST := $(R11)/synth/$(DESIGN).v
+
+.PHONY: eco-synth eco-cones eco-patch
+
+eco-synth: $(R11_NETLIST)
+
+$(R11)/synth/inputs.sha: $(R11_SRC)/.applied $(KIT_STAMP) FORCE
+	$(call stamp,$(R11_RTL) $(SDC) tools/synth.tcl tools/tools.mk $(KIT_STAMP))
+
+$(R11_NETLIST): export RTL_FILES = $(R11_RTL)
+$(R11_NETLIST): $(R11)/synth/inputs.sha
+	$(call synthesize)
+
+# ============================================================================
+# Cones and the patch of the 1.0 layout
+# ============================================================================
+
+# The registers whose RTL changed, named because a difference that only a
+# rare input pattern shows escapes the random values: the read data of the
+# mask and the ID, and the slave's state and outputs, which the register
+# window decodes. The leaves are the address bits 4 to 2 of both decodes.
+R11_CHANGED := 'u_core_regs.rdata[[][0-9][]]*' 'u_core_regs.rdata[[]1[01][]]*' \
+               'u_ahb_slave.state[[]*' 'u_ahb_slave.hreadyout*' 'u_ahb_slave.hresp*' 'u_ahb_slave.req$$*'
+R11_LEAVES  := 'haddr[[][234][]]' 'u_ahb_slave.req_addr[[][234][]]*'
+R11_ANCHOR  := u_core_regs.ratio[0]$$_DFFE_PN0P_
+
+eco-cones: $(R11)/cones/edits.tcl
+
+$(R11)/cones/edits.tcl: $(R11_NETLIST) $(BUILD)/final/$(DESIGN).odb flow/mask_eco_cones.py
+	@mkdir -p $(@D)
+	python3 flow/mask_eco_cones.py --start $(BUILD)/final/$(DESIGN).v --start-def $(BUILD)/final/$(DESIGN).def \
+	    --new $(R11_NETLIST) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    $(foreach pattern,$(R11_CHANGED),--changed $(pattern)) $(foreach pattern,$(R11_LEAVES),--changed-leaf $(pattern)) \
+	    --tcl $@ --report $(@D)/report.txt
+
+eco-patch: $(R11)/route/$(DESIGN).odb
+
+$(R11)/route/inputs.sha: $(R11)/cones/edits.tcl FORCE
+	$(call stamp,$(R11)/cones/edits.tcl $(BUILD)/final/inputs.sha flow/mask_eco_patch.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(R11)/route/$(DESIGN).odb: $(R11)/route/inputs.sha
+	@mkdir -p $(@D)
+	BUILD_DIR=$(R11_DIR) ECO_START_DB=$(BUILD_DIR)/final/$(DESIGN).odb ECO_EDITS=$(R11_DIR)/cones/edits.tcl \
+	    ECO_ANCHOR='$(R11_ANCHOR)' ECO_CHAINS_IN=$(BUILD_DIR)/place/scan_chains.txt \
+	    $(call layout_stage,flow/mask_eco_patch.tcl,$(@D)/patch.log)
+
+# ============================================================================
+# Repair rounds on sign-off parasitics, and the finish
+# ============================================================================
+
+# As in 1.0: two rounds, each on the sign-off extraction of the stage before,
+# here with the 1.0 cells held in place and size
+R11_STAGE = BUILD_DIR=$(R11_DIR) ECO_START_CELLS=$(R11_DIR)/route/start_cells.txt
+
+define r11_rc
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only parasitics -D stage=r11/$(1) --out $(R11)/$(2)
+endef
+
+.PHONY: eco-rounds eco-finish eco-final-rc
+
+$(R11)/eco_rc/parasitics/slow_1p08V_125C.spef: $(R11)/route/$(DESIGN).odb
+	$(call r11_rc,route,eco_rc)
+
+$(R11)/eco2_rc/parasitics/slow_1p08V_125C.spef: $(R11)/eco/$(DESIGN).odb
+	$(call r11_rc,eco,eco2_rc)
+
+eco-rounds: $(R11)/eco2/$(DESIGN).odb
+
+$(R11)/eco/inputs.sha: $(R11)/route/$(DESIGN).odb $(R11)/eco_rc/parasitics/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(R11)/route/inputs.sha flow/mask_eco_round.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(R11)/eco/$(DESIGN).odb: $(R11)/eco/inputs.sha
+	$(R11_STAGE) ECO_FROM=route ECO_TO=eco ECO_SPEF_DIR=$(R11_DIR)/eco_rc/parasitics \
+	    $(call layout_stage,flow/mask_eco_round.tcl,$(@D)/eco.log)
+
+$(R11)/eco2/inputs.sha: $(R11)/eco/$(DESIGN).odb $(R11)/eco2_rc/parasitics/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(R11)/eco/inputs.sha flow/mask_eco_round.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(R11)/eco2/$(DESIGN).odb: $(R11)/eco2/inputs.sha
+	$(R11_STAGE) ECO_FROM=eco ECO_TO=eco2 ECO_SPEF_DIR=$(R11_DIR)/eco2_rc/parasitics \
+	    $(call layout_stage,flow/mask_eco_round.tcl,$(@D)/eco.log)
