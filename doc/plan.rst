@@ -396,3 +396,101 @@ assignment sent out to the top row and back, which a change to the
 assignment removed (R08, signed off). A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, named in its
 commit message.
+
+10. Release 1.1: sector mask ECO
+================================
+
+Release 1.1 adds SECTOR_MASK (interface specification, section 2.1) as a
+functional ECO on the routed 1.0 database (layout R10d, release commit
+77b3d4c). The 1.0 RTL, testbench and flow stay as they are, so that the 1.0
+database still rebuilds byte for byte. The change is a patch in eco/ that is
+applied to a copy (``make eco-src``, build/r11/src), and the layout is
+patched from the 1.0 final database by the stages of flow/mask_eco.mk.
+
+10.1 Where the mask acts
+------------------------
+
+The mask clears the valid bit of every segment of a masked sector as the
+segment is written into the hold copy (``frame_buffer``, edge 2 of section
+3.2). This is the edge at which RATIO and TOL are captured, so a frame takes
+the mask that was set when it entered the hold copy, and frames already in the
+hold copy keep theirs. Every later use of a segment reads its stored valid bit:
+the seed's match enable, the candidate's match enable and the choice of the
+left and right lists, which takes only valid segments. One gate a segment
+therefore takes the sector out of its own seeds, its own candidates and both
+neighbours' lists, across the wrap too, without a gate on the pair units'
+paths. The fill copy and the table row of seed 0, which is read before the
+hold copy loads, are left as they are, because a masked seed's table row is
+never used.
+
+10.2 Logic added and cones changed
+----------------------------------
+
+The change adds 12 registers (SECTOR_MASK, core domain, reset by the core
+reset only, written like CONFIG) and changes the next state of the registers
+below. The gate counts are those of the patched RTL's synthesis, copied into
+the 1.0 netlist where no 1.0 net carries the same function
+(build/r11/cones/report.txt).
+
+==================================  =========  ========================================
+Registers                           Count      Change
+==================================  =========  ========================================
+Hold copy valid bits                120        AND with the inverted mask bit (6
+                                               engines, 2 sectors, 10 segments)
+``u_core_regs.rdata[11:0]``         12         read mux gains 0x014, ID revision 0x02
+``u_ahb_slave`` state, ``req``,     6          register window up to 0x017
+``hreadyout``, ``hresp``
+``u_core_regs.sector_mask[11:0]``   12 (new)   write decode of 0x014
+==================================  =========  ========================================
+
+The synthesized cones of these registers hold 359 gates that no 1.0 net
+replaces: 124 of them are the hold copy gates with their mask inverters, and
+most of the rest rebuild the read mux of bits 11 to 0, whose 1.0 version also
+merged the table read bus of all twelve banks. The 1.0 gates that then drive
+nothing (193 cells with their buffers) are removed. A 1.0 net is reused for
+a new one only if both carry the same values on 8,192 random patterns and read
+the same registers and ports, and not at all where it reads address bits 4 to
+2, whose decode the change alters, because a difference on a rare pattern can
+hide from random values. The patched netlist is proved equal to the patched
+RTL before it is routed, and again after the repair rounds.
+
+10.3 Placement and timing
+-------------------------
+
+Each new gate is placed at the median of the cells on its nets and then
+legalized with every 1.0 cell locked, so no 1.0 cell moves. The hold copy
+gates therefore stand beside the hold copies in each engine's area, clear of
+the pair units, and the mask registers stand beside CONFIG at the west end of
+the top row. Engine 3's region is the fullest (66.9 % in 1.0), and the few
+cells that find no room near their place move up to about 240 um.
+
+The mask registers feed the hold copies of all six engines. The longest of
+these paths runs from ``core_regs`` at (505, 2219) um to engine 2's hold copy
+at (3025, 919) um, 3.8 mm Manhattan, which at 0.45 ns/mm with repeaters is
+about 1.7 ns of the 7.621 ns left after the setup uncertainty. The mask is
+static in use, but it is timed as a full-cycle path with no exception, since
+the frame boundary of section 10.1 depends on it. The copied read-mux cones
+carry the long table read wires of 1.0 again, which the patch leaves
+unbuffered; the two repair rounds on sign-off parasitics of 1.0 (section
+6 of the R10 record) then repair slew, load, setup and hold with every 1.0
+cell held in place and size, and only new buffers added.
+
+10.4 Clock and scan
+-------------------
+
+Each new register takes its clock from the nearest leaf of the ``clk_core``
+tree that has room under the fanout limit of 8, so the tree's buffers are
+unchanged. The 12 registers are stitched into scan chain 11 ahead of CONFIG
+bit 0, which they stand beside, so chain 11 grows from 1,381 to 1,393 flops
+and stays on ``clk_core``.
+
+10.5 Sign-off configuration
+---------------------------
+
+Release 1.1 is signed off by its own configuration (signoff/drizzly_ptd_eco.toml,
+name drizzly_ptd-eco), which includes the same locked limits. It judges the
+patched copy's RTL and bench, the resynthesized netlist (equiv) and the ECO
+layout, and keeps pins, outline, placement and clock tree frozen against the
+1.0 final database, with the removed 1.0 cells and the added registers listed
+as exceptions. Its goals bound the cells added, the cells moved (none) and
+the nets rerouted, from the figures of this section.
