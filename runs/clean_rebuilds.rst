@@ -37,7 +37,7 @@ attempt was made, since the layout of the release changed (R10). A whole
 sign-off run needs about 30 GB here, and a deck run with the extra rules
 about 20 GB, so the two are run one after the other.
 
-2. R10c (record run)
+2. R10d (record run)
 ====================
 
 R10d was built in a fresh clone of c28be00 on 8 threads, with another
@@ -68,3 +68,34 @@ check):
     SIGNOFF PASS drizzly_ptd: 31 passed; not applicable: frozen, rebuilt, levels
 
 Its figures equal those of the record run (runs/excerpts/r10d_release.txt).
+
+4. Release run of 1.0 from an empty build folder
+================================================
+
+A fresh clone of 155fc3d (release 1.0 with its documents) with an empty
+build folder ran ``make -j4 signoff SIGNOFF_FLAGS=--release`` on another
+machine of the same kind. Its log is not kept in this repository. It took
+4,586 s, rebuilt 1.0 from the RTL and ended:
+
+::
+
+    SIGNOFF PASS drizzly_ptd: 31 passed; not applicable: frozen, rebuilt, levels
+
+with ``record 17 of 17 items passed`` and ``faults 7 of 7 items passed``.
+Its figures equal those of the record run R10d and the README's:
+
+================  ==========
+Figure            Value
+================  ==========
+setup_slack_ns    0.124224
+hold_slack_ns     0.066298
+ir_drop_pct       0.04175
+power_mw          91.506
+die_area_um2      8533857.6
+synth_cells       112707
+lines             98.95 %
+branches          98.69 %
+================  ==========
+
+This closes the item of section 3 that the release run had not been repeated
+from an empty build folder.

@@ -11,7 +11,7 @@ an AHB-Lite slave on a 50 MHz fabric clock loads.
 
 <img src="doc/images/layout_routed.png" alt="Routed layout" width="480">
 
-The picture is the merged GDS of the final layout (run R10b, commit 5dd7bb1),
+The picture is the merged GDS of the final layout (run R10d, commit c28be00),
 drawn by KLayout: the L-shaped outline with the north-east notch, the twelve
 SRAMs in three rows (yellow) and the routed standard-cell regions.
 
@@ -127,8 +127,10 @@ Open:
   check ("Text file busy" while a bench run was being started); the same
   commit passed that check in the next CI run and in the record run.
 - The release run was made in the record run's fresh clone, advanced to the
-  release commit without any stage being rebuilt; a second clone from an empty
-  build folder at the release commit was not run, for time.
+  release commit without any stage being rebuilt. A fresh clone of 155fc3d
+  with an empty build folder, run on another machine of the same kind, then
+  passed the release run in 4,586 s with the same figures
+  (runs/clean_rebuilds.rst, section 4).
 
 ## Hand-off views
 
