@@ -121,3 +121,74 @@ $(R11)/eco2/inputs.sha: $(R11)/eco/$(DESIGN).odb $(R11)/eco2_rc/parasitics/slow_
 $(R11)/eco2/$(DESIGN).odb: $(R11)/eco2/inputs.sha
 	$(R11_STAGE) ECO_FROM=eco ECO_TO=eco2 ECO_SPEF_DIR=$(R11_DIR)/eco2_rc/parasitics \
 	    $(call layout_stage,flow/mask_eco_round.tcl,$(@D)/eco.log)
+
+eco-finish: $(R11)/final/$(DESIGN).gds
+
+$(R11)/final/inputs.sha: $(R11)/eco2/$(DESIGN).odb FORCE
+	$(call stamp,$(R11)/eco2/inputs.sha flow/finish.tcl $(BACK_END_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+
+$(R11)/final/$(DESIGN).odb: $(R11)/final/inputs.sha
+	BUILD_DIR=$(R11_DIR) $(call layout_stage,flow/finish.tcl,$(@D)/finish.log)
+
+$(R11)/final/$(DESIGN).gds: $(R11)/final/$(DESIGN).odb flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(R11_DIR)/final/$(DESIGN).def --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	    --gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    --out $@ > $(@D)/gds_merge.log 2>&1
+
+eco-final-rc: $(R11)/final_rc/parasitics/slow_1p08V_125C.spef
+
+$(R11)/final_rc/parasitics/slow_1p08V_125C.spef: $(R11)/final/$(DESIGN).odb
+	$(call r11_rc,final,final_rc)
+
+eco-picture: $(R11)/final/layout.png
+
+$(R11)/final/layout.png: $(R11)/final/$(DESIGN).gds flow/gds_image.py
+	$(KLAYOUT) -zz -r flow/gds_image.py -rd gds=$(R11_DIR)/final/$(DESIGN).gds \
+	    -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$(R11_DIR)/final/layout.png > $(@D)/gds_image.log 2>&1
+
+# ============================================================================
+# Own checks and views of the ECO layout
+# ============================================================================
+
+# The 1.0 targets, run on the r11 stages: make reads build/r11 as its build
+# folder, and the finished stages are taken as they are
+R11_MAKE = $(MAKE) --no-print-directory BUILD=$(R11) BUILD_DIR=$(R11_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+           -o $(R11)/final/$(DESIGN).odb -o $(R11)/final/$(DESIGN).gds -o $(R11)/eco2/$(DESIGN).odb \
+           -o $(R11)/final_rc/parasitics/slow_1p08V_125C.spef
+
+.PHONY: eco-picture eco-check-final eco-reset-x eco-clock-report eco-sram-timing eco-scan-shift eco-equiv \
+        eco-checks eco-handoff eco-handoff-checks eco-signoff
+
+eco-check-final: $(R11)/final/$(DESIGN).odb
+	$(R11_MAKE) check-final
+
+eco-reset-x: $(R11)/final/$(DESIGN).odb
+	$(R11_MAKE) reset-x-final
+
+eco-clock-report: $(R11)/final/$(DESIGN).odb
+	$(R11_MAKE) clock-report-final
+
+eco-sram-timing: $(R11)/final_rc/parasitics/slow_1p08V_125C.spef
+	$(R11_MAKE) sram-timing
+
+# Every chain shifted through the final netlist, with chain 11's new length
+eco-scan-shift: $(R11)/final/$(DESIGN).odb
+	python3 tests/scan_shift/run_scan_shift.py --netlist $(R11)/final/$(DESIGN).v \
+	    --chains $(R11)/route/scan_chains.txt --out $(R11)/scan_shift/sim
+
+# Final netlist against the patched RTL, scan held off
+eco-equiv: $(R11)/final/$(DESIGN).odb
+	RTL_FILES="$(abspath $(R11_RTL))" REMOVE_PORTS=scan_out $(call equivalence,$(R11)/final/$(DESIGN).v,$(R11)/equiv_final)
+
+eco-checks: eco-check-final eco-reset-x eco-clock-report eco-sram-timing eco-scan-shift eco-equiv
+
+eco-handoff: $(R11)/final/$(DESIGN).gds $(R11)/final_rc/parasitics/slow_1p08V_125C.spef
+	$(R11_MAKE) handoff
+
+eco-handoff-checks: eco-handoff
+	$(R11_MAKE) handoff-checks
