@@ -15,6 +15,10 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set report_dir $build_dir/route
+
+# A gate that drives a register must stand this near it (um). Engine 3's
+# region, the fullest, has no free site nearer than about 90 um for some.
+set gate_reach 100.0
 file mkdir $report_dir
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -69,7 +73,10 @@ foreach entry $eco_new_cells {
     if {$master eq "NULL"} {
         error "mask_eco_patch: no master $master_name"
     }
-    dict set inst_by_name $name [odb::dbInst_create $block $master $name]
+    # Names keep the netlist's escapes, as the 1.0 cells' do, so that the
+    # DEF and the extraction read a bracket as part of the name
+    set db_name [string map {[ \\[ ] \\]} $name]
+    dict set inst_by_name $name [odb::dbInst_create $block $master $db_name]
 }
 foreach name $eco_new_nets {
     dict set net_by_name $name [odb::dbNet_create $block $name]
@@ -155,6 +162,7 @@ foreach inst $added_registers {
 
     # Chain: previous scan source -> new registers -> anchor
     [$inst findITerm SCE] connect $scan_enable_net
+    dict set touched [$scan_enable_net getName] 1
     [$inst findITerm SCD] connect $previous
     dict set touched [$previous getName] 1
     set previous [[$inst findITerm Q] getNet]
@@ -308,10 +316,31 @@ foreach entry $eco_new_cells {
     }
 }
 
-# Median of the placed cells on each gate's nets, in a few passes, since
-# gates of the same cone meet each other
+# A gate that drives a register goes beside it. Any other goes to the median
+# of the drivers of its inputs and the loads of its output, a register's data
+# pin counting twice, so that a gate stays on its own data path. The mask registers' outputs are left out: their wires
+# are the long ones by design. Gates of one cone meet each other, hence the
+# passes.
+proc is_register {inst} {
+    string match *df* [[$inst getMaster] getName]
+}
+
 for {set pass 0} {$pass < 6} {incr pass} {
     foreach inst $new_gates {
+        set register ""
+        set output [output_iterm $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            foreach other [[$output getNet] getITerms] {
+                if {[[$other getMTerm] getName] eq "D" && [is_register [$other getInst]]} {
+                    set register [$other getInst]
+                }
+            }
+        }
+        if {$register ne ""} {
+            $inst setLocation {*}[location_of $register]
+            $inst setPlacementStatus PLACED
+            continue
+        }
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -319,14 +348,28 @@ for {set pass 0} {$pass < 6} {incr pass} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
                 continue
             }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || ![$neighbour isPlaced]} {
+            if {[$iterm isOutputSignal]} {
+                set points {}
+                foreach other [$net getITerms] {
+                    set load [$other getInst]
+                    if {$load eq $inst || ![$load isPlaced] || [$other isOutputSignal]} {
+                        continue
+                    }
+                    lappend points [location_of $load]
+                    if {[[$other getMTerm] getName] eq "D"} {
+                        lappend points [location_of $load]
+                    }
+                }
+            } else {
+                set driver [driver_of $net]
+                if {$driver eq "NULL" || ![$driver isPlaced] || $driver in $added_registers} {
                     continue
                 }
-                lassign [location_of $neighbour] x y
-                lappend xs $x
-                lappend ys $y
+                set points [list [location_of $driver]]
+            }
+            foreach point $points {
+                lappend xs [lindex $point 0]
+                lappend ys [lindex $point 1]
             }
         }
         if {[llength $xs]} {
@@ -344,6 +387,31 @@ foreach inst $new_gates {
 # The fences went at the 1.0 route stage, so legalization alone places them
 detailed_placement
 global_connect
+
+# Distance from each gate that drives a register to that register
+set farthest 0
+set distances [open $report_dir/gate_distances.txt w]
+foreach inst $new_gates {
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    lassign [location_of $inst] x y
+    foreach other [[$output getNet] getITerms] {
+        if {[[$other getMTerm] getName] ne "D" || ![is_register [$other getInst]]} {
+            continue
+        }
+        lassign [location_of [$other getInst]] load_x load_y
+        set distance [microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]
+        set farthest [expr {max($farthest, $distance)}]
+        puts $distances [format "%8.1f %s %s" $distance [$inst getName] [[$other getInst] getName]]
+    }
+}
+close $distances
+puts [format "farthest gate from the register it drives: %.1f um" $farthest]
+if {$farthest > $gate_reach} {
+    error "mask_eco_patch: a gate stands [format %.1f $farthest] um from the register it drives"
+}
 
 foreach inst [dict keys $start_status] {
     $inst setPlacementStatus [dict get $start_status $inst]
