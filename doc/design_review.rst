@@ -122,3 +122,48 @@ LF-4    The floorplan check could not read wires in a   The check decodes every 
 LF-5    FRAME_ERRORS saturation and the FRAMES carry    Directed runs ``error_limit`` and               coverage and mutant checks,
         were never reached                              ``frame_limit``                                 ``make limits-selftest``
 ======  ==============================================  ==============================================  ==================================
+
+3. Release 1.1 review
+=====================
+
+The specification of SECTOR_MASK (interface specification, sections 2.1, 3,
+5 and 6) and the ECO plan (block plan, section 10) were reviewed by working
+concrete cases through them, after the RTL patch and the first patched layout
+had been drafted, against that patch, the cone and patch scripts and the
+patched database of that time. The findings are listed below with their
+failing case, fix and covering check.
+
+======  ========  ==============================================  ==============================================  ==================================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==================================
+DR-24   serious   Each patch gate was placed at the median of     A gate that drives a register is placed at      patch stage distance check (fails
+                  every pin on its nets, so the mask net          that register and then legalized; other gates   above 100 um; it failed at 85 um
+                  outvoted the gate's own path: engine 3's gate   take the median of their input drivers and      with a 60 um bound), route-stage
+                  for ``hold_data[83]`` stood at (537, 2245) um   output loads, the mask registers left out.      hold met, sign-off slack of the
+                  beside ``core_regs``, 5.06 mm from its hold     The farthest gate now stands 85 um from its     ECO layout
+                  flop, and 57 of the 120 valid-bit paths grew    register (engine 3).
+                  beyond 1 mm.
+DR-25   minor     The plan bounded cells added and nets           The frozen-layout goals are set from the        goals of the 1.1 configuration
+                  rerouted from the synthesized cone alone        patch and both repair rounds, with the margin   (cells_added, cells_moved,
+                  (371 cells), but the patch misses setup by      stated in section 10.5 of the plan; the         nets_rerouted), checked against
+                  13.8 ns on copied long wires, and the sweep     sweep's removal of 1.0 repeaters and hold       the patch and round logs
+                  removes 57 repeaters and 5 hold cells of 1.0,   cells is stated in section 10.2.
+                  which the repair rounds must add back. A
+                  bound on the cone fails at the first repair
+                  buffer.
+======  ========  ==============================================  ==============================================  ==================================
+
+The cases below were also worked and showed no fault: the wrap with sector 0
+and with sector 11 masked at 24 candidates, and a masked neighbour at 12 and
+13 candidates (a mask covers a whole sector, so the list is the same whether
+it is chosen before or after the mask); the unmasked fill copy and seed-0
+table row, whose result the stored valid bit gates; a mask write in mid-frame
+and between back-to-back frames (all six hold copies take it on edge 2, as
+RATIO and TOL); a core reset in mid-traffic and an access to 0x014 just after
+it (ERROR while core-ready is low); an AHB reset alone (the mask is kept);
+the mask fan-out (longest 3.82 mm to engine 2, a full-cycle path with no
+exception, since a false or multicycle path would let engines take a write on
+different edges); scan chain 11 with the new registers; the register details
+(reset, bits 31 to 12, ID, the 0x018 ERROR, FRAMES and FRAME_ERRORS); and the
+cone method (no wrong reuse found, and the patched netlist proved equal to the
+patched RTL).

@@ -182,7 +182,7 @@ CONFIG write while frames are in flight    Each frame uses RATIO and TOL as they
                                            already in the hold copy keep their setting.
 SECTOR_MASK write while frames are in      Each frame uses the mask as it was when it
 flight (release 1.1)                       entered the hold copy (the core cycle after its
-                                           word 3), for all four of its sectors' words and
+                                           word 3), for all four of its output words and
                                            its neighbours' candidate lists. Frames already
                                            in the hold copy keep their mask; a change
                                            between back-to-back frames applies from the

@@ -444,10 +444,13 @@ Hold copy valid bits                120        AND with the inverted mask bit (6
 ==================================  =========  ========================================
 
 The synthesized cones of these registers hold 359 gates that no 1.0 net
-replaces: 124 of them are the hold copy gates with their mask inverters, and
-most of the rest rebuild the read mux of bits 11 to 0, whose 1.0 version also
-merged the table read bus of all twelve banks. The 1.0 gates that then drive
-nothing (193 cells with their buffers) are removed. A 1.0 net is reused for
+replaces: 120 of them are the hold copy gates (115 nor2b and 5 and2), with
+15 inverters of the mask bits, and most of the rest rebuild the read mux of
+bits 11 to 0, whose 1.0 version also merged the table read bus of all twelve
+banks. The 1.0 gates that then drive nothing (193 cells) are removed. Among
+them are 57 repeaters and 5 hold delay cells of 1.0, so the copied cones start
+with long unbuffered wires (setup 13.8 ns short at the patch) and some of
+1.0's hold repair gone, which the repair rounds of section 10.3 put back. A 1.0 net is reused for
 a new one only if both carry the same values on 8,192 random patterns and read
 the same registers and ports, and not at all where it reads address bits 4 to
 2, whose decode the change alters, because a difference on a rare pattern can
@@ -457,12 +460,16 @@ RTL before it is routed, and again after the repair rounds.
 10.3 Placement and timing
 -------------------------
 
-Each new gate is placed at the median of the cells on its nets and then
-legalized with every 1.0 cell locked, so no 1.0 cell moves. The hold copy
-gates therefore stand beside the hold copies in each engine's area, clear of
-the pair units, and the mask registers stand beside CONFIG at the west end of
-the top row. Engine 3's region is the fullest (66.9 % in 1.0), and the few
-cells that find no room near their place move up to about 240 um.
+A new gate that drives a register is placed at that register, and any other
+at the median of the drivers of its inputs and the loads of its output,
+leaving out the mask registers, whose wires are the long ones by design. The
+gates are then legalized with every 1.0 cell locked, so no 1.0 cell moves.
+The hold copy gates therefore stand beside the hold copies in each engine's
+area, clear of the pair units, and the mask registers stand beside CONFIG at
+the west end of the top row. Engine 3's region is the fullest (66.9 % in
+1.0), and there the legalizer puts some gates up to 85 um from their hold
+flops. The patch stage fails if any gate stands more than 100 um from the
+register that it drives (DR-24).
 
 The mask registers feed the hold copies of all six engines. The longest of
 these paths runs from ``core_regs`` at (505, 2219) um to engine 2's hold copy
