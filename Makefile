@@ -225,8 +225,11 @@ clock-report-final: $(BUILD)/final/$(DESIGN).odb
 # The whole sign-off run on the routed layout, after the own checks that it
 # does not make, and SRAM timing on the final layout's extraction. SIGNOFF_FLAGS
 # takes --record once the figures move, and --release for a release.
+# Release 1.1 follows, one whole run at a time, since each run needs most of
+# the machine's memory.
 signoff: $(BUILD)/final/$(DESIGN).gds check check-final reset-x-final clock-report-final scan-shift equiv-routed sram-timing
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 .PHONY: route-checks sram-timing reset-x-final clock-report-final signoff
 
@@ -279,7 +282,8 @@ rc-compare: $(KIT_STAMP)
 
 # Everything that CI runs, in order, from an empty build folder
 test: function candidates candidates-selftest limits-selftest congestion-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
-      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest handoff-checks handoff-selftest
+      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest handoff-checks handoff-selftest \
+      eco-function eco-route-equiv
 
 # ============================================================================
 # Scan and reset checks

@@ -192,3 +192,20 @@ eco-handoff: $(R11)/final/$(DESIGN).gds $(R11)/final_rc/parasitics/slow_1p08V_12
 
 eco-handoff-checks: eco-handoff
 	$(R11_MAKE) handoff-checks
+
+# ============================================================================
+# Continuous integration and sign-off
+# ============================================================================
+
+.PHONY: eco-function eco-route-equiv
+
+# RTL and bench of the patched copy
+eco-function: $(R11_SRC)/.applied
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(R11)/signoff_function
+
+# The patched layout after its detailed route, against the patched RTL
+eco-route-equiv: $(R11)/route/$(DESIGN).odb
+	RTL_FILES="$(abspath $(R11_RTL))" REMOVE_PORTS=scan_out $(call equivalence,$(R11)/route/patched.v,$(R11)/equiv_route)
+
+eco-signoff: $(R11)/final/$(DESIGN).gds eco-checks
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out $(R11)/signoff/$(DESIGN)-eco $(SIGNOFF_FLAGS)

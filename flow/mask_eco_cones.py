@@ -377,6 +377,25 @@ def main():
         if floor <= ones <= WIDTH - floor:
             start_nets.setdefault(value, []).append(net)
 
+    # Nets that fed the start design's cones of the changed registers. Reusing
+    # one of them for a copied gate puts the load back where the swept gate
+    # had it, and leaves the other loads of that net as timed in the start.
+    fed_old_cones = set()
+    stack = [start.instances[name][1]['D'] for name in changed]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in start.driver:
+            continue
+        seen.add(net)
+        instance, pin = start.driver[net]
+        master, pins = start.instances[instance]
+        if cells[master]['sequential']:
+            continue
+        inputs = [pins[input_pin] for input_pin in cells[master]['functions'][pin][0]]
+        fed_old_cones.update(inputs)
+        stack.extend(inputs)
+
     def net_location(net):
         if net in start.driver:
             return locations.get(start.driver[net][0])
@@ -408,7 +427,8 @@ def main():
         candidates = [candidate for candidate in start_nets.get(value, [])
                       if start.support(candidate) == new.support(net)]
         if candidates:
-            choice = nearest(candidates, anchor)
+            preferred = [candidate for candidate in candidates if candidate in fed_old_cones]
+            choice = nearest(preferred or candidates, anchor)
             reused[net] = choice
             new_nets[net] = ('start', choice)
             return new_nets[net]

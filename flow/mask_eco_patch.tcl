@@ -316,66 +316,74 @@ foreach entry $eco_new_cells {
     }
 }
 
-# A gate that drives a register goes beside it. Any other goes to the median
-# of the drivers of its inputs and the loads of its output, a register's data
-# pin counting twice, so that a gate stays on its own data path. The mask registers' outputs are left out: their wires
-# are the long ones by design. Gates of one cone meet each other, hence the
-# passes.
+# Every gate goes to the registers that its output reaches through new gates,
+# at the median of their places: the copied cones then stand at their
+# registers, and their leaves, the 1.0 nets, run straight to them. A gate
+# that reaches no register, which the sweep should leave none of, takes the
+# median of its neighbours.
 proc is_register {inst} {
     string match *df* [[$inst getMaster] getName]
 }
 
-for {set pass 0} {$pass < 6} {incr pass} {
-    foreach inst $new_gates {
-        set register ""
-        set output [output_iterm $inst]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            foreach other [[$output getNet] getITerms] {
-                if {[[$other getMTerm] getName] eq "D" && [is_register [$other getInst]]} {
-                    set register [$other getInst]
-                }
-            }
-        }
-        if {$register ne ""} {
-            $inst setLocation {*}[location_of $register]
-            $inst setPlacementStatus PLACED
+set is_new_gate [dict create]
+foreach inst $new_gates {
+    dict set is_new_gate $inst 1
+}
+
+proc reached_registers {inst} {
+    set found {}
+    set seen [dict create $inst 1]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set output [output_iterm $current]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
             continue
         }
-        set xs {}
-        set ys {}
+        foreach other [[$output getNet] getITerms] {
+            set load [$other getInst]
+            if {[$other isOutputSignal] || [dict exists $seen $load]} {
+                continue
+            }
+            dict set seen $load 1
+            if {[is_register $load]} {
+                lappend found $load
+            } elseif {[dict exists $::is_new_gate $load]} {
+                lappend queue $load
+            }
+        }
+    }
+    return $found
+}
+
+foreach inst $new_gates {
+    set xs {}
+    set ys {}
+    foreach register [reached_registers $inst] {
+        lassign [location_of $register] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
                 continue
             }
-            if {[$iterm isOutputSignal]} {
-                set points {}
-                foreach other [$net getITerms] {
-                    set load [$other getInst]
-                    if {$load eq $inst || ![$load isPlaced] || [$other isOutputSignal]} {
-                        continue
-                    }
-                    lappend points [location_of $load]
-                    if {[[$other getMTerm] getName] eq "D"} {
-                        lappend points [location_of $load]
-                    }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [$neighbour isPlaced]} {
+                    lassign [location_of $neighbour] x y
+                    lappend xs $x
+                    lappend ys $y
                 }
-            } else {
-                set driver [driver_of $net]
-                if {$driver eq "NULL" || ![$driver isPlaced] || $driver in $added_registers} {
-                    continue
-                }
-                set points [list [location_of $driver]]
-            }
-            foreach point $points {
-                lappend xs [lindex $point 0]
-                lappend ys [lindex $point 1]
             }
         }
-        if {[llength $xs]} {
-            $inst setLocation [median $xs] [median $ys]
-            $inst setPlacementStatus PLACED
-        }
+    }
+    if {[llength $xs]} {
+        $inst setLocation [median $xs] [median $ys]
+        $inst setPlacementStatus PLACED
     }
 }
 foreach inst $new_gates {
