@@ -500,4 +500,20 @@ patched copy's RTL and bench, the resynthesized netlist (equiv) and the ECO
 layout, and keeps pins, outline, placement and clock tree frozen against the
 1.0 final database, with the removed 1.0 cells and the added registers listed
 as exceptions. Its goals bound the cells added, the cells moved (none) and
-the nets rerouted, from the figures of this section.
+the nets rerouted. The cone alone cannot give them (DR-25), so they come from
+the patch and both repair rounds, as run on commit 5bd98da, with 15 % above
+the figures for a changed repair.
+
+================  =======  =======  =======  =======  =======
+Figure            Patch    Round 1  Round 2  Total    Goal
+================  =======  =======  =======  =======  =======
+cells_added       371      371      217      959      1,100
+cells_removed     199      0        0        199      230
+cells_moved       0        0        0        0        0
+nets_rerouted                                3,129    3,600
+================  =======  =======  =======  =======  =======
+
+The patch touches 825 nets, whose pins it changes; the router lays about as
+many again anew around them, and the rounds add the nets of their buffers.
+The figures are those of the frozen check of the 1.1 configuration on the
+final ECO layout.

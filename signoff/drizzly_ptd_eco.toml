@@ -21,6 +21,80 @@ def   = "build/$stage/drizzly_ptd.def"
 gds   = "build/r11/final/drizzly_ptd.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/final/drizzly_ptd.def"
+keep   = ["pins", "outline", "placement", "clock_tree"]
+# The mask registers are new sinks of the core tree. The 1.0 cells listed
+# after them drove nothing once the changed cones were patched in, and were
+# removed by the patch stage (build/r11/route/removed_cells.txt, 199 cells).
+except = ["u_core_regs.sector_mask*",
+          "_099563_", "_099564_", "_099565_", "_099566_", "_099567_", "_099568_",
+          "_099579_", "_105842_", "_105903_", "_105904_", "_105906_", "_106907_",
+          "_123166_", "_123217_", "_123218_", "_123221_", "_123222_", "_127761_",
+          "_127763_", "_127764_", "_127765_", "_127774_", "_127898_", "_127944_",
+          "_127958_", "_127959_", "_127960_", "_127961_", "_127962_", "_127963_",
+          "_127964_", "_127972_", "_127973_", "_127974_", "_127975_", "_127976_",
+          "_128422_", "_128423_", "_128424_", "_128428_", "_128429_", "_128430_",
+          "_128433_", "_128434_", "_128435_", "_128436_", "_128437_", "_128438_",
+          "_128439_", "_128440_", "_128441_", "_128442_", "_128443_", "_128444_",
+          "_128445_", "_148478_", "_148522_", "_148523_", "_153264_", "_153265_",
+          "_153266_", "_153360_", "_153361_", "_153362_", "_153363_", "_153364_",
+          "_153367_", "_153368_", "_153369_", "_153370_", "_153371_", "_153375_",
+          "_153376_", "_153377_", "_153378_", "_153379_", "_153380_", "_153381_",
+          "_153382_", "_153383_", "_153384_", "_153385_", "_153386_", "_153387_",
+          "_153565_", "_157117_", "_157375_", "_168748_", "_168749_", "_168750_",
+          "_168751_", "_168821_", "_168822_", "_168935_", "_168936_", "_168984_",
+          "_171030_", "_171032_", "_171033_", "_171036_", "_171038_", "_171039_",
+          "_171044_", "_177255_", "_177256_", "_177257_", "_177305_", "_177306_",
+          "_178370_", "_178371_", "_178372_", "_178374_", "_178375_", "_178377_",
+          "_178378_", "_178380_", "_178382_", "_178383_", "_178385_", "_178443_",
+          "_178444_", "_178445_", "_179416_", "_181219_", "_181220_", "_181221_",
+          "_181222_", "_181223_", "_181691_", "_181692_", "hold52083", "hold52564",
+          "hold52663", "hold53801", "hold53892", "hold53958", "hold54473", "hold54590",
+          "hold57933", "hold58537", "hold58878", "load_slew38615", "rebuffer18249",
+          "rebuffer18250", "rebuffer18251", "rebuffer18252", "rebuffer18253",
+          "rebuffer18254", "rebuffer18265", "rebuffer18266", "rebuffer18267",
+          "rebuffer18300", "rebuffer18301", "rebuffer18304", "rebuffer18501",
+          "rebuffer18502", "rebuffer18503", "rebuffer18504", "rebuffer18505",
+          "rebuffer18536", "rebuffer19122", "rebuffer19123", "rebuffer19124",
+          "rebuffer19125", "rebuffer19128", "rebuffer19129", "rebuffer19132",
+          "rebuffer19134", "rebuffer19135", "rebuffer19137", "rebuffer19290",
+          "rebuffer19292", "rebuffer19300", "rebuffer19301", "rebuffer19413",
+          "rebuffer19436", "rebuffer19437", "rebuffer19446", "rebuffer20155",
+          "rebuffer20162", "rebuffer20164", "rebuffer28211", "rebuffer28391",
+          "rebuffer28392", "rebuffer28421", "rebuffer28422", "rebuffer28423",
+          "rebuffer28504", "rebuffer28525", "rebuffer28526", "rebuffer28527",
+          "rebuffer28528", "rebuffer31034", "rebuffer31658", "rebuffer34172",
+          "rebuffer7848", "rebuffer7914", "rebuffer8098", "rebuffer8198"]
+reason = "the mask registers are added to the core tree, and the listed 1.0 cells of the replaced read-mux, window-decode and valid-bit cones drive nothing after the patch"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# From the patch and its two repair rounds (block plan, section 10.5): 371
+# cells of the patch and 588 of the rounds, with 15 % over that for a changed
+# repair; no 1.0 cell moved; 3,129 nets rerouted, with the same margin.
+[[goal]]
+figure = "cells_added"
+max    = 1100
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 230
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3600
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
