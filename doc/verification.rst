@@ -510,3 +510,86 @@ view checks' self-test on one planted fault, which a8391e9 mended, and the
 self-test then passed on its own. Coverage is judged in CI by the sign-off
 command's coverage check (90 % of lines and branches; the bench reaches
 98.95 % and 98.69 %).
+
+7. Release 1.1
+==============
+
+Release 1.1 is verified on the patched copy (``make eco-src``): the 1.0
+testbench, model and case generator with eco/bench.patch applied, against the
+patched RTL. The patched generator writes every 1.0 case file unchanged but
+two, whose 1.0 expectations the change itself alters: ``tables`` and
+``ahb_errors`` read ID as 0x50544402, and ``ahb_errors`` takes 0x01C in place
+of 0x014 as an unmapped address and 0x018 as the address that follows an
+error.
+
+7.1 Runs
+--------
+
+A run may chain programs (``+test=ring,mask_ring``), with a core reset between
+them and the tables kept, so the directed mask runs share the twelve slots of
+the design description. The mask runs are listed below. Each also needs
+``+cases=build/r11/src/tests/cases``.
+
+==============================  ===========================================================  ===========
+Run                             Checks                                                       Review items
+==============================  ===========================================================  ===========
+``config,mask_inflight``        8 writes (7 to SECTOR_MASK, 1 to CONFIG) landing while 80    DR-20
+                                back-to-back frames stream. Every frame differs between
+                                consecutive settings, and each must match the model under
+                                one setting as a whole, in the window that the ``config``
+                                run uses for CONFIG, and never an older one than a frame
+                                before it.
+``ring,mask_ring``              Sector 5 masked; sector 0, sector 11 and both (0x801), each
+                                frame built so that the masked sector's pairs with both
+                                neighbours would match across the wrap; all twelve
+                                (0xFFF); each sector alone; 24 random masks and settings
+                                over about 200 frames.
+``ahb_errors,mask_regs``        Read-back of SECTOR_MASK with bits 31 to 12 reading 0,
+                                walking ones, no effect on or from CTRL and CONFIG;
+                                0x018, 0x01C and the aliases of 0x014 give ERROR, as do
+                                bad sizes and unaligned accesses at 0x014; ID reads
+                                0x50544402.
+``core_reset,mask_core_reset``  A core reset during masked traffic; a mask write in the      DR-6, DR-7
+                                first ``hclk`` cycle after the release gets ERROR; the
+                                mask then reads 0 and later frames use none. A timed
+                                reset inside an output burst.
+``ahb_reset,mask_ahb_reset``    Five AHB resets during reads of 0x014 and of a table         DR-8
+                                while masked frames run; the mask is kept and stays in
+                                use, then a new mask takes over.
+==============================  ===========================================================  ===========
+
+The other seven runs of 1.0 run unchanged on the patched copy, and the two
+counter-limit runs are the 1.1 configuration's extra benches. The patched
+bench also passes at ``CANDIDATES`` 12 with ``+candidates=12`` in every run
+(run by hand on the patched copy, not in CI).
+
+7.2 Seen to fail
+----------------
+
+With the patched bench and cases, the 1.0 RTL fails every run, because each
+run reads ID while it waits for the core. With a copy of the bench that
+expects the 1.0 ID (not kept), the mask runs still fail on the 1.0 RTL:
+``mask_ring`` with 185 mismatches (0x014 answered with ERROR, and
+neighbours keeping their pairs with the masked sector), ``mask_inflight``
+with 76, ``mask_regs`` with 44, ``mask_core_reset`` with 39 and
+``mask_ahb_reset`` with 108. The ERROR at 0x018 and the ERROR on a write just
+after the core reset behave alike in 1.0 and 1.1, so those two checks cannot
+fail there. Seven mutants of the new RTL made by hand were run against the
+patched bench: the window extended to 0x018, the mask without its reset, bit
+0 lost on read-back, only sector A masked, the two mask bits of an engine
+swapped and the mask taken 16 cycles late were caught.
+
+7.3 Weaknesses
+--------------
+
+The access crossing has no fixed length (interface specification, section 4),
+so the bench cannot tie a mask write to one frame from the pins. It accepts
+the window that it accepts for CONFIG: a write that completed on AHB before a
+frame's word 3 must be in use, and one that started after the frame's hold
+copy loaded must not. That window is about 14 core cycles wide, and the
+hand-made mutant that takes the mask 4 cycles late survives it. A frame
+split between two masks, and larger delays, are caught. The exact edge is
+covered instead by the equivalence of the netlists with the RTL, whose mask
+reaches the hold copy on the edge that loads it (block plan, section 10.1).
+The AHB reset that cuts off a mask write (which completes in the core, as
+for CONFIG) has no directed run.
