@@ -283,7 +283,7 @@ rc-compare: $(KIT_STAMP)
 # Everything that CI runs, in order, from an empty build folder
 test: function candidates candidates-selftest limits-selftest congestion-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
       gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest handoff-checks handoff-selftest \
-      eco-function eco-route-equiv
+      eco-function eco-route-equiv eco-handoff-checks
 
 # ============================================================================
 # Scan and reset checks

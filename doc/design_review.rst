@@ -167,3 +167,24 @@ different edges); scan chain 11 with the new registers; the register details
 (reset, bits 31 to 12, ID, the 0x018 ERROR, FRAMES and FRAME_ERRORS); and the
 cone method (no wrong reuse found, and the patched netlist proved equal to the
 patched RTL).
+
+The first repair rounds on the patched layout gave two more findings, listed
+below in the same form.
+
+======  ========  ==============================================  ==============================================  ==================================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==================================
+DR-26   serious   With the copied cones at their registers, new   A 1.0 net whose new load stands more than 60    sign-off slack of the ECO layout,
+                  loads hung on 1.0 nets far from their drivers   um from its driver gives that load a buffer of  ``u_core_regs.rdata[31:12]``
+                  (a bank's read enable at 0.23 pF), whose cells  its own beside the driver (block plan, section  among the worst ends
+                  the rounds hold in size: the 1.0 read paths of  10.3). Gates placed at the median of their
+                  ``rdata[31:12]`` missed setup by up to 0.99 ns  input drivers instead moved the miss to the
+                  on sign-off parasitics, and the rounds could    copied paths (-2.9 ns after round 1) and
+                  not repair them.                                loaded ``read_wait_2`` with 0.65 pF.
+DR-27   minor     The cone copy joined new gates straight to the  A net of one leaf is never withheld from         sign-off electrical check
+                  input ports ``haddr[3]`` and ``haddr[4]``,      reuse, and an input port is reused only where   (``port_buffers``)
+                  since their port buffers read the changed       no buffer of it is left.
+                  decode's leaves and were withheld from reuse;
+                  sign-off's port-buffer rule failed.
+======  ========  ==============================================  ==============================================  ==================================
+

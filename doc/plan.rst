@@ -443,11 +443,11 @@ Hold copy valid bits                120        AND with the inverted mask bit (6
 ``u_core_regs.sector_mask[11:0]``   12 (new)   write decode of 0x014
 ==================================  =========  ========================================
 
-The synthesized cones of these registers hold 359 gates that no 1.0 net
-replaces: 120 of them are the hold copy gates (115 nor2b and 5 and2), with
-15 inverters of the mask bits, and most of the rest rebuild the read mux of
+The synthesized cones of these registers hold 356 gates that no 1.0 net
+replaces: 120 of them are the hold copy gates, with the inverters of the mask
+bits, and most of the rest rebuild the read mux of
 bits 11 to 0, whose 1.0 version also merged the table read bus of all twelve
-banks. The 1.0 gates that then drive nothing (193 cells) are removed. Among
+banks. The 1.0 gates that then drive nothing (199 cells) are removed. Among
 them are 57 repeaters and 5 hold delay cells of 1.0, so the copied cones start
 with long unbuffered wires (setup 13.8 ns short at the patch) and some of
 1.0's hold repair gone, which the repair rounds of section 10.3 put back. A 1.0 net is reused for
@@ -460,16 +460,21 @@ RTL before it is routed, and again after the repair rounds.
 10.3 Placement and timing
 -------------------------
 
-A new gate that drives a register is placed at that register, and any other
-at the median of the drivers of its inputs and the loads of its output,
-leaving out the mask registers, whose wires are the long ones by design. The
-gates are then legalized with every 1.0 cell locked, so no 1.0 cell moves.
-The hold copy gates therefore stand beside the hold copies in each engine's
-area, clear of the pair units, and the mask registers stand beside CONFIG at
-the west end of the top row. Engine 3's region is the fullest (66.9 % in
-1.0), and there the legalizer puts some gates up to 85 um from their hold
-flops. The patch stage fails if any gate stands more than 100 um from the
-register that it drives (DR-24).
+Each new gate is placed at the median of the registers that its output
+reaches through new gates, so a gate that drives a register stands beside
+it and a copied cone stands compact at its registers, with only its leaves
+running long. Where a 1.0 net gets a new load more than 60 um from its
+driver, that load hangs on a buffer of its own beside the driver, so the 1.0
+net gains one short load. The 1.0 drivers are held in size, and without
+these buffers a long new load on ``read_wait_2`` or on a bank's read enable
+slowed the 1.0 read paths of bits 31 to 12 by up to 1 ns on sign-off
+parasitics (DR-26). The gates are then legalized with every 1.0 cell
+locked, so no 1.0 cell moves. The hold copy gates therefore stand beside the
+hold copies in each engine's area, clear of the pair units, and the mask
+registers stand beside CONFIG at the west end of the top row. Engine 3's
+region is the fullest (66.9 % in 1.0), and there the legalizer puts some
+gates up to 86 um from their hold flops. The patch stage fails if any gate
+stands more than 100 um from the register that it drives (DR-24).
 
 The mask registers feed the hold copies of all six engines. The longest of
 these paths runs from ``core_regs`` at (505, 2219) um to engine 2's hold copy
@@ -501,19 +506,20 @@ layout, and keeps pins, outline, placement and clock tree frozen against the
 1.0 final database, with the removed 1.0 cells and the added registers listed
 as exceptions. Its goals bound the cells added, the cells moved (none) and
 the nets rerouted. The cone alone cannot give them (DR-25), so they come from
-the patch and both repair rounds, as run on commit 5bd98da, with 15 % above
-the figures for a changed repair.
+the patch and both repair rounds, with 15 % above the figures for a changed
+repair. The patch adds 368 cells of the cone, 12 registers among them, and
+216 buffers that keep new loads off 1.0 nets (section 10.3).
 
 ================  =======  =======  =======  =======  =======
 Figure            Patch    Round 1  Round 2  Total    Goal
 ================  =======  =======  =======  =======  =======
-cells_added       371      371      217      959      1,100
+cells_added       584      258      65       907      1,050
 cells_removed     199      0        0        199      230
 cells_moved       0        0        0        0        0
-nets_rerouted                                3,129    3,600
+nets_rerouted                                2,622    3,000
 ================  =======  =======  =======  =======  =======
 
-The patch touches 825 nets, whose pins it changes; the router lays about as
-many again anew around them, and the rounds add the nets of their buffers.
-The figures are those of the frozen check of the 1.1 configuration on the
+The patch touches 1,035 nets, whose pins it changes, and the rounds add the
+nets of their buffers; the router lays some 1.0 nets anew beside them
+(runs/r12_sector_mask_eco.rst). The figures are those of the frozen check of the 1.1 configuration on the
 final ECO layout.

@@ -197,7 +197,7 @@ eco-handoff-checks: eco-handoff
 # Continuous integration and sign-off
 # ============================================================================
 
-.PHONY: eco-function eco-route-equiv
+.PHONY: eco-function eco-route-equiv eco-reroutes
 
 # RTL and bench of the patched copy
 eco-function: $(R11_SRC)/.applied
@@ -206,6 +206,11 @@ eco-function: $(R11_SRC)/.applied
 # The patched layout after its detailed route, against the patched RTL
 eco-route-equiv: $(R11)/route/$(DESIGN).odb
 	RTL_FILES="$(abspath $(R11_RTL))" REMOVE_PORTS=scan_out $(call equivalence,$(R11)/route/patched.v,$(R11)/equiv_route)
+
+# Nets whose wires differ from 1.0, by cause, for the run record
+eco-reroutes: $(R11)/final/$(DESIGN).odb flow/mask_eco_reroutes.py
+	python3 flow/mask_eco_reroutes.py --start $(BUILD)/final/$(DESIGN).def --final $(R11)/final/$(DESIGN).def \
+	    --touched $(R11)/route/touched_nets.txt --out $(R11)/final/reroutes.txt
 
 eco-signoff: $(R11)/final/$(DESIGN).gds eco-checks
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out $(R11)/signoff/$(DESIGN)-eco $(SIGNOFF_FLAGS)

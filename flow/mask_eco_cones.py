@@ -362,7 +362,8 @@ def main():
         reads[net] = any(reads_changed_leaf(pins[input_pin]) for input_pin in cells[master]['functions'][pin][0])
         return reads[net]
 
-    suspect = {net for net in suspect if reads_changed_leaf(net)}
+    # A net of one leaf is that leaf, buffered, whatever rare pattern comes
+    suspect = {net for net in suspect if reads_changed_leaf(net) and len(start.support(net)) > 1}
 
     # Start nets by value, for reuse. Near-constant values are never reused,
     # because a rare difference can hide in them.
@@ -427,6 +428,9 @@ def main():
         candidates = [candidate for candidate in start_nets.get(value, [])
                       if start.support(candidate) == new.support(net)]
         if candidates:
+            # An input port is taken only where no buffer of it is left,
+            # because every port must meet a buffer before any logic
+            candidates = [candidate for candidate in candidates if candidate not in start.ports] or candidates
             preferred = [candidate for candidate in candidates if candidate in fed_old_cones]
             choice = nearest(preferred or candidates, anchor)
             reused[net] = choice

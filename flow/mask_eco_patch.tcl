@@ -16,6 +16,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set report_dir $build_dir/route
 
+# New loads of a 1.0 net farther than this from its driver (um) get a buffer
+set isolation_reach  60.0
+set isolation_buffer sg13g2_buf_2
+
 # A gate that drives a register must stand this near it (um). Engine 3's
 # region, the fullest, has no free site nearer than about 90 um for some.
 set gate_reach 100.0
@@ -316,11 +320,10 @@ foreach entry $eco_new_cells {
     }
 }
 
-# Every gate goes to the registers that its output reaches through new gates,
-# at the median of their places: the copied cones then stand at their
-# registers, and their leaves, the 1.0 nets, run straight to them. A gate
-# that reaches no register, which the sweep should leave none of, takes the
-# median of its neighbours.
+# Every gate goes to the median of the registers that its output reaches
+# through new gates, so that a copied cone stands compact at its registers and
+# only its leaves run long. A gate that drives a register thus stands beside
+# it.
 proc is_register {inst} {
     string match *df* [[$inst getMaster] getName]
 }
@@ -366,26 +369,63 @@ foreach inst $new_gates {
         lappend ys $y
     }
     if {![llength $xs]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour ne $inst && [$neighbour isPlaced]} {
-                    lassign [location_of $neighbour] x y
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
+        error "mask_eco_patch: [$inst getName] reaches no register"
+    }
+    $inst setLocation [median $xs] [median $ys]
+}
+foreach inst $new_gates {
+    $inst setPlacementStatus PLACED
+}
+
+# A 1.0 net that gets new loads far from its driver would slow the 1.0 paths
+# through it, and its driver may not be resized. Such loads hang on a buffer
+# of their own beside the driver, so the 1.0 net gains one short load.
+set isolated 0
+set start_nets [dict create]
+foreach inst $new_gates {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [set net [$iterm getNet]] ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set start_nets $net 1
         }
     }
-    if {[llength $xs]} {
-        $inst setLocation [median $xs] [median $ys]
-        $inst setPlacementStatus PLACED
-    }
 }
+foreach net [dict keys $start_nets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [dict exists $is_new_gate $driver] || $driver in $added_registers} {
+        continue
+    }
+    lassign [location_of $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![dict exists $is_new_gate $load]} {
+            continue
+        }
+        lassign [location_of $load] x y
+        if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $isolation_reach} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $isolation_buffer] r11_eco_isolation_$isolated]
+    set output [odb::dbNet_create $block r11_eco_isolation_net_$isolated]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    lappend new_gates $buffer
+    dict set is_new_gate $buffer 1
+    dict set touched [$net getName] 1
+    dict set touched [$output getName] 1
+    incr isolated
+}
+puts "1.0 nets given a buffer for their far new loads: $isolated"
 foreach inst $new_gates {
     if {![$inst isPlaced]} {
         error "mask_eco_patch: [$inst getName] has no placed neighbour"

@@ -75,12 +75,12 @@ reason = "the mask registers are added to the core tree, and the listed 1.0 cell
 # Goals
 # ----------------------------------------------------------------------------
 
-# From the patch and its two repair rounds (block plan, section 10.5): 371
-# cells of the patch and 588 of the rounds, with 15 % over that for a changed
-# repair; no 1.0 cell moved; 3,129 nets rerouted, with the same margin.
+# From the patch and its two repair rounds (block plan, section 10.5): 584
+# cells of the patch and 323 of the rounds, with 15 % over that for a changed
+# repair; no 1.0 cell moved; 2,622 nets rerouted, with the same margin.
 [[goal]]
 figure = "cells_added"
-max    = 1100
+max    = 1050
 
 [[goal]]
 figure = "cells_moved"
@@ -92,7 +92,7 @@ max    = 230
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3600
+max    = 3000
 
 # ----------------------------------------------------------------------------
 # Modes
