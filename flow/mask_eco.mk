@@ -197,7 +197,7 @@ eco-handoff-checks: eco-handoff
 # Continuous integration and sign-off
 # ============================================================================
 
-.PHONY: eco-function eco-route-equiv eco-reroutes
+.PHONY: eco-function eco-route-equiv eco-reroutes eco-added-picture
 
 # RTL and bench of the patched copy
 eco-function: $(R11_SRC)/.applied
@@ -214,3 +214,9 @@ eco-reroutes: $(R11)/final/$(DESIGN).odb flow/mask_eco_reroutes.py
 
 eco-signoff: $(R11)/final/$(DESIGN).gds eco-checks
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out $(R11)/signoff/$(DESIGN)-eco $(SIGNOFF_FLAGS)
+
+# The cells that the ECO added, highlighted over the SRAMs
+eco-added-picture: $(R11)/final/$(DESIGN).odb flow/mask_eco_image.tcl
+	awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {exit} on && $$1 == "-" {print $$2}' $(BUILD)/final/$(DESIGN).def > $(R11)/final/start_names.txt
+	BUILD_DIR=$(R11_DIR) ECO_START_CELLS=$(R11_DIR)/final/start_names.txt QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/mask_eco_image.tcl > $(R11)/final/added_image.log 2>&1
