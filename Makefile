@@ -24,7 +24,7 @@ FLOW_COMMON  := flow/settings.tcl flow/procs.tcl flow/rc.tcl
 KIT_STAMP    := $(BUILD)/platform/.kit_setup
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan scan grid place groute check check-selftest early layout-checks equiv equiv-routed function test clean FORCE
+.PHONY: all platform synth floorplan scan grid place groute check check-selftest early layout-checks equiv equiv-routed function test test-eco clean FORCE
 
 all: place
 
@@ -282,8 +282,11 @@ rc-compare: $(KIT_STAMP)
 
 # Everything that CI runs, in order, from an empty build folder
 test: function candidates candidates-selftest limits-selftest congestion-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
-      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest handoff-checks handoff-selftest \
-      eco-function eco-route-equiv eco-handoff-checks
+      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest handoff-checks handoff-selftest
+
+# Release 1.1, which CI runs after the above, so that its sign-off extractions
+# do not share the machine's memory with those of 1.0
+test-eco: eco-function eco-route-equiv eco-handoff-checks
 
 # ============================================================================
 # Scan and reset checks
