@@ -14,10 +14,15 @@ supply straps, and leaves TopMetal2 and the notch to the chip. Function,
 ports, registers and resets are specified in the Drizzly-PTD interface
 specification, whose section numbers are used below.
 
-The figures describe the final layout, run R10d (commit c28be00). Unless
-noted otherwise, they come from the record run R10d, the whole sign-off run
-on that layout, which passed. Figures marked as view figures come from
-``make handoff`` on the same layout.
+The figures describe release 1.0, run R10d (commit c28be00), where the
+release 1.1 ECO leaves them as they were: outline, pins, supply, resets,
+port budgets and table loading. Unless noted otherwise, they come from the
+record run R10d, the whole sign-off run on that layout, which passed.
+Figures marked as view figures come from ``make handoff`` on the same layout.
+Release 1.1 (run R12f, commit 639220b) adds SECTOR_MASK at 0x014 (interface
+specification, section 2.1) and changes the figures that sections 6 and 10
+give for it: one scan chain is 12 flops longer, and its views are built from
+the 1.1 layout by ``make eco-handoff``.
 
 1. Outline
 ==========
@@ -176,17 +181,20 @@ SRAM contents are kept through both resets.
 Full scan uses the 16 chains listed below, stitched by location. No chain
 crosses a clock domain or ends on a synchronizer's first stage.
 
-========  ========  ======  =================================
-Chains    Clock     Flops   Ports
-========  ========  ======  =================================
-0 to 12   clk_core  1,381   ``scan_in[n]`` to ``scan_out[n]``
-13, 14    clk_core  1,380   ``scan_in[n]`` to ``scan_out[n]``
-15        hclk      94      ``scan_in[15]`` to ``scan_out[15]``
-========  ========  ======  =================================
+============  ========  ======  =================================
+Chains        Clock     Flops   Ports
+============  ========  ======  =================================
+0 to 10, 12   clk_core  1,381   ``scan_in[n]`` to ``scan_out[n]``
+11            clk_core  1,393   ``scan_in[11]`` to ``scan_out[11]``
+13, 14        clk_core  1,380   ``scan_in[n]`` to ``scan_out[n]``
+15            hclk      94      ``scan_in[15]`` to ``scan_out[15]``
+============  ========  ======  =================================
 
-In mode ``shift``, ``scan_en`` and ``test_mode`` are 1, both clocks run at
-25 MHz (40 ns) from their pins, and the clock gates are open through their
-test enable. The longest chain then shifts in 55.2 us. In mode ``func`` both
+Release 1.1 adds the 12 SECTOR_MASK flops to chain 11, ahead of CONFIG bit
+0, which had 1,381 flops in 1.0. In mode ``shift``, ``scan_en`` and
+``test_mode`` are 1, both clocks run at 25 MHz (40 ns) from their pins, and
+the clock gates are open through their test enable. The longest chain then
+shifts in 55.7 us (55.2 us in 1.0). In mode ``func`` both
 test pins must be held at 0. ``scan_en`` reaches about 20,000 pins through
 its own buffer tree.
 
@@ -263,8 +271,11 @@ the routed netlist.
 =========
 
 The views are built by ``make handoff`` from the signed-off database in
-``build/final`` into ``build/handoff/`` and are never committed. They are
-listed below with the target that builds each.
+``build/final`` into ``build/handoff/`` and are never committed. The views of
+release 1.1 have the same files, built by ``make eco-handoff`` from the 1.1
+database in ``build/r11/final`` into ``build/r11/handoff/``, and ``make
+eco-handoff-checks`` runs the checks of section 11 on them. They are listed
+below with the target that builds each.
 
 ==============================  ============================================  ==================================
 File                            Contents                                      Target
@@ -308,19 +319,20 @@ default) must be set before the file is read, one corner a session. Input
 delays add the late arrival to the budget for ``-max`` and the early arrival
 for ``-min``, and output delays take the early arrival off ``-max`` and the
 late one off ``-min``. The arrivals that they give for run R10d (commit
-c28be00) are listed below in ns, with the derating of the constraints
-applied. Both modes use the same numbers.
+c28be00) and for run R12f (release 1.1, commit 639220b) are listed below in
+ns, with the derating of the constraints applied. Both modes use the same
+numbers.
 
-========  ======  =======  =======
-Clock     Corner  Early    Late
-========  ======  =======  =======
-clk_core  slow    2.724    3.011
-clk_core  typ     1.771    1.958
-clk_core  fast    1.218    1.346
-hclk      slow    0.485    0.536
-hclk      typ     0.305    0.337
-hclk      fast    0.204    0.225
-========  ======  =======  =======
+========  ======  =======  =======  =========  =========
+Clock     Corner  Early    Late     1.1 early  1.1 late
+========  ======  =======  =======  =========  =========
+clk_core  slow    2.724    3.011    2.728      3.015
+clk_core  typ     1.771    1.958    1.773      1.960
+clk_core  fast    1.218    1.346    1.218      1.347
+hclk      slow    0.485    0.536    0.488      0.539
+hclk      typ     0.305    0.337    0.306      0.338
+hclk      fast    0.204    0.225    0.204      0.226
+========  ======  =======  =======  =========  =========
 
 11. View checks
 ===============

@@ -37,6 +37,12 @@ R10b   5dd7bb1   eco         +0.033      0           +0.056     1,391     0     
 R10c   8189aa6   route       +0.073      0           +0.048     1,317     0      --           r10
 R10d   c28be00   sign-off    +0.124      0           +0.066     1,277     0      2.525        r10
 R11    77b3d4c   release     +0.124      0           +0.066     1,277     0      2.525        r10
+R12a   d8e6136   patch       -16.9       --          --         --        0      --           r12
+R12b   bb1ac2b   eco         -1.78       -7.6        +0.098     --        0      --           r12
+R12c   5bd98da   sign-off    +0.118      0           --         --        0      --           r12
+R12d   --        eco         -0.985      -11.3       +0.097     --        0      --           r12
+R12e   --        eco         -2.89       -17.0       +0.097     --        0      --           r12
+R12f   639220b   sign-off    +0.119      0           +0.068     --        0      2.53         r12
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -55,6 +61,12 @@ machine's memory limit (clean_rebuilds.rst). R10a and R10b are timed on the
 sign-off parasitics in the ECO stage, R10c by the flow's own extraction at
 the route stage; each was stopped by a finding of section 2 or 3 of its
 record. R10d is the layout of release 1.0, and R11 its release run on
-commit 77b3d4c.
+commit 77b3d4c. R12a to R12f patch the sector mask of release 1.1 into
+R10d (r12_sector_mask_eco.rst): R12a is timed on estimates at the patch,
+R12b, R12d and R12e on the sign-off parasitics that the second repair round
+reads, R12c and R12f by the sign-off command (``--only`` on the routed
+layout; R12f's whole runs are in clean_rebuilds.rst, section 5). Overflow is
+not given for them, since the patch routes incrementally on R10d's global
+route.
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.
