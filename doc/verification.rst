@@ -563,6 +563,28 @@ counter-limit runs are the 1.1 configuration's extra benches. The patched
 bench also passes at ``CANDIDATES`` 12 with ``+candidates=12`` in every run
 (run by hand on the patched copy, not in CI).
 
+The sign-off checks of the 1.1 configuration give the figures below for the
+patched copy (record run R13, runs/clean_rebuilds.rst, section 5). Coverage
+and mutants count the twelve runs of the design description alone, which is
+what binds at a release.
+
+==================================  =======================================
+Figure                              Value
+==================================  =======================================
+Bench                               16 of 16 items
+Coverage, lines / branches          99.0 % / 98.7 %
+Mutants, all / control              29 of 30 / 19 of 20
+Survivors                           ``u_ahb_slave.req_write`` stuck at 1 in
+                                    the write-data capture, and
+                                    ``slot_active`` stuck at 1, both 1.0
+                                    logic (section 5)
+==================================  =======================================
+
+CI runs the 1.1 configuration's lock, design and bench checks, the
+equivalence of the patched layout after its detailed route with the patched
+RTL, and the 1.1 views with their checks (``make test-eco``), as a second step
+after the 1.0 checks.
+
 7.2 Seen to fail
 ----------------
 

@@ -99,3 +99,45 @@ branches          98.69 %
 
 This closes the item of section 3 that the release run had not been repeated
 from an empty build folder.
+
+5. Release 1.1
+==============
+
+5.1 Record run (R13)
+--------------------
+
+The whole sign-off run of the 1.1 configuration ran on R12f in the working
+build of commit 639220b, with no other sign-off run beside it, as ``signoff
+run signoff/drizzly_ptd_eco.toml --record`` in 42 minutes, after the own
+checks of ``make eco-checks`` had passed on the same layout. It wrote the
+drizzly_ptd-eco rows of runs/signoff.csv (commit ec1dc48):
+
+::
+
+    SIGNOFF PASS drizzly_ptd-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check passed with 907 cells added, 199 removed, none moved or
+resized and 2,622 nets rerouted, inside the goals. Excerpt:
+runs/excerpts/r12f_signoff.txt.
+
+5.2 Fresh clone (R14)
+---------------------
+
+A clone of 639220b, advanced to the release commit ec1dc48 before any
+sign-off run (documents, the CI target and the 1.1 rows of runs/signoff.csv),
+started from an empty build folder. ``make -j4 build/final/drizzly_ptd.gds``
+built 1.0 in 22 min 49 s, with a final DEF byte-equal to R10d's; ``make
+eco-finish eco-final-rc`` then built the 1.1 layout from it in about 24
+minutes, with patched and final DEFs byte-equal to R12f's. ``make -j4 signoff
+SIGNOFF_FLAGS=--release`` then found every stage up to date, ran the 1.0 own
+checks, the whole 1.0 run, the 1.1 own checks (``make eco-checks``) and the
+whole 1.1 run, one at a time:
+
+::
+
+    SIGNOFF PASS drizzly_ptd: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS drizzly_ptd-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The 1.0 run passed its record check (17 of 17) and its faults check (7 of 7);
+the 1.1 run passed its record check (17 of 17 items) against the rows of R13.
+Excerpt: runs/excerpts/r14_release.txt.

@@ -42,7 +42,9 @@ R12b   bb1ac2b   eco         -1.78       -7.6        +0.098     --        0     
 R12c   5bd98da   sign-off    +0.118      0           --         --        0      --           r12
 R12d   --        eco         -0.985      -11.3       +0.097     --        0      --           r12
 R12e   --        eco         -2.89       -17.0       +0.097     --        0      --           r12
-R12f   639220b   sign-off    +0.119      0           +0.068     --        0      2.53         r12
+R12f   639220b   sign-off    +0.119      0           +0.068     --        0      2.532        r12
+R13    639220b   sign-off    +0.119      0           +0.068     --        0      2.532        clean_rebuilds
+R14    ec1dc48   release     +0.119      0           +0.068     --        0      2.532        clean_rebuilds
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -65,7 +67,8 @@ commit 77b3d4c. R12a to R12f patch the sector mask of release 1.1 into
 R10d (r12_sector_mask_eco.rst): R12a is timed on estimates at the patch,
 R12b, R12d and R12e on the sign-off parasitics that the second repair round
 reads, R12c and R12f by the sign-off command (``--only`` on the routed
-layout; R12f's whole runs are in clean_rebuilds.rst, section 5). Overflow is
+layout). R13 is the record run of release 1.1 on R12f and R14 the release
+runs of 1.0 and 1.1 from a fresh clone (clean_rebuilds.rst, section 5). Overflow is
 not given for them, since the patch routes incrementally on R10d's global
 route.
 rc_correlation.rst compares the flow's extraction and estimates of R08's

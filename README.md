@@ -9,11 +9,56 @@ best track, 14 cycles after the frame's last word. It is one flat block on IHP
 SG13G2 at 127.2 MHz with twelve 512x64 SRAMs holding the momentum windows, which
 an AHB-Lite slave on a 50 MHz fabric clock loads.
 
-<img src="doc/images/layout_routed.png" alt="Routed layout" width="480">
+<img src="doc/images/layout_r11.png" alt="Routed layout of release 1.1" width="480">
 
-The picture is the merged GDS of the final layout (run R10d, commit c28be00),
-drawn by KLayout: the L-shaped outline with the north-east notch, the twelve
-SRAMs in three rows (yellow) and the routed standard-cell regions.
+The picture is the merged GDS of the release 1.1 layout (run R12f, commit
+639220b), drawn by KLayout: the L-shaped outline with the north-east notch,
+the twelve SRAMs in three rows (yellow) and the routed standard-cell regions.
+It looks as the 1.0 layout (run R10d, commit c28be00,
+`doc/images/layout_routed.png`) does, since the ECO added 907 cells among
+146,000 and moved none; `doc/images/eco_added_cells.png` shows where they went.
+
+## Release 1.1
+
+Release 1.1 is commit ec1dc48. It adds the SECTOR_MASK register at 0x014
+(interface specification, section 2.1), which takes a noisy sector out of the
+trigger, and reads ID as 0x50544402. The change is a functional ECO on the
+routed 1.0 database: the 1.0 RTL, testbench and flow stay as they are, so
+`make` still rebuilds 1.0 byte for byte, and eco/ holds the RTL, model and
+testbench change as patches that `make eco-src` applies to a copy in
+build/r11/src. The layout is patched from the 1.0 final database by the
+stages of flow/mask_eco.mk (doc/plan.rst, section 10; runs/r12_sector_mask_eco.rst)
+and signed off by its own configuration, signoff/drizzly_ptd_eco.toml
+(name drizzly_ptd-eco), which includes the same locked limits and holds pins,
+outline, placement and clock tree frozen against 1.0.
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+advanced to ec1dc48 (run R14), ends `SIGNOFF PASS drizzly_ptd-eco: 31 passed; not applicable: rebuilt, levels, faults` for 1.1 and
+`SIGNOFF PASS drizzly_ptd: 31 passed` for 1.0 in the same make
+(runs/clean_rebuilds.rst, section 5). Its record run R13 wrote the 1.1 rows of
+runs/signoff.csv. The table gives the figures of the record runs.
+
+| Figure | 1.0 (R10d) | 1.1 (R12f) |
+|---|---|---|
+| `func` setup, slow / typ / fast (ns) | +0.124 / +1.473 / +2.261 | +0.119 / +1.470 / +2.260 |
+| `func` hold, slow / typ / fast (ns) | +0.263 / +0.166 / +0.096 | +0.264 / +0.167 / +0.097 |
+| `shift` setup, slow / typ / fast (ns) | +3.639 / +5.394 / +6.333 | +3.199 / +5.135 / +6.169 |
+| `shift` hold, slow / typ / fast (ns) | +0.263 / +0.143 / +0.066 | +0.264 / +0.145 / +0.068 |
+| TNS, every mode and corner | 0 | 0 |
+| Cells added / removed / moved | -- | 907 / 199 / 0 (goals 1,050 / 230 / 0) |
+| Nets rerouted | -- | 2,622 (goal 3,000) |
+| Coverage, lines / branches | 98.95 % / 98.69 % | 99.0 % / 98.7 % (patched bench) |
+| Latency, frame spacing | 14 cycles, 4 cycles | 14 cycles, 4 cycles |
+
+Closed in 1.1: the register and its directed runs (one interior sector, both
+wrap directions, all twelve, a change in flight, read-back, core and AHB
+resets, 0x018 ERROR, ID), seen to fail on the 1.0 RTL; the cone comparison,
+patch, sweep and placement with every 1.0 cell locked; scan chain 11 grown to
+1,393 flops and shifted through; equivalence of the patched netlist and of
+the final 1.1 netlist with the patched RTL; the four-state reset, clock
+report, SRAM timing and floorplan checks on the 1.1 layout; the 1.1 views
+built and checked in CI (`make eco-handoff-checks`). Open in 1.1: see
+doc/release_notes.rst, section 1.4.
 
 ## Release 1.0
 
@@ -88,14 +133,11 @@ Open:
   from R08's 1,461, and the rest lies at the lane 2 input pins on the notch's
   west edge. The rule of starting detailed routing only at zero overflow is
   not met.
-- The kit's extra DRC rules were not run to the end. Two runs of the deck with
-  them (signoff run --only drc -D decks=extra, on the R08 and the R10d GDS)
-  lost their sign-off process to the machine's memory limit while other runs
-  shared it. Rule groups 1 to 4 (the latch-up rules LU.a, LU.c, LU.c1, LU.d,
-  LU.d1) finished with no marker on both layouts; group 0 (Activ, contact,
-  metal, via and fill rules) was stopped unfinished after 80 minutes, and
-  group 5 never started. The signed configuration runs the main rules, as a
-  release of this size does.
+- The kit's extra DRC rules are not part of the release runs, as at a
+  release of this size. The deck with them ran on the 1.0 GDS with no other
+  sign-off run beside it and found no marker in its 862 rules, in 1 h 47 min
+  (runs/excerpts/r10d_drc_extra.txt); two earlier runs beside other runs had
+  lost their process to the machine's memory limit.
 - IR drop is computed with the block fed over its TopMetal1 supply pins along
   their whole length, which is how the sign-off command feeds a block; the
   chip's feed points are not known here.
@@ -158,7 +200,7 @@ database; none is committed.
 - `doc/design_review.rst`: review findings, fixes and the runs that cover
   them.
 - `doc/verification.rst`: the testbench runs, the own checks and CI.
-- `doc/release_notes.rst`: release 1.0.
+- `doc/release_notes.rst`: releases 1.1 and 1.0.
 - `runs/`: the table of runs and a record of each run that decided something;
   `runs/signoff.csv` holds the main figures of the last recorded sign-off run.
 
@@ -192,7 +234,15 @@ names the flow tools stands in `tools/`.
 | `make handoff` | integration views in `build/handoff/`: GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDCs |
 | `make handoff-checks`, `make handoff-selftest` | checks of the integration views, and a planted fault for each |
 | `make rc-compare RC_DB=... RC_SPEF_DIR=...` | the flow's extraction and estimates against sign-off's parasitics of one routed database (`runs/rc_correlation.rst`) |
-| `make test` | what CI runs (`.ci/run`, `make -j4`), through detailed routing, GDS and the views |
+| `make eco-src`, `make eco-synth` | the 1.1 sources (1.0 files with eco/*.patch) in build/r11/src, and their synthesis |
+| `make eco-patch` | the sector mask patched into the 1.0 final database, legalized and routed (build/r11/route) |
+| `make eco-rounds`, `make eco-finish` | the two repair rounds on sign-off parasitics, fill, final database and GDS of 1.1 |
+| `make eco-checks` | floorplan, four-state reset, clock report, SRAM timing, scan shift and equivalence on the 1.1 layout |
+| `make eco-function`, `make eco-route-equiv` | the 1.1 configuration's lock, design and bench checks, and the patched layout against the patched RTL |
+| `make eco-handoff`, `make eco-handoff-checks` | the 1.1 views in build/r11/handoff, and their checks |
+| `make eco-reroutes`, `make eco-picture`, `make eco-added-picture` | the nets that the ECO changed, by cause, and pictures of the 1.1 layout |
+| `make eco-signoff` | the 1.1 own checks and the whole run of the 1.1 configuration; `make signoff` runs it after 1.0 |
+| `make test`, `make test-eco` | what CI runs (`.ci/run`), one after the other: 1.0 through detailed routing, GDS and the views, then the 1.1 bench, patched layout and views |
 
 `build/` is a link to a folder outside the repository, made by hand. Every
 result is rebuilt from the committed files, and a stage is redone only when
