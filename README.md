@@ -57,7 +57,7 @@ patch, sweep and placement with every 1.0 cell locked; scan chain 11 grown to
 1,393 flops and shifted through; equivalence of the patched netlist and of
 the final 1.1 netlist with the patched RTL; the four-state reset, clock
 report, SRAM timing and floorplan checks on the 1.1 layout; the 1.1 views
-built and checked in CI (`make eco-handoff-checks`). Open in 1.1: see
+built and checked by `make eco-handoff-checks`, which CI runs. Open in 1.1: see
 doc/release_notes.rst, section 1.4.
 
 ## Release 1.0
