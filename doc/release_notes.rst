@@ -120,7 +120,8 @@ except the extra-rules DRC, which has now run on the 1.0 GDS.
   database to its final extraction about 24 min (synthesis, patch, three
   sign-off extractions of about 6 min each and the two rounds), so CI is
   expected to take about 25 minutes more than the 44 minutes of 1.0, against
-  the aim of 30 for the whole.
+  the aim of 30 for the whole. In that clone, with its stages built, ``make
+  -j2 test-eco`` passed in 80 s (bench, equivalence, views and their checks).
 
 2. Release 1.0
 ==============
