@@ -397,6 +397,15 @@ assignment removed (R08, signed off). A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, named in its
 commit message.
 
+Release 2.0 changes the RTL for two reasons. The 1.1 change (SECTOR_MASK,
+interface specification, section 2.1) was made as an ECO on the 1.0
+database and now enters the RTL, so that the next base layers carry it
+without patched cones. And the review of 1.1 found that the base has no
+spare cells and that ID's revision is fixed in logic, so a metal-only fix
+could neither add a gate nor show its own revision: the revision byte now
+comes from tie cells (section 11.2), and spares are added by the layout
+(section 11.3). The 2.0 RTL freeze is named in section 11 once it is made.
+
 10. Release 1.1: sector mask ECO
 ================================
 
@@ -523,3 +532,194 @@ The patch touches 1,035 nets, whose pins it changes, and the rounds add the
 nets of their buffers; the router lays some 1.0 nets anew beside them
 (runs/r12_sector_mask_eco.rst). The figures are those of the frozen check of the 1.1 configuration on the
 final ECO layout.
+
+11. Release 2.0: the mask in the RTL, revision cells and spare cells
+====================================================================
+
+Release 2.0 is the next base-layer tape-out of the block. It takes the 1.1
+change into the RTL and is laid out again from RTL, with spare cells and a
+revision code that a later metal-only ECO can change. Its function is that
+of 1.1 with ID revision 0x03. Releases 1.0 (77b3d4c) and 1.1 (ec1dc48) stay
+buildable from their own commits; the 1.1 patch, its sign-off
+configuration and its ECO stages leave the main line once 2.0 builds
+without them.
+
+11.1 Roll-in
+------------
+
+The mask goes into ``core_regs`` (register 0x014, written like CONFIG,
+reset by the core reset only), ``ahb_slave`` (register window up to
+0x017), ``frame_buffer`` (one gate a segment at the hold-copy load, edge 2 of
+section 3.2) and the top level, as the 1.1 patch wrote it (section 10.1). The
+model and the testbench take the 1.1 additions, and the directed mask runs
+(``mask_ring``, ``mask_inflight``, ``mask_regs``, ``mask_core_reset``,
+``mask_ahb_reset``) join the bench's twelve slots. Two weaknesses that 1.1
+listed are closed in the bench, not in the design:
+
+- A mask taken some cycles late passed the bench, because the frame boundary
+  was only exercised inside a window of about 14 cycles. The bench gains an
+  assertion on every hold-copy load: the valid bits that the hold copy takes
+  equal the fill copy's valid bits with the mask register's value at that
+  edge cleared, sector by sector.
+- An AHB reset that cuts off a SECTOR_MASK write gets a directed run with the
+  outcome of the interface specification, section 6: a write that the core
+  had not taken is not performed and the old mask stays in force; a write
+  that the core had taken completes, and frames from the next hold-copy load
+  use it. Both ends are driven and read back, and the frames after each are
+  compared with the model.
+
+Synthesis now maps the whole RTL, so the read mux, the decode and the hold
+copy gates are optimized with the rest and none of the 1.1 isolation
+buffers or copied cones remain.
+
+11.2 Revision cells
+-------------------
+
+ID's revision byte (bits 7 to 0) comes from eight tie cells in a wrapper
+module, ``revision_code``, one cell a bit: ``sg13g2_tiehi`` where the
+revision has a 1 and ``sg13g2_tielo`` where it has a 0 (0x03: bits 1 and 0
+high). The wrapper is instantiated in ``core_regs`` as ``u_revision``, its
+cells are held through synthesis (dont-touch), and each cell drives only the
+read-mux gate of its bit, so the value is not folded into the logic.
+Bits 31 to 8 stay constants of the RTL (0x505444). Placement puts the eight
+cells beside the read-mux gates that they drive, in the register block at
+the west end of the top row, and a revision cluster of four ``sg13g2_tiehi``
+and four ``sg13g2_tielo`` spares stands within 30 um of them. A metal-only
+revision change moves the net of each changed bit from its own tie cell to a
+spare of the other value: 0x03 to 0x04 changes bits 2, 1 and 0, three
+reconnections inside the register block and no cell added.
+
+11.3 Spare cells
+----------------
+
+The 1.1 ECO shows what a later change needs. Its cone held 356 gates: 124
+two-input NOR with an inverted input, 51 AND-OR-INVERT (a22oi), 48
+inverters, 24 OR-AND-INVERT (o21ai), 12 NAND2, 11 AND2, 10 a21oi, 9 NOR2 and
+small counts of three- and four-input gates, besides 12 flops and 216
+buffers that kept new loads off long nets (build/r11/cones/report.txt of
+R12f). Most of it was the mask gate of each hold-copy valid bit (20 an
+engine) and the rebuilt read mux; a metal-only change is a fix of a few
+gates at one place. So each cluster holds a few gates of every kind that the
+cone used most, one buffer to drive a long wire, and one flop:
+
+===================  =====  ==================================================
+Cell                 Count  Use
+===================  =====  ==================================================
+``sg13g2_nand2_1``   2      NAND, AND with an inverter
+``sg13g2_nor2_1``    2      NOR, and with an inverter the NOR with an inverted
+                            input that the 1.1 cone used most
+``sg13g2_inv_1``     2      inversion
+``sg13g2_a22oi_1``   1      mux and read-mux term
+``sg13g2_o21ai_1``   1      OR-AND terms
+``sg13g2_mux2_1``    1      select
+``sg13g2_buf_4``     1      drive for a new long wire
+``sg13g2_sdfrbpq_1`` 1      register; scan type, so that an ECO that uses it
+                            can also stitch it into a chain
+``sg13g2_tielo``     4      ties the cluster's 26 inputs, at most 8 pins each
+                            (Liberty's fanout limit)
+``sg13g2_tiehi``     1      spare constant 1
+===================  =====  ==================================================
+
+That is 16 cells and 192.4 um2 a cluster. All inputs are tied low (the flop's
+D, scan data, scan enable, clock and reset; the reset so held keeps the flop
+still) and no output is connected. The gates and ties are dont-touch, so
+repair neither sizes nor removes them. The flop is not, since the tree
+builder stops on a dont-touch flop; with its clock tied it is no sink of
+any tree, and repair does not act on cells whose outputs drive nothing.
+
+Clusters stand on a grid over every fence region, which the stage finds by
+querying the database's regions and their boxes, so the register block, the
+input strip and every engine are covered. Each box gets n = ceil(width /
+192 um) columns and m = ceil(height / 192 um) rows at the centres of equal
+cells, so no point of a box lies further than 136 um from a grid point, and
+legalization, which may move a cluster's cells by a few rows, leaves at least
+14 um of the 150 um bound. All standard cells of R10d stand inside the
+fence boxes (8 hold buffers stand up to 1.9 um outside them).
+
+============  =================  ===========  ========
+Region        Box (um)           Grid         Clusters
+============  =================  ===========  ========
+engine_0      1120.0 x 570.0     6 x 3        18
+engine_1      1285.0 x 570.0     7 x 3        21
+engine_2      959.8 x 729.0      5 x 4        20
+              160.2 x 159.0      1 x 1        1
+engine_3      1119.7 x 570.3     6 x 3        18
+engine_5      1120.0 x 570.3     6 x 3        18
+input_strip   1120.0 x 360.7     6 x 2        12
+top_row       2239.7 x 364.6     12 x 2       24
+============  =================  ===========  ========
+
+That is 132 clusters, 2,112 cells and 25,400 um2, 1.0 % of 1.0's cell area
+(2.525 mm2), plus the revision cluster's 8 cells. A region's fill rises by
+0.4 to 0.6 points (engine 3, the fullest at 66.9 % routed in R10d, by 0.6).
+A cluster's only wires are the tie nets inside it, on Metal1 and Metal2
+within about 30 um, so it adds no wire across a region.
+
+11.4 Placement stage and checks
+-------------------------------
+
+The spares are inserted by a scripted stage in placement, after global
+placement and the scan stitching and before repair: the stage queries the
+regions, computes the grid, creates each cluster's cells (named
+``spare_<region>_<column>_<row>_<cell>``), ties their inputs, places them in
+two short rows centred on the grid point and lets legalization find their
+sites. A grid point in a blocked mouth band or in the band behind an SRAM's
+capture registers moves to the nearest open row before the cells are put
+down. Placement and repair then work round them.
+
+The floorplan check (``make check``, ``make check-final``) reports the
+clusters and spare cells by kind and region, fails where a region has no
+cluster, a cluster lacks a cell, a spare input is not tied or a spare output
+drives a net, and reports the largest distance from a standard cell (its
+centre) to the nearest cluster (the centre of its cells), failing above
+150 um. The check is seen to fail once on a layout with one cluster removed
+(a planted fault, also a sign-off fault entry).
+
+11.5 Clock tree and scan with spares
+------------------------------------
+
+The spare flops' clocks are tied, so they are no sinks: the tree, its
+fanout of at most 8 a leaf and its skew are built as if they were absent.
+An ECO that puts a spare flop into service connects its clock to a leaf net
+with fewer than 8 sinks whose arrival is within the tree's skew of the
+mean (1.1 chose leaves by distance only, and six mask registers took a
+leaf 0.92 ns early), its reset to the core reset tree, and its data. The
+spares are left out of the scan chains: a flop whose clock is tied cannot
+shift, so a chain through it would break, and a spare gate has no state.
+The chains stay those of section 7 with the mask registers added by the
+stitching by location. An ECO that uses a spare flop may stitch it into the
+nearest chain by metal (its scan data and scan enable are pins of the cell).
+
+11.6 Layout
+-----------
+
+The flow runs from the 2.0 RTL on the same outline (die goal 8,534,000 um2),
+floorplan, pins, power grid and constraints, with every target of section 1
+to be met again. The mask registers are sinks of the ``clk_core`` tree like
+every other register, so the clock report's skew over all registers should
+return near 1.0's 0.287 ns (1.1: 1.116 ns). The clock report gives the SRAM
+clock lead at every corner against the 0.3 ns of section 6 (1.0: 0.41 to
+0.84 ns at slow).
+
+The global-route overflow of 1.0 (1,277 tracks) lies at engine 3's
+north-east corner, where 220 ``seg_data`` pins of lane 2 enter on the
+notch's west edge within 230 um, beside the mouth of the east channel of the
+upper SRAM row. There each port net has an input buffer, may have hold delay
+cells and has an input diode, and the lane 2 input registers sit with E3's
+own logic. The overflow there is mostly vertical. The further attempt at its
+cause: the lane 2 input registers and their buffers are placed in the rows
+level with their own pins, in pin order, so that each port net runs
+straight west on a horizontal layer and does not take the vertical tracks
+that the wires into the channel need. The run record gives the overflow
+before and after, by area and direction, and what remains.
+
+11.7 Sign-off and release
+-------------------------
+
+signoff/drizzly_ptd.toml signs off 2.0 with the same locked limits and
+its fault entries, one more for the spare check. The own checks of
+``make signoff`` (scan shift through every chain, four-state reset, clock
+report, SRAM timing, floorplan check with the spare figures, equivalence)
+run ahead of the whole run. ``make handoff`` builds the 2.0 views and CI runs
+the 2.0 flow and the view checks only. The README gives the commands that
+rebuild 1.0 and 1.1 from their commits.
