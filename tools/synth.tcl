@@ -80,6 +80,14 @@ if {[llength $clock_gates]} {
 # case analysis. Holding the instance keeps a real mux2 cell.
 set_dont_touch [get_cells u_reset_sync]
 
+# The revision byte's tie cells stay as cells, one a bit, so that a
+# metal-only change can move a bit to a tie of the other value.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" u_core_regs*u_revision*]
+if {[llength $revision_ties] != 8} {
+    error "synth.tcl: [llength $revision_ties] revision tie cells, 8 expected"
+}
+set_dont_touch $revision_ties
+
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/drizzly_ptd.v
