@@ -9,6 +9,7 @@
     "rtl/pair_engine.v",
     "rtl/pair_unit.v",
     "rtl/reset_sync.v",
+    "rtl/revision_code.v",
     "rtl/seed_ranker.v",
     "rtl/seg_input.v",
     "rtl/sync_2ff.v",
@@ -54,13 +55,13 @@
     "plusargs": [
       "+test=workload",
       "+test=tables",
-      "+test=config",
+      "+test=config,mask_inflight",
       "+test=band",
-      "+test=ring",
+      "+test=ring,mask_ring",
       "+test=framing",
-      "+test=ahb_errors",
-      "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=ahb_errors,mask_regs",
+      "+test=core_reset,mask_core_reset",
+      "+test=ahb_reset,mask_ahb_reset,mask_write_reset",
       "+test=short_reset",
       "+test=dense",
       "+test=test_mode"

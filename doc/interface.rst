@@ -75,19 +75,23 @@ Address    Name            Access  Reset        Fields
                                                 [5:4] TOL
 0x008      FRAMES          RO      0x00000000   [31:0] frames taken in, wrapping
 0x00C      FRAME_ERRORS    RO      0x00000000   [15:0] framing errors, saturating
-0x010      ID              RO      0x50544402   block identifier; [7:0] is the
-                                                revision, 0x01 in release 1.0 and
-                                                0x02 from release 1.1
+0x010      ID              RO      0x50544403   block identifier; [7:0] is the
+                                                revision: 0x01 in release 1.0,
+                                                0x02 in 1.1, 0x03 in 2.0
 0x014      SECTOR_MASK     RW      0x00000000   [11:0] MASK, one bit a sector
-                                                (release 1.1)
+                                                (from release 1.1)
 =========  ==============  ======  ===========  ==================================
+
+ID's revision byte is held in eight tie cells, one a bit, so that a
+metal-only revision of the block can change it without new base layers.
+Software tells releases apart by this byte.
 
 FRAMES counts frames whose word 3 was taken, and FRAME_ERRORS counts strobes
 that abandoned a frame in progress. Both are cleared by the core reset only, so
 reading never clears them.
 
-2.1 SECTOR_MASK (release 1.1)
------------------------------
+2.1 SECTOR_MASK (from release 1.1)
+----------------------------------
 
 SECTOR_MASK takes a sector whose chamber wires are noisy out of the trigger
 without losing the rest of the ring. It is a core-domain register like CTRL and
@@ -181,7 +185,7 @@ CONFIG write while frames are in flight    Each frame uses RATIO and TOL as they
                                            its word 3), for all of its 24 seeds. Frames
                                            already in the hold copy keep their setting.
 SECTOR_MASK write while frames are in      Each frame uses the mask as it was when it
-flight (release 1.1)                       entered the hold copy (the core cycle after its
+flight (from 1.1)                          entered the hold copy (the core cycle after its
                                            word 3), for all four of its output words and
                                            its neighbours' candidate lists. Frames already
                                            in the hold copy keep their mask; a change

@@ -29,13 +29,15 @@ CONFIG = 0x004
 FRAMES = 0x008
 FRAME_ERRORS = 0x00C
 ID = 0x010
-ID_VALUE = 0x50544401
+ID_VALUE = 0x50544403
+SECTOR_MASK = 0x014
 TABLE_BASE = 0x10000
 TABLE_STRIDE = 0x2000
 TABLE_END = TABLE_BASE + ENGINES * TABLE_STRIDE
 
-RESET_VALUES = {CTRL: 0, CONFIG: 0, FRAMES: 0, FRAME_ERRORS: 0, ID: ID_VALUE}
-WRITE_MASKS = {CTRL: 0x1, CONFIG: 0x33}
+RESET_VALUES = {CTRL: 0, CONFIG: 0, FRAMES: 0, FRAME_ERRORS: 0, ID: ID_VALUE,
+                SECTOR_MASK: 0}
+WRITE_MASKS = {CTRL: 0x1, CONFIG: 0x33, SECTOR_MASK: 0xFFF}
 
 OKAY = 0
 ERROR = 1
@@ -111,6 +113,12 @@ def unpack_frame(words):
             sectors[lane_sector(word, lane)] = unpack_lane(
                 field(words[word], LANE_BITS * lane, LANE_BITS))
     return sectors
+
+
+def masked_frame(sectors, mask):
+    """The frame as the engines see it: every segment of a masked sector not valid."""
+    return [[segment._replace(valid=0) for segment in lane] if mask >> sector & 1 else lane
+            for sector, lane in enumerate(sectors)]
 
 
 # ----------------------------------------------------------------------------
@@ -217,7 +225,8 @@ def unpack_sector_word(word):
             "bend": signed(word, 9)}
 
 
-def sector_detail(sectors, sector, tables, ratio, tol, candidates=CANDIDATES_DEFAULT):
+def sector_detail(sectors, sector, tables, ratio, tol, candidates=CANDIDATES_DEFAULT, mask=0):
+    sectors = masked_frame(sectors, mask)
     pairs = candidate_list(sectors, sector, candidates)
     seeds = sectors[sector][:SEEDS]
     results = [seed_best(seed, pairs, ratio, tol) for seed in seeds]
@@ -249,12 +258,13 @@ def sector_detail(sectors, sector, tables, ratio, tol, candidates=CANDIDATES_DEF
             "winner": winner}
 
 
-def sector_word(sectors, sector, tables, ratio, tol, candidates=CANDIDATES_DEFAULT):
-    return sector_detail(sectors, sector, tables, ratio, tol, candidates)["word"]
+def sector_word(sectors, sector, tables, ratio, tol, candidates=CANDIDATES_DEFAULT, mask=0):
+    return sector_detail(sectors, sector, tables, ratio, tol, candidates, mask)["word"]
 
 
-def output_words(sectors, tables, ratio, tol, candidates=CANDIDATES_DEFAULT):
+def output_words(sectors, tables, ratio, tol, candidates=CANDIDATES_DEFAULT, mask=0):
     """The four 96-bit output words of a frame."""
+    sectors = masked_frame(sectors, mask)
     summary = [sector_word(sectors, s, tables, ratio, tol, candidates) for s in range(SECTORS)]
     return [summary[3 * k] | summary[3 * k + 1] << 32 | summary[3 * k + 2] << 64
             for k in range(4)]
@@ -311,6 +321,10 @@ class Registers:
     @property
     def tol(self):
         return (self.values[CONFIG] >> 4) & 3
+
+    @property
+    def mask(self):
+        return self.values[SECTOR_MASK]
 
     @staticmethod
     def legal(address, size):
@@ -423,6 +437,34 @@ def _self_check():
 
     words = pack_frame(frame)
     assert unpack_frame(words) == frame
+
+    # a mask on either side of the wrap takes the pair away, and only that pair
+    frame = _blank_frame()
+    frame[11][0] = Segment(1, 3, 2045, -3)
+    frame[0][SEEDS + 0] = Segment(1, 3, 0, -3)
+    frame[0][1] = Segment(1, 3, 2, 3)
+    frame[11][SEEDS + 7] = Segment(1, 3, 2047, 3)
+    frame[6][0] = Segment(1, 2, 700, 0)
+    frame[6][SEEDS + 2] = Segment(1, 2, 700, 0)
+    for candidates in CANDIDATES_RANGE:
+        clear = [unpack_sector_word(sector_word(frame, s, tables, 0, 0, candidates))
+                 for s in range(SECTORS)]
+        assert clear[11]["code"] == 0 and clear[0]["code"] == 0, clear
+        for mask, lost in ((1 << 0, {0, 11}), (1 << 11, {0, 11}), (1 << 6, {6}),
+                           (0xFFF, set(range(SECTORS))), (0x7BE, set())):
+            for s in range(SECTORS):
+                word = unpack_sector_word(sector_word(frame, s, tables, 0, 0, candidates, mask))
+                assert word == (unpack_sector_word(pack_sector_word([0] * 4, 7, 0, 0))
+                                if s in lost else clear[s]), (mask, s, word)
+
+    registers = Registers()
+    assert registers.read(SECTOR_MASK) == (OKAY, 0)
+    assert registers.write(SECTOR_MASK, 0xFFFFFFFF) == OKAY
+    assert registers.read(SECTOR_MASK) == (OKAY, 0xFFF) and registers.mask == 0xFFF
+    assert registers.read(SECTOR_MASK + 4) == (ERROR, 0)
+    assert registers.read(ID) == (OKAY, 0x50544403)
+    registers.core_reset()
+    assert registers.mask == 0
     assert bank_address(11, 511, 1) == 0x1_0000 + 5 * 0x2000 + 8 * 1023 + 4
     assert decode_table(0x1_0000 + 2 * 0x2000 + 8 * 513) == (5, 1, 0)
     assert decode_table(0x1_C000) is None

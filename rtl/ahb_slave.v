@@ -88,7 +88,7 @@ module ahb_slave (
 
   // htrans[0] only separates SEQ from NONSEQ, which this slave treats alike.
   assign transfer = hsel & htrans[1] & hready;
-  assign register_hit = ~haddr[16] & (haddr[15:5] == 11'd0) & (haddr[4:2] <= 3'd4);
+  assign register_hit = ~haddr[16] & (haddr[15:5] == 11'd0) & (haddr[4:2] <= 3'd5);
   assign table_hit = haddr[16] & ~(haddr[15] & haddr[14]);
   assign legal = (hsize == 3'b010) & (haddr[1:0] == 2'b00) & (register_hit | table_hit);
 

@@ -23,6 +23,7 @@ module core_regs (
   output reg          enable,
   output reg  [1:0]   ratio,
   output reg  [1:0]   tol,
+  output reg  [11:0]  sector_mask,
   output reg  [11:0]  tbl_req,
   output reg          tbl_write,
   output reg  [8:0]   tbl_row,
@@ -30,13 +31,15 @@ module core_regs (
   output reg  [31:0]  tbl_wdata
 );
 
-  localparam [31:0] BLOCK_ID = 32'h5054_4401;
+  // ID bits 31 to 8; the revision byte comes from u_revision
+  localparam [23:0] BLOCK_NAME = 24'h50_5444;
 
   localparam [2:0] REG_CTRL         = 3'd0;
   localparam [2:0] REG_CONFIG       = 3'd1;
   localparam [2:0] REG_FRAMES       = 3'd2;
   localparam [2:0] REG_FRAME_ERRORS = 3'd3;
   localparam [2:0] REG_ID           = 3'd4;
+  localparam [2:0] REG_SECTOR_MASK  = 3'd5;
 
   wire        req_sync;
   wire        busy;
@@ -45,6 +48,7 @@ module core_regs (
   wire [3:0]  start_bank;
   wire        granted;
   reg  [31:0] register_data;
+  wire [7:0]  revision;
   reg  [31:0] frame_count;
   reg  [4:0]  holdoff_count;
   reg         read_wait_1;
@@ -98,6 +102,7 @@ module core_regs (
       enable <= 1'b0;
       ratio <= 2'd0;
       tol <= 2'd0;
+      sector_mask <= 12'd0;
     end else if (start && !table_access && req_write) begin
       if (req_addr[4:2] == REG_CTRL) begin
         enable <= req_wdata[0];
@@ -105,6 +110,9 @@ module core_regs (
       if (req_addr[4:2] == REG_CONFIG) begin
         ratio <= req_wdata[1:0];
         tol <= req_wdata[5:4];
+      end
+      if (req_addr[4:2] == REG_SECTOR_MASK) begin
+        sector_mask <= req_wdata[11:0];
       end
     end
   end
@@ -118,13 +126,21 @@ module core_regs (
     end
   end
 
+  // Revision in tie cells
+  revision_code #(
+    .REVISION (8'h03)
+  ) u_revision (
+    .revision (revision)
+  );
+
   always @(*) begin
     case (req_addr[4:2])
       REG_CTRL:         register_data = {31'd0, enable};
       REG_CONFIG:       register_data = {26'd0, tol, 2'd0, ratio};
       REG_FRAMES:       register_data = frame_count;
       REG_FRAME_ERRORS: register_data = {16'd0, frame_errors};
-      REG_ID:           register_data = BLOCK_ID;
+      REG_ID:           register_data = {BLOCK_NAME, revision};
+      REG_SECTOR_MASK:  register_data = {20'd0, sector_mask};
       default:          register_data = 32'd0;
     endcase
   end

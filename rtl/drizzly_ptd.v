@@ -86,6 +86,7 @@ module drizzly_ptd #(
 
   wire [1:0]   ratio;
   wire [1:0]   tol;
+  wire [11:0]  sector_mask;
   wire [11:0]  tbl_req;
   wire         tbl_write;
   wire [8:0]   tbl_row;
@@ -122,6 +123,7 @@ module drizzly_ptd #(
     .enable       (enable),
     .ratio        (ratio),
     .tol          (tol),
+    .sector_mask  (sector_mask),
     .tbl_req      (tbl_req),
     .tbl_write    (tbl_write),
     .tbl_row      (tbl_row),
@@ -173,11 +175,12 @@ module drizzly_ptd #(
         .FIRST_WORD (2 * (engine % 2))
       ) u_frame_buffer (
         .clk        (clk_core),
-        .scan_en    (scan_en),
-        .word_valid (word_valid),
-        .lane_data  (word_data[220*(engine/2) +: 220]),
-        .fill_row   (fill_row),
-        .hold_data  (hold_data)
+        .scan_en     (scan_en),
+        .sector_mask (sector_mask[2*engine +: 2]),
+        .word_valid  (word_valid),
+        .lane_data   (word_data[220*(engine/2) +: 220]),
+        .fill_row    (fill_row),
+        .hold_data   (hold_data)
       );
 
       pair_engine #(

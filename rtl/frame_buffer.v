@@ -7,6 +7,8 @@ module frame_buffer #(
 ) (
   input  wire         clk,
   input  wire         scan_en,
+  // SECTOR_MASK bits of sector A (bit 0) and sector B (bit 1)
+  input  wire [1:0]   sector_mask,
   // Quality bit 0 is not stored, and each copy uses only its own words.
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [3:0]   word_valid,
@@ -34,6 +36,20 @@ module frame_buffer #(
   wire [209:0] lane_packed;
 
   assign lane_packed = pack_lane(lane_data);
+
+  // A masked sector's segments are stored as not valid, so the frame sees the
+  // mask as it was when the frame entered the hold copy.
+  function [209:0] mask_sector;
+    input [209:0] sector;
+    input         masked;
+    integer n;
+    begin
+      mask_sector = sector;
+      for (n = 0; n < 10; n = n + 1) begin
+        mask_sector[21*n+20] = sector[21*n+20] & ~masked;
+      end
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Fill copy
@@ -94,7 +110,7 @@ module frame_buffer #(
   );
 
   always @(posedge clk_hold) begin
-    hold_data <= {word_b, fill_a};
+    hold_data <= {mask_sector(word_b, sector_mask[1]), mask_sector(fill_a, sector_mask[0])};
   end
 
 endmodule

@@ -50,7 +50,7 @@ module drizzly_ptd_tb;
   localparam logic [16:0] CTRL   = 17'h00000;
   localparam logic [16:0] CONFIG = 17'h00004;
   localparam logic [16:0] ID     = 17'h00010;
-  localparam logic [31:0] ID_VALUE = 32'h50544401;
+  localparam logic [31:0] ID_VALUE = 32'h50544403;
 
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_PHASE  = 3.7;
@@ -152,6 +152,8 @@ module drizzly_ptd_tb;
   string test_name  = "workload";
   string case_dir   = "tests/cases";
   int    candidates = 24;
+  string programs [$];
+  int    program_number = 0;
 
   // --------------------------------------------------------------------------
   // Error reporting
@@ -560,9 +562,12 @@ module drizzly_ptd_tb;
     return prog_mem[pc][112 - 32 * field -: 17];
   endfunction
 
+  // A write record without an address is to CONFIG. Any other register written is part of
+  // the frame's setting in the same way, so configuration k is the state after write k.
   task automatic config_stream(input int count, input int writes);
-    logic [31:0] offsets [MAX_CONFIGS + 1];
-    logic [31:0] values  [MAX_CONFIGS + 1];
+    logic [31:0] offsets   [MAX_CONFIGS + 1];
+    logic [31:0] values    [MAX_CONFIGS + 1];
+    logic [16:0] addresses [MAX_CONFIGS + 1];
 
     for (int k = 1; k <= writes; k++) begin
       pc++;
@@ -570,6 +575,7 @@ module drizzly_ptd_tb;
         fail("configuration stream without its writes");
       offsets[k]      = arg(0);
       values[k]       = arg(1);
+      addresses[k]    = arg(2) != 0 ? address_arg(2) : CONFIG;
       config_start[k] = 1.0e18;
       config_done[k]  = 1.0e18;
     end
@@ -582,11 +588,11 @@ module drizzly_ptd_tb;
         for (int k = 1; k <= writes; k++) begin
           while (stream_busy && stream_pos < int'(offsets[k]))
             @(negedge clk_core);
-          ahb_transfer(CONFIG, 1'b1, 3'd2, values[k]);
+          ahb_transfer(addresses[k], 1'b1, 3'd2, values[k]);
           config_start[k] = ahb_address_time;
           config_done[k]  = ahb_done_time;
           if (ahb_response)
-            fail("configuration write: ERROR");
+            fail($sformatf("configuration write to %h: ERROR", addresses[k]));
         end
       end
     join
@@ -631,7 +637,8 @@ module drizzly_ptd_tb;
   endtask
 
   // the access after a core reset is made in the first hclk cycle after the release
-  task automatic core_reset_pulse(input int offset, input int length);
+  task automatic core_reset_pulse(input int offset, input int length, input logic [16:0] address,
+                                  input logic [31:0] wdata);
     reset_done   = 1'b0;
     reset_at_pos = offset;
     while (!reset_done)
@@ -639,9 +646,9 @@ module drizzly_ptd_tb;
     reset_at_pos = -1;
     repeat (length) @(negedge clk_core);
     rst_core_n = 1'b1;
-    ahb_transfer(CTRL, 1'b1, 3'd2, 32'h1);
+    ahb_transfer(address, 1'b1, 3'd2, wdata);
     if (!ahb_response)
-      fail("access right after core reset: OKAY");
+      fail($sformatf("write to %h right after core reset: OKAY", address));
   endtask
 
   task automatic reset_in_transfer(input logic [16:0] address, input logic [31:0] wdata,
@@ -865,8 +872,10 @@ module drizzly_ptd_tb;
         end
         OP_NO_TAKE:
           no_take(address_arg(0), arg(1), arg(2), arg(3) != 0);
+        // without an address, the write after the reset sets CTRL.ENABLE
         OP_CORE_RESET:
-          core_reset_pulse(arg(0), arg(1));
+          core_reset_pulse(arg(0), arg(1), arg(2) != 0 ? address_arg(2) : CTRL,
+                           arg(2) != 0 ? arg(3) : 32'h1);
         OP_RESET_IN_XFER:
           reset_in_transfer(address_arg(0), arg(1), arg(2) != 0, $signed(arg(3)));
         OP_HRESET:
@@ -889,13 +898,17 @@ module drizzly_ptd_tb;
           strobes(arg(0));
         OP_REPEAT:
           stream_repeat(arg(0), arg(1));
+        // a watchdog lapses when its program ends
         OP_WATCHDOG: begin
           automatic real limit = arg(0) * 1000.0;
+          automatic int  owner = program_number;
           fork
             begin
               #(limit);
-              fail("watchdog expired");
-              finish_bench();
+              if (owner == program_number) begin
+                fail("watchdog expired");
+                finish_bench();
+              end
             end
           join_none
         end
@@ -912,29 +925,54 @@ module drizzly_ptd_tb;
   // Run
   // --------------------------------------------------------------------------
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", case_dir));
-    void'($value$plusargs("candidates=%d", candidates));
-    $display("run %s, CANDIDATES %0d", test_name, candidates);
-
+  task automatic load_case(input string name);
     for (int i = 0; i < PROG_DEPTH; i++)
       prog_mem[i] = '0;
     for (int i = 0; i < SEG_DEPTH; i++)
       seg_mem[i] = '0;
     for (int i = 0; i < EXP_DEPTH; i++)
       exp_mem[i] = '0;
+    $readmemh($sformatf("%s/%s.prog", case_dir, name), prog_mem);
+    $readmemh($sformatf("%s/%s.seg", case_dir, name), seg_mem);
+    $readmemh($sformatf("%s/%s.exp", case_dir, name), exp_mem);
+    if (candidates != 24)
+      $readmemh($sformatf("%s/c%0d/%s.exp", case_dir, candidates, name), exp_mem);
+    seg_pointer = 0;
+    exp_pointer = 0;
+  endtask
+
+  // Each program expects the state after reset, so the core is reset before every program
+  // but the first. Table contents are kept, and every program loads the rows it uses.
+  task automatic restart_core();
+    @(negedge clk_core);
+    core_reset_assert();
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait_ready();
+  endtask
+
+  initial begin
+    int start;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("candidates=%d", candidates));
+    $display("run %s, CANDIDATES %0d", test_name, candidates);
+
+    // +test takes one program or several separated by commas
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        programs.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     for (int k = 0; k <= MAX_CONFIGS; k++) begin
       config_start[k] = 0.0;
       config_done[k]  = 0.0;
     end
-    $readmemh($sformatf("%s/%s.prog", case_dir, test_name), prog_mem);
-    $readmemh($sformatf("%s/%s.seg", case_dir, test_name), seg_mem);
-    $readmemh($sformatf("%s/%s.exp", case_dir, test_name), exp_mem);
-    if (candidates != 24)
-      $readmemh($sformatf("%s/c%0d/%s.exp", case_dir, candidates, test_name), exp_mem);
 
-    // both resets together, then the program
+    // both resets together, then the programs
     repeat (8) @(negedge clk_core);
     @(negedge hclk);
     hresetn = 1'b1;
@@ -942,8 +980,15 @@ module drizzly_ptd_tb;
     rst_core_n = 1'b1;
     checking = 1'b1;
     wait_ready();
-    run_program();
-    drain();
+    foreach (programs[number]) begin
+      if (number > 0)
+        restart_core();
+      program_number = number;
+      load_case(programs[number]);
+      $display("program %s", programs[number]);
+      run_program();
+      drain();
+    end
 
     if (latency_max >= 0)
       $display("frames checked %0d, latency %0d to %0d cycles", frames_out, latency_min,

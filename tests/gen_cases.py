@@ -50,6 +50,7 @@ OP_TIMED_RESET = 22
 OP_STOPPED_RESET = 23
 OP_STROBES = 24
 OP_REPEAT = 25
+OP_CUT_WRITE = 26
 
 NO_TAKE_IDLE = 0
 NO_TAKE_BUSY = 1
@@ -139,6 +140,12 @@ class Program:
                 self.write(ptd.bank_address(bank, row, 1), value >> 32)
                 self.loaded[bank].add(row)
 
+    def setting(self):
+        return self.registers.ratio, self.registers.tol, self.registers.mask
+
+    def write_mask(self, mask):
+        self.write(ptd.SECTOR_MASK, mask)
+
     # segment stream
     def expect(self, words, configs):
         sectors = ptd.unpack_frame(words)
@@ -147,13 +154,15 @@ class Program:
                 assert not seed.valid or ptd.table_row(seed) in self.loaded[bank], (
                     self.name, bank, seed)
         for n in ptd.CANDIDATES_RANGE:
-            for ratio, tol in configs:
+            for config in configs:
+                # a setting without a mask takes the register's
+                ratio, tol, mask = (tuple(config) + (self.registers.mask,))[:3]
                 self.expected[n].append(ptd.output_words(sectors, self.registers.tables,
-                                                         ratio, tol, n))
+                                                         ratio, tol, n, mask))
 
     def cycles(self, cycles, configs=None, reset_at=None):
         """Append stream words; returns the number of frames marked."""
-        configs = configs or [(self.registers.ratio, self.registers.tol)]
+        configs = configs or [self.setting()]
         marked = 0
         for index, (strobe, data) in enumerate(cycles):
             if index == reset_at:
@@ -867,7 +876,7 @@ def ahb_errors():
             for write in (1, 0):
                 program.op(OP_ERROR_XFER, address + offset, 0xFFFFFFFF, 2, write)
     # unmapped
-    for address in (0x014, 0x018, 0x020, 0x0FC, 0x100, 0x1000, 0x8000, 0xFFFC,
+    for address in (0x01C, 0x018, 0x020, 0x0FC, 0x100, 0x1000, 0x8000, 0xFFFC,
                     0x1C000, 0x1C008, 0x1E004, 0x1FFFC):
         for write in (1, 0):
             program.op(OP_ERROR_XFER, address, 0xFFFFFFFF, 2, write)
@@ -893,7 +902,7 @@ def ahb_errors():
     # an error followed at once by a legal access
     program.op(OP_ERROR_XFER, ptd.CONFIG, 0x11, 0, 1)
     program.configure(2, 3)
-    program.op(OP_ERROR_XFER, 0x014, 0, 2, 0)
+    program.op(OP_ERROR_XFER, 0x018, 0, 2, 0)
     program.read(ptd.CONFIG)
     program.read(ptd.ID)
     return program
@@ -1217,8 +1226,374 @@ def frame_limit():
     return program
 
 
+# ----------------------------------------------------------------------------
+# Sector mask
+# ----------------------------------------------------------------------------
+
+MASK_ROWS = (0, 100, 200, 250, 300, 511)
+CODE_NONE = ptd.pack_sector_word([0] * 4, 7, 0, 0)
+
+
+def edge_pairs_frame(sector):
+    """Pairs of a sector with both neighbours, each beating a worse pair of that neighbour.
+
+    With RATIO 0 and TOL 0 a pair matches only where dphi equals both slopes, so
+    every slope below is used by exactly one pair.
+    """
+    left = (sector + ptd.SECTORS - 1) % ptd.SECTORS
+    right = (sector + 1) % ptd.SECTORS
+    far = (sector + 6) % ptd.SECTORS
+    outer = ptd.SEEDS
+    sectors = blank_frame()
+
+    # own pair, and the sector's seed 1 on the right neighbour's slot 0
+    sectors[sector][0] = Segment(1, 3, 400, 4)
+    sectors[sector][outer + 3] = Segment(1, 3, 396, 4)
+    sectors[sector][1] = Segment(1, 2, 2044, -4)
+    sectors[right][outer + 0] = Segment(1, 3, 0, -4)
+
+    # left neighbour: seed 0 on the sector's slot 0, seed 1 on a worse own pair
+    sectors[left][0] = Segment(1, 3, 2045, -5)
+    sectors[sector][outer + 0] = Segment(1, 3, 2, -5)
+    sectors[left][1] = Segment(1, 3, 1000, 7)
+    sectors[left][outer + 2] = Segment(1, 3, 993, 7)
+
+    # right neighbour: seed 1 on the sector's slot 7, seed 0 on a worse own pair
+    sectors[right][1] = Segment(1, 2, 3, 6)
+    sectors[sector][outer + 7] = Segment(1, 3, 2045, 6)
+    sectors[right][0] = Segment(1, 3, 1200, 8)
+    sectors[right][outer + 4] = Segment(1, 1, 1192, 8)
+
+    # a sector the mask must leave alone
+    sectors[far][0] = Segment(1, 1, 800, 2)
+    sectors[far][outer + 1] = Segment(1, 2, 798, 2)
+    return sectors
+
+
+def sector_words(frame, tables, ratio, tol, mask, candidates=ptd.CANDIDATES_DEFAULT):
+    return [ptd.sector_word(frame, s, tables, ratio, tol, candidates, mask)
+            for s in range(ptd.SECTORS)]
+
+
+def check_edge_pairs(frame, sector, tables, mask):
+    """The mask of the sector takes its own word and both neighbours' pairs with it."""
+    left = (sector + ptd.SECTORS - 1) % ptd.SECTORS
+    right = (sector + 1) % ptd.SECTORS
+    for n in ptd.CANDIDATES_RANGE:
+        clear = sector_words(frame, tables, 0, 0, 0, n)
+        masked = sector_words(frame, tables, 0, 0, mask, n)
+        assert masked[sector] == CODE_NONE != clear[sector]
+        for neighbour, winner in ((left, 1), (right, 0)):
+            before = ptd.unpack_sector_word(clear[neighbour])
+            after = ptd.unpack_sector_word(masked[neighbour])
+            seed = frame[neighbour][winner]
+            assert after["code"] != 7 and after["phi"] != before["phi"], (n, neighbour)
+            assert after["bend"] == seed.slope, (n, neighbour, after)
+        for other in range(ptd.SECTORS):
+            if other not in (left, sector, right) and not mask >> other & 1:
+                assert masked[other] == clear[other]
+
+
+def mask_ring():
+    program = Program("mask_ring", 25)
+    program.op(OP_WATCHDOG, 400)
+    rng = program.rng
+    rows = edge_rows(rng, 2)
+    for bank in rows:
+        bank.update(MASK_ROWS)
+    program.load_rows(rows)
+    tables = program.registers.tables
+    program.configure(0, 0)
+    program.enable()
+
+    # an interior sector, then sector 0 and sector 11 across the wrap
+    for sector in (5, 0, 11):
+        frame = edge_pairs_frame(sector)
+        check_edge_pairs(frame, sector, tables, 1 << sector)
+        program.write_mask(0)
+        program.stream(program.frame_cycles([frame]))
+        program.write_mask(1 << sector)
+        program.read(ptd.SECTOR_MASK)
+        program.stream(program.frame_cycles([frame, edge_pairs_frame((sector + 6) % 12)]
+                                            + [program.random_frame() for _ in range(2)]))
+
+    # both sides of the wrap at once
+    program.write_mask(0x801)
+    program.stream(program.frame_cycles([edge_pairs_frame(0), edge_pairs_frame(11)], gap=1))
+
+    # every sector masked
+    program.write_mask(0xFFF)
+    frames = [edge_pairs_frame(5)] + [program.random_frame() for _ in range(5)]
+    for frame in frames:
+        assert sector_words(frame, tables, 0, 0, 0xFFF) == [CODE_NONE] * ptd.SECTORS
+    program.stream(program.frame_cycles(frames))
+
+    # each sector alone, crowded at the edges
+    program.configure(0, 3)
+    for sector in range(ptd.SECTORS):
+        program.write_mask(1 << sector)
+        program.stream(program.frame_cycles(
+            [program.random_frame(near_edge=0.45) for _ in range(3)]))
+
+    # random masks and settings
+    for number in range(24):
+        program.configure(rng.randrange(4), rng.randrange(4))
+        mask = (0, 0xFFF)[number % 2] if number % 8 == 7 else rng.getrandbits(12)
+        program.write_mask(mask)
+        frames = [program.random_frame(near_edge=0.4) for _ in range(6)]
+        program.stream(program.frame_cycles(frames, gap=rng.randrange(2)))
+    program.op(OP_DRAIN)
+    program.read(ptd.SECTOR_MASK)
+    program.read_counters()
+    return program
+
+
+def distinct_frame(program, settings):
+    """A random frame whose output changes at every step through the settings."""
+    tables = program.registers.tables
+    while True:
+        frame = program.random_frame()
+        outputs = [ptd.output_words(frame, tables, *setting) for setting in settings]
+        if all(a != b for a, b in zip(outputs, outputs[1:])):
+            return frame
+
+
+def mask_inflight():
+    program = Program("mask_inflight", 26)
+    program.op(OP_WATCHDOG, 400)
+    rng = program.rng
+    program.load_rows(edge_rows(rng, 2))
+    program.configure(2, 1)
+    program.write_mask(0x040)
+    program.enable()
+
+    # mask writes, and one CONFIG write, landing while frames stream back to back
+    changes = [(ptd.SECTOR_MASK, 0x001), (ptd.SECTOR_MASK, 0x800), (ptd.SECTOR_MASK, 0x0F0),
+               (ptd.CONFIG, config_value(0, 3)), (ptd.SECTOR_MASK, 0xFFF),
+               (ptd.SECTOR_MASK, 0x000), (ptd.SECTOR_MASK, 0x421), (ptd.SECTOR_MASK, 0x30C)]
+    settings = [program.setting()]
+    for address, value in changes:
+        program.registers.write(address, value)
+        settings.append(program.setting())
+    program.registers.write(ptd.CONFIG, config_value(2, 1))
+    program.registers.write(ptd.SECTOR_MASK, 0x040)
+
+    frames = [distinct_frame(program, [(ratio, tol, ptd.CANDIDATES_DEFAULT, mask)
+                                       for ratio, tol, mask in settings])
+              for _ in range(80)]
+    cycles = program.frame_cycles(frames)
+    program.cycles(cycles, configs=settings)
+    program.op(OP_CONFIG_STREAM, len(cycles), len(changes))
+    for number, (address, value) in enumerate(changes):
+        program.op(OP_CONFIG_AT, 10 + 37 * number + (number % 3), value, address)
+    for address, value in changes:
+        program.registers.write(address, value)
+    program.op(OP_DRAIN)
+    program.read(ptd.SECTOR_MASK)
+    program.read(ptd.CONFIG)
+    program.read_counters()
+
+    # the last mask stays in use
+    program.stream(program.frame_cycles([program.random_frame() for _ in range(8)]))
+    program.op(OP_DRAIN)
+    program.read_counters()
+    return program
+
+
+def mask_regs():
+    program = Program("mask_regs", 27)
+    program.op(OP_WATCHDOG, 200)
+    program.read(ptd.ID)
+    program.read(ptd.SECTOR_MASK)
+
+    # reserved bits, and no effect on the other registers
+    program.write_mask(0xFFFFFFFF)
+    program.read(ptd.SECTOR_MASK)
+    program.read(ptd.CTRL)
+    program.read(ptd.CONFIG)
+    program.write(ptd.CONFIG, 0x33)
+    program.write(ptd.CTRL, 1)
+    program.read(ptd.SECTOR_MASK)
+    program.write_mask(0xFFFFF000)
+    program.read(ptd.SECTOR_MASK)
+    program.read(ptd.CONFIG)
+    program.read(ptd.CTRL)
+    for bit in range(12):
+        program.write_mask(1 << bit)
+        program.read(ptd.SECTOR_MASK)
+    for value in (0xA5A5A5A5, 0x5A5A5A5A):
+        program.write_mask(value)
+        program.read(ptd.SECTOR_MASK)
+    program.write(ptd.CTRL, 0)
+    program.write(ptd.CONFIG, 0)
+    program.read(ptd.SECTOR_MASK)
+
+    # the register window ends at 0x017, and 0x014 has no aliases
+    for address in (0x018, 0x01C, 0x034, 0x054, 0x094, 0x114, 0x414, 0x8014, 0x1C014):
+        for write in (1, 0):
+            program.op(OP_ERROR_XFER, address, 0xFFFFFFFF, 2, write)
+    program.read(ptd.SECTOR_MASK)
+    for size in (0, 1, 3, 4):
+        for write in (1, 0):
+            program.op(OP_ERROR_XFER, ptd.SECTOR_MASK, 0x0F0F, size, write)
+    for offset in (1, 2, 3):
+        for write in (1, 0):
+            program.op(OP_ERROR_XFER, ptd.SECTOR_MASK + offset, 0x0F0F, 2, write)
+    program.read(ptd.SECTOR_MASK)
+    for mode in (NO_TAKE_IDLE, NO_TAKE_BUSY, NO_TAKE_UNSELECTED, NO_TAKE_NOT_READY):
+        program.op(OP_NO_TAKE, ptd.SECTOR_MASK, 0x123, mode, 1)
+    program.read(ptd.SECTOR_MASK)
+
+    # writes to the read-only registers leave the mask
+    for address in (ptd.FRAMES, ptd.FRAME_ERRORS, ptd.ID):
+        program.op(OP_WRITE, address, 0xFFFFFFFF)
+        program.read(address)
+    program.read(ptd.SECTOR_MASK)
+    program.write_mask(0)
+    program.read(ptd.SECTOR_MASK)
+    program.read(ptd.ID)
+    return program
+
+
+def mask_core_reset():
+    program = Program("mask_core_reset", 28)
+    program.op(OP_WATCHDOG, 400)
+    rng = program.rng
+    program.load_rows(edge_rows(rng, 1))
+    program.configure(2, 2)
+    program.write_mask(0x6C9)
+    program.enable()
+
+    # core reset in back-to-back masked frames, a mask write in the first cycle after it
+    frames = [program.random_frame() for _ in range(60)]
+    cycles = program.frame_cycles(frames)
+    reset_at = 130
+    program.cycles(cycles, reset_at=reset_at)
+    program.op(OP_STREAM_BG, len(cycles))
+    program.op(OP_CORE_RESET, reset_at, CORE_RESET_CYCLES, ptd.SECTOR_MASK, 0xFFF)
+    program.op(OP_WAIT_READY)
+    program.read(ptd.SECTOR_MASK)
+    program.read(ptd.CTRL)
+    program.read(ptd.CONFIG)
+    program.op(OP_WAIT_STREAM)
+    program.op(OP_DRAIN)
+    program.read_counters()
+
+    # frames after it use no mask
+    program.configure(2, 2)
+    program.enable()
+    program.stream(program.frame_cycles([program.random_frame() for _ in range(16)]))
+    program.op(OP_DRAIN)
+    program.read_counters()
+
+    # a reset at a known phase inside an output burst
+    program.configure(1, 3)
+    program.write_mask(0x9A5)
+    program.enable()
+    frames = [program.random_frame() for _ in range(24)]
+    cycles = program.frame_cycles(frames)
+    offset = 44
+    program.cycles(cycles, reset_at=offset + 1)
+    program.op(OP_STREAM_BG, len(cycles))
+    program.op(OP_TIMED_RESET, offset, 3300, 8, 4400)
+    program.read(ptd.SECTOR_MASK)
+    program.op(OP_WAIT_STREAM)
+    program.op(OP_DRAIN)
+    program.read_counters()
+    program.configure(1, 3)
+    program.enable()
+    program.stream(program.frame_cycles([program.random_frame() for _ in range(8)], gap=1))
+    program.op(OP_DRAIN)
+    program.read(ptd.SECTOR_MASK)
+    program.read_counters()
+    return program
+
+
+def mask_ahb_reset():
+    program = Program("mask_ahb_reset", 29)
+    program.op(OP_WATCHDOG, 400)
+    rng = program.rng
+    program.load_rows(edge_rows(rng, 1))
+    table_word = ptd.bank_address(9, 321, 1)
+    program.write(table_word, 0x600DF00D)
+    program.configure(3, 2)
+    mask = 0x2C1
+    program.write_mask(mask)
+    program.enable()
+
+    # AHB resets during mask and table reads while masked frames run
+    frames = [program.random_frame() for _ in range(100)]
+    cycles = program.frame_cycles(frames)
+    program.cycles(cycles)
+    program.op(OP_STREAM_BG, len(cycles))
+    for number, (delay, length) in enumerate(((1, 1), (2, 2), (3, 1), (5, 3), (2, 1))):
+        interrupted = (ptd.SECTOR_MASK, table_word)[number % 2]
+        program.op(OP_HRESET, interrupted, delay, length)
+        if number % 2:
+            program.op(OP_FOLLOW, ptd.SECTOR_MASK, mask, 0)
+        else:
+            program.op(OP_FOLLOW, table_word, 0x600DF00D, 0)
+    program.op(OP_WAIT_STREAM)
+    program.op(OP_DRAIN)
+    program.read(ptd.SECTOR_MASK)
+    program.read(ptd.CTRL)
+    program.read(ptd.CONFIG)
+    program.read_counters()
+
+    # the kept mask still acts, and a new one takes over
+    program.stream(program.frame_cycles([program.random_frame() for _ in range(6)]))
+    program.write_mask(0x000)
+    program.stream(program.frame_cycles([program.random_frame() for _ in range(6)]))
+    program.op(OP_DRAIN)
+    program.read_counters()
+    return program
+
+
+# hclk cycles from a write's address phase to hresetn. The request needs the
+# write data, so it is raised at the earliest at the end of the first data-phase
+# cycle (interface specification, section 4), and a reset inside that cycle
+# leaves the write untaken. From that edge the core's synchronizer and access
+# edge take at most three core cycles (23.6 ns), while the acknowledge needs two
+# hclk edges to cross back, so 30 ns and 50 ns later the core has taken the write
+# and the transfer is still open.
+CUT_UNTAKEN = 1
+CUT_TAKEN = (3, 4)
+
+
+def mask_write_reset():
+    program = Program("mask_write_reset", 30)
+    program.op(OP_WATCHDOG, 400)
+    rng = program.rng
+    program.load_rows(edge_rows(rng, 1))
+    program.configure(1, 2)
+    program.write_mask(0x0A4)
+    program.enable()
+
+    # each write cut off by an AHB reset, untaken and taken in turn, then read back
+    cuts = [(0x3C0, CUT_UNTAKEN, 1), (0x3C0, CUT_TAKEN[0], 1), (0x00F, CUT_UNTAKEN, 2),
+            (0x00F, CUT_TAKEN[1], 2), (0x801, CUT_TAKEN[0], 3), (0xFFF, CUT_UNTAKEN, 1),
+            (0x000, CUT_TAKEN[1], 1), (0x555, CUT_UNTAKEN, 3)]
+    for value, delay, length in cuts:
+        old = program.registers.mask
+        settings = [(1, 2, ptd.CANDIDATES_DEFAULT, mask) for mask in (old, value)]
+        program.stream(program.frame_cycles([distinct_frame(program, settings)
+                                             for _ in range(2)]))
+        program.op(OP_CUT_WRITE, ptd.SECTOR_MASK, value, delay, length)
+        if delay != CUT_UNTAKEN:
+            program.registers.write(ptd.SECTOR_MASK, value)
+        program.read(ptd.SECTOR_MASK)
+        program.stream(program.frame_cycles([distinct_frame(program, settings)
+                                             for _ in range(4)]))
+    program.op(OP_DRAIN)
+    program.read(ptd.CONFIG)
+    program.read(ptd.CTRL)
+    program.read_counters()
+    return program
+
+
 RUNS = (workload, tables, config_changes, band, ring, framing, ahb_errors, core_reset,
-        ahb_reset, short_reset, dense, test_mode, error_limit, frame_limit)
+        ahb_reset, short_reset, dense, test_mode, error_limit, frame_limit, mask_ring,
+        mask_inflight, mask_regs, mask_core_reset, mask_ahb_reset, mask_write_reset)
 
 
 # ----------------------------------------------------------------------------
