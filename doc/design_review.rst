@@ -188,3 +188,52 @@ DR-27   minor     The cone copy joined new gates straight to the  A net of one l
                   sign-off's port-buffer rule failed.
 ======  ========  ==============================================  ==============================================  ==================================
 
+
+4. Release 2.0 review
+=====================
+
+Section 11 of the block plan (roll-in, revision cells, spare cells and
+layout) was reviewed at commit 8f8e189, before the 2.0 RTL and scripts were
+written, by working cases through it on the routed 1.0 layout (R10d): a
+metal-only change of one gate in engine 3's north-east corner and one in the
+register block, the revision bump, the spares' effect on region fill and
+congestion, and scan and the clock tree with spare flops present. The
+findings are listed below.
+
+======  ========  ==============================================  ==============================================  ==================================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==================================
+DR-28   serious   20 of the 132 grid points fall in the busy      A point in a mouth band stays in it and takes   floorplan check ``spares:reach``
+                  mouth bands. Moved to the nearest rows outside  its nearest open row, with the whole cluster    on the placed and routed layout,
+                  the band (43.6 to 48.5 um), they leave 561      on that one row (block plan, section 11.3).     fault ``spare_cluster_removed``
+                  cells of R10d more than 150 um from a cluster,
+                  at most 166.1 um (``gen_bank[7]`` capture
+                  register at (1305.8, 1752.0) um).
+DR-29   serious   The spare-flop rule took the nearest free       The domain of the changed logic decides the     block plan, section 11.5
+                  leaf and chain. At the register block's west    flop's leaf, reset and chain (block plan,
+                  end those are ``hclk`` leaves and chain 15      section 11.5).
+                  within 10 um, so a ``core_regs`` fix would
+                  take ``hclk`` and cross domains in a chain.
+DR-30   serious   2,009 of R10d's 2,826 clock leaves drive 8      Spare flops are sinks of the ungated            floorplan check ``spares:tied``
+                  flops. The nearest ungated ``clk_core`` leaf    ``clk_core`` tree from the start (block plan,   (every spare clock on the
+                  with a free pin stood 131.5 um from engine      section 11.5).                                  ``clk_core`` tree), clock report
+                  3's north-east cluster and 152.1 um from the
+                  register block's, through the overflow area.
+DR-31   serious   Lane 2 registers in pin order do not fit: 71    The attempt lowers the cell density of the      run record of the 2.0 layout,
+                  pins lie level with the east mouth band, whose  corner below the band instead (block plan,      overflow by area and direction
+                  3 open rows hold 465 um of row against the      section 11.6).
+                  1,193 um that the 71 registers need.
+DR-32   minor     The interface specification still gave ID       ID 0x50544403 and the tie cells are stated in   ``mask_regs`` read of ID
+                  0x50544402, so a register test written from     the interface specification, section 2.
+                  it fails on 2.0.
+======  ========  ==============================================  ==============================================  ==================================
+
+The cases below showed no fault: the north-east corner of engine 3 lies
+132.9 um from its cluster, which has every kind; the register block's cells
+lie within 117.2 um of a cluster, and the ID read registers within 25 um of
+one; the revision bump to 0x04 reconnects three nets to the revision
+cluster's ties, and a dont-touch wrapper kept each tie on one read-mux gate
+in synthesis; 132 clusters, 25,387 um2 and a fill rise of 0.54 to 0.57 points;
+tie fanout of at most 8; spares stitched into no chain; and the AHB reset
+outcome for a cut-off mask write against the interface specification,
+section 6.

@@ -620,21 +620,25 @@ Cell                 Count  Use
 ``sg13g2_tiehi``     1      spare constant 1
 ===================  =====  ==================================================
 
-That is 16 cells and 192.4 um2 a cluster. All inputs are tied low (the flop's
-D, scan data, scan enable, clock and reset; the reset so held keeps the flop
-still) and no output is connected. The gates and ties are dont-touch, so
-repair neither sizes nor removes them. The flop is not, since the tree
-builder stops on a dont-touch flop; with its clock tied it is no sink of
-any tree, and repair does not act on cells whose outputs drive nothing.
+That is 16 cells and 192.4 um2 a cluster. All inputs but the flop's clock
+are tied low (the flop's D, scan data, scan enable and reset; the reset so
+held keeps the flop still) and no output is connected. The flop's clock is
+a sink of the ungated ``clk_core`` tree (DR-30). The gates and ties are
+dont-touch, so repair neither sizes nor removes them. The flop is not,
+since the tree builder stops on a dont-touch flop, and repair does not act
+on cells whose outputs drive nothing.
 
 Clusters stand on a grid over every fence region, which the stage finds by
 querying the database's regions and their boxes, so the register block, the
 input strip and every engine are covered. Each box gets n = ceil(width /
 192 um) columns and m = ceil(height / 192 um) rows at the centres of equal
-cells, so no point of a box lies further than 136 um from a grid point, and
-legalization, which may move a cluster's cells by a few rows, leaves at least
-14 um of the 150 um bound. All standard cells of R10d stand inside the
-fence boxes (8 hold buffers stand up to 1.9 um outside them).
+cells, so no point of a box lies further than 136 um from a grid point.
+A grid point that falls in a mouth band, where one row in six is open, stays
+in the band and takes its nearest open row, with the whole cluster (50.9 um)
+on that row. Moving such a point out of the band moved it by up to 48.5 um
+and left cells of R10d up to 166 um from a cluster (DR-28). All standard
+cells of R10d stand inside the fence boxes (8 hold buffers stand up to
+4.8 um outside them).
 
 ============  =================  ===========  ========
 Region        Box (um)           Grid         Clusters
@@ -661,11 +665,10 @@ within about 30 um, so it adds no wire across a region.
 The spares are inserted by a scripted stage in placement, after global
 placement and the scan stitching and before repair: the stage queries the
 regions, computes the grid, creates each cluster's cells (named
-``spare_<region>_<column>_<row>_<cell>``), ties their inputs, places them in
-two short rows centred on the grid point and lets legalization find their
-sites. A grid point in a blocked mouth band or in the band behind an SRAM's
-capture registers moves to the nearest open row before the cells are put
-down. Placement and repair then work round them.
+``spare_<region>_b<box>_c<column>_r<row>_<cell>_<index>``), ties their
+inputs, places them in two short rows centred on the grid point, or on one
+open row in a mouth band, and lets legalization find their sites. Placement
+and repair then work round them.
 
 The floorplan check (``make check``, ``make check-final``) reports the
 clusters and spare cells by kind and region, fails where a region has no
@@ -678,17 +681,28 @@ centre) to the nearest cluster (the centre of its cells), failing above
 11.5 Clock tree and scan with spares
 ------------------------------------
 
-The spare flops' clocks are tied, so they are no sinks: the tree, its
-fanout of at most 8 a leaf and its skew are built as if they were absent.
-An ECO that puts a spare flop into service connects its clock to a leaf net
-with fewer than 8 sinks whose arrival is within the tree's skew of the
-mean (1.1 chose leaves by distance only, and six mask registers took a
-leaf 0.92 ns early), its reset to the core reset tree, and its data. The
-spares are left out of the scan chains: a flop whose clock is tied cannot
-shift, so a chain through it would break, and a spare gate has no state.
-The chains stay those of section 7 with the mask registers added by the
-stitching by location. An ECO that uses a spare flop may stitch it into the
-nearest chain by metal (its scan data and scan enable are pins of the cell).
+In R10d, 2,009 of the 2,826 clock leaves drive the fanout limit of 8 flops,
+and the nearest ungated leaf with a free pin stood up to 152 um from a
+cluster, through the vertical hot spot at engine 3's north-east corner
+(DR-30). So the spare flops are sinks of the ungated ``clk_core`` tree from
+the start: the tree builder gives each a leaf, and an ECO that puts one into
+service changes only its data, reset and scan wires. The 132 sinks add
+0.6 % to the tree's 20,819 flops.
+
+The domain of the logic that a fix changes decides how a spare flop is
+wired (DR-29). A ``clk_core`` fix under a clock gate moves the flop's clock
+to a leaf behind that gate with a free pin, and takes the core reset and
+the nearest chain of 0 to 14. An ``hclk`` fix (``ahb_slave`` only) moves the
+clock to an ``hclk`` leaf, which beside the register block has free pins
+within 10 um, and takes ``hresetn`` and chain 15. No chain may cross a
+domain (section 7).
+
+The spares are left out of the scan chains. Their data and scan inputs are
+tied and their resets held, so they hold no state to test, and a chain
+through them would only lengthen the shift. The chains stay those of
+section 7 with the mask registers added by the stitching by location. An ECO
+that uses a spare flop may stitch it into its domain's chain by metal (its
+scan data and scan enable are pins of the cell).
 
 11.6 Layout
 -----------
@@ -706,12 +720,17 @@ north-east corner, where 220 ``seg_data`` pins of lane 2 enter on the
 notch's west edge within 230 um, beside the mouth of the east channel of the
 upper SRAM row. There each port net has an input buffer, may have hold delay
 cells and has an input diode, and the lane 2 input registers sit with E3's
-own logic. The overflow there is mostly vertical. The further attempt at its
-cause: the lane 2 input registers and their buffers are placed in the rows
-level with their own pins, in pin order, so that each port net runs
-straight west on a horizontal layer and does not take the vertical tracks
-that the wires into the channel need. The run record gives the overflow
-before and after, by area and direction, and what remains.
+own logic. The overflow there is mostly vertical. In R10d the rows at x
+2100 to 2244 um, y 1520 to 1674 um, below the mouth band, hold 90.5 % cells,
+so pin access there takes the vertical tracks that the lane 2 wires into the
+channel need. Placing the lane 2 registers in pin order, level with their
+pins, does not fit: 71 of the pins lie level with the mouth band, whose 3
+open rows hold 465 um of row against 1,193 um for the 71 registers (DR-31).
+The further attempt at the cause therefore lowers the cell density of that
+corner instead: one row in three there is blocked for placement and
+legalization, as the mouth bands are, so E3's own gates move west and the
+port cells stand at about 60 %. The run record gives the overflow before
+and after, by area and direction, and what remains.
 
 11.7 Sign-off and release
 -------------------------
