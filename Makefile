@@ -91,7 +91,7 @@ $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha
 	$(call layout_stage,flow/grid.tcl,$(@D)/grid.log)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/grid/inputs.sha flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
+	$(call stamp,$(BUILD)/grid/inputs.sha flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC) $(LAYOUT_SETUP_TCL))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call layout_stage,flow/place.tcl,$(@D)/place.log)
@@ -155,7 +155,7 @@ define check_selftest
 endef
 
 check-selftest: $(BUILD)/place/$(DESIGN).odb
-	$(call check_selftest,place,macro_rotated:macro:orientation sram_input_reset:dr9:sram_input_reset)
+	$(call check_selftest,place,macro_rotated:macro:orientation sram_input_reset:dr9:sram_input_reset spare_cluster_removed:spares:reach)
 
 check-final-selftest: $(BUILD)/final/$(DESIGN).odb
 	$(call check_selftest,final,high_wire:layers:signal_wires sram_input_reset:dr9:sram_input_reset)

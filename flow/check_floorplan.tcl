@@ -528,8 +528,12 @@ set plain_flops 0
 set loose_enables 0
 set scan_flops 0
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
+# Spare flops are left out of the chains (block plan, section 11.5)
 foreach inst $cells {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     foreach {plain scan} $scan_twins {
         if {[string match $plain* $master]} {
             incr plain_flops
@@ -545,6 +549,178 @@ result scan:flops [expr {$plain_flops == 0 && $scan_flops > 0}] \
     "$scan_flops scan flops, $plain_flops plain"
 result scan:enable [expr {$loose_enables == 0}] \
     "$loose_enables scan flops with SCE off $scan_enable_port"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters by name: spare_REGION_bBOX_cCOLUMN_rROW_CELL_INDEX, and the
+# revision ties as spare_revision_CELL_INDEX
+set cluster_cells [dict create]
+foreach inst $cells {
+    set name [$inst getName]
+    if {[regexp {^(spare_.+_b[0-9]+_c[0-9]+_r[0-9]+)_(.+)_([0-9]+)$} $name -> cluster kind]} {
+        dict lappend cluster_cells $cluster $inst
+    } elseif {[string match spare_revision_* $name]} {
+        dict lappend cluster_cells spare_revision $inst
+    }
+}
+
+# Expected content of a grid cluster, ties from its input count
+set expected [dict create]
+set input_count 0
+foreach {master count} $spare_cells {
+    dict set expected $master $count
+    set mterms 0
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ne $spare_clock_pin} {
+            incr mterms
+        }
+    }
+    incr input_count [expr {$count * $mterms}]
+}
+dict set expected $spare_tie_low [expr {($input_count + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+dict set expected $spare_tie_high 1
+set revision_expected [dict create {*}$revision_spares]
+
+set clock_root [[$block findBTerm $spare_clock_port] getNet]
+set loose_clocks 0
+set incomplete {}
+set loose_inputs 0
+set driving_outputs 0
+set centres {}
+set by_region [dict create]
+set by_kind [dict create]
+set spare_count 0
+dict for {cluster insts} $cluster_cells {
+    set found [dict create]
+    set xs 0.0
+    set ys 0.0
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        dict incr found $master
+        dict incr by_kind $master
+        incr spare_count
+        set box [box_microns [$inst getBBox]]
+        set xs [expr {$xs + ([lindex $box 0] + [lindex $box 2]) / 2}]
+        set ys [expr {$ys + ([lindex $box 1] + [lindex $box 3]) / 2}]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$mterm getName] eq $spare_clock_pin} {
+                if {$net eq "NULL" || [lindex [tree_root $net] 0] ne $clock_root} {
+                    incr loose_clocks
+                }
+            } elseif {[$mterm getIoType] eq "INPUT"} {
+                set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+                if {$driver eq "NULL" || ![string match *tielo* [[$driver getMaster] getName]]
+                        || ![string match spare_* [$driver getName]]} {
+                    incr loose_inputs
+                }
+            } elseif {$net ne "NULL"} {
+                # A tie of the cluster drives spare inputs only
+                foreach load [$net getITerms] {
+                    if {$load ne $iterm && ![string match spare_* [[$load getInst] getName]]} {
+                        incr driving_outputs
+                    }
+                }
+                if {[llength [$net getBTerms]]} {
+                    incr driving_outputs
+                }
+            }
+        }
+    }
+    set want [expr {$cluster eq "spare_revision" ? $revision_expected : $expected}]
+    set short {}
+    dict for {master count} $want {
+        set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+        if {$have != $count} {
+            lappend short "$master $have of $count"
+        }
+    }
+    if {[llength $short]} {
+        lappend incomplete "$cluster ([join $short ", "])"
+    }
+    set x [expr {$xs / [llength $insts]}]
+    set y [expr {$ys / [llength $insts]}]
+    lappend centres [list $x $y]
+    if {$cluster ne "spare_revision"} {
+        set region [region_at $x $y]
+        if {$region eq ""} {
+            set region [nearest_region $x $y]
+        }
+        dict incr by_region $region
+    }
+}
+
+foreach {region boxes} $region_boxes {
+    set count [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : 0}]
+    puts [format "%-4s %-28s %d clusters" INFO spares:region:$region $count]
+}
+dict for {master count} $by_kind {
+    puts [format "%-4s %-28s %d" INFO spares:cell:$master $count]
+}
+set empty_regions {}
+foreach {region boxes} $region_boxes {
+    if {![dict exists $by_region $region]} {
+        lappend empty_regions $region
+    }
+}
+result spares:regions [expr {![llength $empty_regions] && [dict size $by_region] > 0}] \
+    [expr {[llength $empty_regions] ? "no cluster in [join $empty_regions ", "]"
+           : "[expr {[dict size $cluster_cells] - 1}] clusters and the revision ties, $spare_count cells"}]
+result spares:content [expr {![llength $incomplete] && [dict exists $cluster_cells spare_revision]}] \
+    [expr {[llength $incomplete] ? "[llength $incomplete] clusters short, first [lindex $incomplete 0]"
+           : [dict exists $cluster_cells spare_revision] ? "every cluster complete" : "no revision ties"}]
+result spares:tied [expr {$loose_inputs == 0 && $driving_outputs == 0 && $loose_clocks == 0 && $spare_count > 0}] \
+    "$loose_inputs inputs not on a spare tie, $driving_outputs loads on spare outputs, $loose_clocks flop clocks off the $spare_clock_port tree"
+
+# Distance from each standard cell to the nearest cluster centre, through
+# bins one reach wide
+set bins [dict create]
+foreach centre $centres {
+    lassign $centre x y
+    dict lappend bins [list [expr {int(floor($x / $spare_reach))}] [expr {int(floor($y / $spare_reach))}]] $centre
+}
+set farthest 0.0
+set farthest_name ""
+set measured 0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *fill* [$master getName]]
+            || [string match *decap* [$master getName]] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [box_microns [$inst getBBox]]
+    set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    set y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+    set bin_x [expr {int(floor($x / $spare_reach))}]
+    set bin_y [expr {int(floor($y / $spare_reach))}]
+    set nearest inf
+    for {set dx -1} {$dx <= 1} {incr dx} {
+        for {set dy -1} {$dy <= 1} {incr dy} {
+            set key [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
+            if {![dict exists $bins $key]} {
+                continue
+            }
+            foreach centre [dict get $bins $key] {
+                lassign $centre cx cy
+                set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+            }
+        }
+    }
+    incr measured
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [plain_name $inst]
+    }
+}
+result spares:reach [expr {$measured > 0 && $farthest <= $spare_reach}] \
+    [format "%d cells, farthest %s from a cluster (%s), bound %.0f um" $measured \
+        [expr {$farthest == inf ? "beyond [expr {$spare_reach}] um" : [format "%.1f um" $farthest]}] $farthest_name $spare_reach]
 
 # ============================================================================
 # SRAM input registers (design review DR-9)

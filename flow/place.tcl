@@ -53,6 +53,23 @@ foreach band [mouth_bands] {
 }
 puts [format "mouth bands: %d, blocked runs %d, open share %.2f" [llength [mouth_bands]] $mouth_blockages $open_share]
 
+# Port corner of engine 3, every third row
+set corner_blockages 0
+foreach band $port_corner_bands {
+    lassign $band x0 y0 x1 y1
+    set first [expr {int(ceil(($y0 - $core_y0) / $row_height))}]
+    set last  [expr {int(floor(($y1 - $core_y0) / $row_height)) - 1}]
+    for {set row $first} {$row <= $last} {incr row} {
+        set index [expr {$row - $first}]
+        if {int(($index + 1) * $port_corner_open_share) == int($index * $port_corner_open_share)} {
+            create_blockage -region [list $x0 [expr {$core_y0 + $row * $row_height}] \
+                                          $x1 [expr {$core_y0 + ($row + 1) * $row_height}]]
+            incr corner_blockages
+        }
+    }
+}
+puts "port corner: $corner_blockages rows blocked"
+
 # SRAM pin edges. R0 has its pins on the bottom edge, MX on the top.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
@@ -109,6 +126,12 @@ foreach channel $channels {
 # Stitched by location once the flops have their places, ahead of repair so
 # that the chain nets and the scan_en tree are buffered with the rest
 source [file dirname [info script]]/scan_stitch.tcl
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+source [file dirname [info script]]/spares.tcl
 
 # ============================================================================
 # Scan enable tree

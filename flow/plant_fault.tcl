@@ -103,6 +103,30 @@ switch -- $fault {
         $capture connect $net
         puts "plant_fault: three sg13g2_dlygate4sd3_1 between [plain_name $macro] A_DOUT\[0\] and [plain_name [$capture getInst]]"
     }
+    spare_cluster_removed {
+        # Every cell of one cluster in the middle of engine 3 goes, with its
+        # tie nets
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {[string match spare_engine_3_b0_c2_r1_* [$inst getName]]} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+                        $iterm disconnect
+                        if {![llength [$net getITerms]]} {
+                            odb::dbNet_destroy $net
+                        }
+                    }
+                }
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        if {!$removed} {
+            error "plant_fault: no cluster spare_engine_3_b0_c2_r1"
+        }
+        puts "plant_fault: cluster spare_engine_3_b0_c2_r1 removed, $removed cells"
+    }
     default {
         error "plant_fault: unknown fault $fault"
     }

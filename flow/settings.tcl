@@ -248,6 +248,13 @@ set busy_channels    {964.64}
 set busy_mouth_depth 140.0
 set busy_mouth_side  120.0
 
+# Engine 3's north-east corner below the east mouth band holds the lane 2
+# port cells beside their pins. One row in three there is blocked, so that
+# E3's own gates move west and pin access leaves vertical tracks for the
+# wires into the channel.
+set port_corner_bands      {{2089.44 1520.00 2244.48 1674.54}}
+set port_corner_open_share 0.67
+
 # Rows along each SRAM pin edge keep room for the hold buffers of the macro
 # inputs, which the clock tree stage adds. The band starts one row behind the
 # fixed capture registers, since their rows are off the SRAM grid and any
@@ -277,3 +284,37 @@ set groute_adjustments {
 set groute_region_adjustments {
     Metal2  0.55
 }
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters stand at the centres of a grid over every fence box, at most this
+# pitch (um) apart, so no point of a box is more than 136 um from one.
+set spare_pitch      192.0
+set spare_reach      150.0
+
+# Gates and flop of a cluster, master and count. Their inputs are tied low
+# by as many tie cells as Liberty's fanout limit asks, and one tie-high
+# stands spare beside them. The flop's clock is a sink of the clk_core tree,
+# because few leaves keep a free pin for a clock added later.
+set spare_cells {
+    sg13g2_nand2_1    2
+    sg13g2_nor2_1     2
+    sg13g2_inv_1      2
+    sg13g2_a22oi_1    1
+    sg13g2_o21ai_1    1
+    sg13g2_mux2_1     1
+    sg13g2_buf_4      1
+    sg13g2_sdfrbpq_1  1
+}
+set spare_tie_low    sg13g2_tielo
+set spare_tie_high   sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_clock_pin  CLK
+set spare_clock_port clk_core
+
+# Ties of both values beside the revision cells, for a revision change in
+# metal
+set revision_pattern {u_core_regs.u_revision.*}
+set revision_spares  {sg13g2_tiehi 4 sg13g2_tielo 4}
