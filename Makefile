@@ -281,7 +281,7 @@ rc-compare: $(KIT_STAMP)
 # ============================================================================
 
 # Everything that CI runs, in order, from an empty build folder
-test: function candidates candidates-selftest limits-selftest congestion-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
+test: function candidates candidates-selftest hold-check hold-check-selftest limits-selftest congestion-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
       gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest handoff-checks handoff-selftest
 
 # Release 1.1, which CI runs after the above, so that its sign-off extractions
@@ -345,12 +345,27 @@ candidates-selftest:
 	fi
 	@echo "candidates-selftest: caught: $$(grep -c ' FAIL,' $(BUILD)/candidates_selftest.txt) runs differ"
 
+# Every bench run with the hold-copy mask check, which names signals inside
+# the design and so runs apart from the sign-off bench
+hold-check:
+	tests/hold_check/run_hold_check.sh $(BUILD_DIR)/hold_check
+
+# The RTL with the mask taken 4 cycles late must fail it
+hold-check-selftest:
+	python3 tests/hold_check/late_mask.py rtl $(BUILD_DIR)/hold_check_selftest/rtl --cycles 4
+	@if tests/hold_check/run_hold_check.sh $(BUILD_DIR)/hold_check_selftest/sim $(BUILD_DIR)/hold_check_selftest/rtl \
+	        > $(BUILD_DIR)/hold_check_selftest/sim.txt 2>&1; then \
+	    echo "hold-check-selftest: the mask taken 4 cycles late was not caught"; exit 1; \
+	fi
+	@grep -q "FAIL, see" $(BUILD_DIR)/hold_check_selftest/sim.txt || { echo "hold-check-selftest: failed without a failing run"; exit 1; }
+	@echo "hold-check-selftest: caught: $$(grep -m1 'FAIL, see' $(BUILD_DIR)/hold_check_selftest/sim.txt)"
+
 # Counter-limit runs in four states, then against counters that wrap at 16
 # bits, which each run must fail on the reads of its own register
 limits-selftest:
 	SIM_THREADS=$(SIM_THREADS) python3 tests/limits/run_limits.py --plant wrapping_counters --out $(BUILD)/limits_selftest
 
-.PHONY: plant-scan-fault scan-shift scan-selftest reset-x reset-x-selftest candidates candidates-selftest limits-selftest
+.PHONY: plant-scan-fault scan-shift scan-selftest reset-x reset-x-selftest candidates candidates-selftest limits-selftest hold-check hold-check-selftest
 
 # ============================================================================
 # Housekeeping

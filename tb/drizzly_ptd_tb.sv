@@ -36,6 +36,7 @@ module drizzly_ptd_tb;
   localparam int OP_STOPPED_RESET  = 23;
   localparam int OP_STROBES        = 24;
   localparam int OP_REPEAT         = 25;
+  localparam int OP_CUT_WRITE      = 26;
 
   localparam int PROG_DEPTH   = 1024;
   localparam int SEG_DEPTH    = 4096;
@@ -348,6 +349,48 @@ module drizzly_ptd_tb;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Hold-copy mask check
+  // --------------------------------------------------------------------------
+
+  // Built only with HOLD_COPY_CHECK, because it names signals inside the design, which the
+  // netlists and the sign-off bench do not have. At every hold-copy load, the valid bits taken
+  // must be the fill copy's with the sectors of SECTOR_MASK cleared.
+`ifdef HOLD_COPY_CHECK
+  int hold_loads = 0;
+
+  for (genvar engine = 0; engine < 6; engine++) begin : gen_hold_check
+    logic [19:0] expected_valid;
+    logic [1:0]  mask_at_load;
+    bit          loaded = 1'b0;
+
+    always @(posedge dut.gen_engine[engine].u_frame_buffer.clk_hold) begin
+      mask_at_load = dut.u_core_regs.sector_mask[2 * engine +: 2];
+      for (int n = 0; n < 10; n++) begin
+        expected_valid[n]      = dut.gen_engine[engine].u_frame_buffer.fill_a[21 * n + 20]
+                                 & ~mask_at_load[0];
+        expected_valid[10 + n] = dut.gen_engine[engine].u_frame_buffer.word_b[21 * n + 20]
+                                 & ~mask_at_load[1];
+      end
+      loaded = 1'b1;
+    end
+
+    always @(negedge clk_core) begin
+      if (loaded) begin
+        logic [19:0] held;
+
+        for (int n = 0; n < 20; n++)
+          held[n] = dut.gen_engine[engine].u_frame_buffer.hold_data[21 * n + 20];
+        if (held !== expected_valid)
+          fail($sformatf("engine %0d hold copy took valid bits %05h, expected %05h (mask %b)",
+                         engine, held, expected_valid, mask_at_load));
+        hold_loads++;
+        loaded = 1'b0;
+      end
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Core reset and segment stream
@@ -726,6 +769,43 @@ module drizzly_ptd_tb;
                      follow_data, ahb_rdata));
   endtask
 
+  // A write whose data phase is cut by hresetn after delay hclk cycles. It must still be open
+  // then, so that the reset and not the acknowledge ends it.
+  task automatic cut_write(input logic [16:0] address, input logic [31:0] wdata, input int delay,
+                           input int length);
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = address;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    if (hready !== 1'b1)
+      fail("slave busy before the cut-off write");
+    @(negedge hclk);
+    ahb_idle();
+    hwdata = wdata;
+    repeat (delay - 1) begin
+      if (hreadyout !== 1'b0)
+        break;
+      @(negedge hclk);
+    end
+    if (hreadyout !== 1'b0 || hresp !== 1'b0)
+      fail($sformatf("write of %h to %h ended before the AHB reset %0d cycles into it", wdata,
+                     address, delay));
+
+    $display("AHB reset %0d cycles into a write of %h to %h", delay, wdata, address);
+    hresetn = 1'b0;
+    #1;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail("slave not idle in AHB reset");
+    repeat (length) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail("slave not idle in AHB reset");
+    end
+    hresetn = 1'b1;
+  endtask
+
   task automatic short_reset(input int length, input int delay, input logic [31:0] value);
     bit performed;
 
@@ -898,6 +978,8 @@ module drizzly_ptd_tb;
           strobes(arg(0));
         OP_REPEAT:
           stream_repeat(arg(0), arg(1));
+        OP_CUT_WRITE:
+          cut_write(address_arg(0), arg(1), arg(2), arg(3));
         // a watchdog lapses when its program ends
         OP_WATCHDOG: begin
           automatic real limit = arg(0) * 1000.0;
@@ -993,6 +1075,11 @@ module drizzly_ptd_tb;
     if (latency_max >= 0)
       $display("frames checked %0d, latency %0d to %0d cycles", frames_out, latency_min,
                latency_max);
+`ifdef HOLD_COPY_CHECK
+    $display("hold-copy loads checked %0d", hold_loads);
+    if (frames_out > 0 && hold_loads == 0)
+      fail("frames came out with no hold-copy load checked");
+`endif
     if (spacing_max > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("FIGURE cycles_per_frame %0d", spacing_max);

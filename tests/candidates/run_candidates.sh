@@ -27,7 +27,7 @@ for value in "${values[@]}"; do
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
         -DFUNCTIONAL -j 4 --Mdir "$work/obj" --top-module drizzly_ptd_tb \
-        "$root/tests/candidates/clock_gate_cell.v" \
+        "$root/tests/candidates/clock_gate_cell.v" "$root/tests/candidates/tie_cells.v" \
         "$sram_model/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$sram_model/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
         "$work"/rtl/*.v "$root/tb/drizzly_ptd_tb.sv" > "$work/build.log" 2>&1 \
