@@ -386,7 +386,6 @@ Some behaviour is not reached by the runs, or cannot be seen at the ports.
 ==================
 
 The bench also runs on the netlists: the sign-off command's gatesim check runs
-=======
 its twelve runs on the synthesized and on the final routed netlist (R07). The
 own checks below run on the RTL and on the netlists and layouts of the flow,
 and each fails on a missing input or report line. Every own check that ``make signoff`` runs is a
@@ -614,4 +613,116 @@ split between two masks, and larger delays, are caught. The exact edge is
 covered instead by the equivalence of the netlists with the RTL, whose mask
 reaches the hold copy on the edge that loads it (block plan, section 10.1).
 The AHB reset that cuts off a mask write (which completes in the core, as
-for CONFIG) has no directed run.
+for CONFIG) has no directed run. Release 2.0 closes both weaknesses (section 7.4).
+
+7.4 Release 2.0 additions
+-------------------------
+
+7.4.1 Hold-copy mask check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench holds a check that is compiled only when ``HOLD_COPY_CHECK`` is
+defined. At every rising edge of each engine's hold-copy clock it takes the
+valid bits of the ten segments of each sector that the hold copy loads (the
+fill copy for sector A, and the fill copy or the input registers for sector
+B), clears those of a sector whose SECTOR_MASK bit the register holds at that
+edge, and compares them at the next falling edge with the 20 valid bits that
+the hold copy stored. Every load of every engine is checked, with or without
+frames in flight, so a mask taken on any other edge than the load fails in the
+first run that changes the mask next to a load.
+
+The check names signals inside the design. The sign-off's design check fails
+a bench that does so, and the netlists and the flattened mutants have no such
+names, so the sign-off bench, gatesim and the mutant check build the bench
+without it. ``tests/hold_check/run_hold_check.sh OUT [RTL]`` builds the RTL
+(``rtl/`` unless another folder is given) in Verilator with the check and runs
+every run of the design description. It takes about 16 s. CI runs it
+(``make hold-check``) with its self-test (``make hold-check-selftest``), which
+builds a copy of the RTL that takes the mask 4 cycles late
+(tests/hold_check/late_mask.py) and must fail; it fails in
+``config,mask_inflight``.
+
+The results are given below. The late mutants are copies of the RTL in which
+the hold copy reads SECTOR_MASK through a chain of core registers of the given
+length.
+
+========================  ==============================================================
+RTL                       Result of ``run_hold_check.sh``
+========================  ==============================================================
+``rtl/``                  all twelve runs pass, 9,576 loads checked
+Mask 4 cycles late        ``config,mask_inflight`` fails with 25 mismatches, the first
+                          ``engine 3 hold copy took valid bits 7fc00, expected 7febd
+                          (mask 00)``, and the eleven other runs pass
+Mask 1 cycle late         ``config,mask_inflight`` fails with 9 mismatches, and the
+                          eleven other runs pass
+========================  ==============================================================
+
+Both mutants pass ``config,mask_inflight``, ``ring,mask_ring`` and
+``ahb_reset,mask_ahb_reset,mask_write_reset`` in the bench without the check,
+so the sign-off bench alone still does not catch them, since the access
+crossing has no fixed length at the pins; the hold-copy check in CI does. Only ``mask_inflight`` writes
+the mask while frames stream back to back. The other runs write it between
+streams, where no load falls within a few cycles of the write. The check
+compares the hold copy with the register itself, so a fault that also changes
+the read-back of SECTOR_MASK is left to the read-back runs.
+
+7.4.2 Mask write cut off by the AHB reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``mask_write_reset`` is chained as
+``+test=ahb_reset,mask_ahb_reset,mask_write_reset``. It makes eight SECTOR_MASK
+writes, and asserts ``hresetn`` for 1 to 3 ``hclk`` cycles inside the data
+phase of each. No frame is in flight at the reset. Two frames are streamed
+before each write and four after it, every one of them with different outputs
+under the old and the new mask. After each reset the first access reads
+SECTOR_MASK, which waits for the quiet time of the interface specification,
+section 6. The slave must show HREADYOUT high and HRESP low from 1 ns after
+``hresetn`` falls to its release, and the write must still be open when the
+reset falls.
+
+The cycle counts follow from the access crossing (interface specification,
+section 4). The request carries the write data, so it rises at the earliest on
+the ``hclk`` edge that ends the first data-phase cycle. The core's two-flop
+synchronizer and its access edge take at most three core cycles (23.6 ns)
+after that edge. The acknowledge then crosses two ``hclk`` flops before the
+slave can complete, so the transfer is still open 50 ns after that edge. The
+delays used are given below, counted in ``hclk`` cycles from the falling edge
+that drives the address phase.
+
+=====  ==========================================  =======================================
+Delay  ``hresetn`` falls                           Expected outcome
+=====  ==========================================  =======================================
+1      10 ns into the first data-phase cycle,      not taken: the old mask reads back and
+       before the edge that can raise the request  every later frame uses it (4 writes)
+3      30 ns after that edge                       taken: the new mask reads back and
+                                                   every later frame uses it (2 writes)
+4      50 ns after that edge                       taken, as for 3 (2 writes)
+=====  ==========================================  =======================================
+
+Delays 3 and 4 assume that the slave raises the request on that first edge
+when the previous access is long done, as the run arranges. A delay of 2, where
+the outcome depends on the phase of the two clocks, is not driven.
+
+The run passes on ``rtl/``. It was also run against the copies of the RTL
+below, built without the hold-copy check as the sign-off builds the bench. In
+the second and third, the slave keeps its wait state through ``hresetn``, so an
+access that the reset cut off before its request is still performed after the
+release, for writes alone or for every access.
+
+==========================  ================================================
+Mutant                      Result
+==========================  ================================================
+Mask cleared by hresetn     ``mask_write_reset`` fails with 36 mismatches,
+                            and ``ahb_reset,mask_ahb_reset`` with 106
+Cut-off write performed     ``mask_write_reset`` fails with 26 mismatches,
+                            the first ``read of 00014: expected 000000a4,
+                            seen 000003c0``. The eleven other runs and
+                            ``ahb_reset,mask_ahb_reset`` pass
+Cut-off access performed    ``mask_write_reset`` fails with 26 mismatches,
+                            and ``ahb_reset,mask_ahb_reset`` with 8
+==========================  ================================================
+
+A cut-off write while frames stream is not driven, so a core that took the
+write but used it a few loads late would be bracketed only as in section 7.3.
+No mutant was tried in which the core drops a write that it had taken, and
+cut-off writes to CTRL and CONFIG have no run of their own.
