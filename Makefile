@@ -24,7 +24,7 @@ FLOW_COMMON  := flow/settings.tcl flow/procs.tcl flow/rc.tcl
 KIT_STAMP    := $(BUILD)/platform/.kit_setup
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan scan grid place groute check check-selftest early layout-checks equiv equiv-routed function test test-eco clean FORCE
+.PHONY: all platform synth floorplan scan grid place groute check check-selftest early layout-checks equiv equiv-routed function test clean FORCE
 
 all: place
 
@@ -120,7 +120,6 @@ $(BUILD)/groute/congestion.png: $(BUILD)/groute/image.sha
 # Clock tree, routing and finish
 include flow/back_end.mk
 include flow/handoff.mk
-include flow/mask_eco.mk
 
 # ============================================================================
 # Checks
@@ -225,11 +224,8 @@ clock-report-final: $(BUILD)/final/$(DESIGN).odb
 # The whole sign-off run on the routed layout, after the own checks that it
 # does not make, and SRAM timing on the final layout's extraction. SIGNOFF_FLAGS
 # takes --record once the figures move, and --release for a release.
-# Release 1.1 follows, one whole run at a time, since each run needs most of
-# the machine's memory.
 signoff: $(BUILD)/final/$(DESIGN).gds check check-final reset-x-final clock-report-final scan-shift equiv-routed sram-timing
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 .PHONY: route-checks sram-timing reset-x-final clock-report-final signoff
 
@@ -283,10 +279,6 @@ rc-compare: $(KIT_STAMP)
 # Everything that CI runs, in order, from an empty build folder
 test: function candidates candidates-selftest hold-check hold-check-selftest limits-selftest congestion-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
       gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest handoff-checks handoff-selftest
-
-# Release 1.1, which CI runs after the above, so that its sign-off extractions
-# do not share the machine's memory with those of 1.0
-test-eco: eco-function eco-route-equiv eco-handoff-checks
 
 # ============================================================================
 # Scan and reset checks
