@@ -42,6 +42,7 @@ clock-report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
 groute-cts: $(BUILD)/groute_cts/congestion.png
 
 $(BUILD)/groute_cts/congestion.rpt: $(BUILD)/cts/$(DESIGN).odb flow/groute_cts.tcl flow/congestion_summary.py
+	@mkdir -p $(@D)
 	$(call layout_stage,flow/groute_cts.tcl,$(@D)/groute_cts.log)
 	python3 flow/congestion_summary.py $@ | tee $(@D)/congestion_summary.txt
 

@@ -99,7 +99,15 @@ dict for {cell pin} $clock_pin_of {
     }
 }
 
+set all_core_pins {}
+dict for {cell pin} $clock_pin_of {
+    if {![string match *u_macro $cell] && ![string match u_ahb_slave* $cell]} {
+        lappend all_core_pins $pin
+    }
+}
+
 set groups [dict create]
+dict set groups clk_core all      $all_core_pins
 dict set groups clk_core sram     [get_pins -hierarchical *u_macro/$sram_clock_pin]
 dict set groups clk_core seg_in   [input_registers {seg_frame seg_data[*]}]
 dict set groups clk_core trk_out  [output_registers {trk_valid trk_first trk_data[*]}]
@@ -161,6 +169,7 @@ dict for {clock clock_groups} $groups {
 
 # Every SRAM clock pin must lead the mean engine flop arrival
 puts ""
+set lead_summary [dict create]
 puts [format "%-5s %-48s %8s %8s" corner sram arrival lead_ns]
 foreach corner $corners {
     if {![dict exists $means clk_core $corner engine] || ![dict exists $arrivals clk_core $corner sram]} {
@@ -169,13 +178,25 @@ foreach corner $corners {
     }
     set engine_mean [dict get $means clk_core $corner engine]
     set least_lead  [dict get $sram_least_lead $corner]
+    set leads {}
     dict for {pin arrival} [dict get $arrivals clk_core $corner sram] {
         set lead [expr {$engine_mean - $arrival}]
+        lappend leads $lead
         puts [format "%-5s %-48s %8.3f %8.3f" $corner [file dirname $pin] $arrival $lead]
         if {$lead < $least_lead} {
             fail sram/$corner [format "%s leads by %.3f ns, less than %.3f" [file dirname $pin] $lead $least_lead]
         }
     }
+    dict set lead_summary $corner [list [tcl::mathfunc::min {*}$leads] [mean $leads] [tcl::mathfunc::max {*}$leads]]
+}
+
+# Lead against the block plan's 0.3 ns (section 6), for the record
+set sram_planned_lead 0.3
+puts ""
+dict for {corner figures} $lead_summary {
+    lassign $figures least average most
+    puts [format "sram lead %-5s least %.3f mean %.3f most %.3f ns, plan %.3f ns" \
+              $corner $least $average $most $sram_planned_lead]
 }
 
 finish
