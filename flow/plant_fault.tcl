@@ -109,9 +109,11 @@ switch -- $fault {
         set removed 0
         foreach inst [$block getInsts] {
             if {[string match spare_engine_3_b0_c2_r1_* [$inst getName]]} {
+                $inst setDoNotTouch 0
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
                     if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+                        $net setDoNotTouch 0
                         $iterm disconnect
                         if {![llength [$net getITerms]]} {
                             odb::dbNet_destroy $net
