@@ -22,7 +22,7 @@ FLOW_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
                  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
-                 $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+                 $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/$(DESIGN)_spares.csv
 
 .PHONY: handoff handoff-checks handoff-selftest
 .SECONDARY: $(FLOW_TIMING)
@@ -44,6 +44,12 @@ $(HANDOFF)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 $(HANDOFF)/$(DESIGN)_physical.v: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final/$(DESIGN)_physical.v $@
+
+# Spare-cell map for metal-only changes
+$(HANDOFF)/$(DESIGN)_spares.csv: $(BUILD)/final/$(DESIGN).odb flow/spare_map.py
+	@mkdir -p $(@D)
+	python3 flow/spare_map.py --def $(BUILD)/final/$(DESIGN).def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $@
 
 # The abstract obstructs its whole bounding box, TopMetal2 included, so its
 # obstructions are drawn again over the L only

@@ -133,6 +133,13 @@ says    = "FAIL layers:signal_wires"
 needs   = ["build/final/drizzly_ptd.odb"]
 
 [[fault]]
+name    = "floorplan_routed_spare_cluster_removed"
+build   = "make plant-fault FAULT=spare_cluster_removed FAULT_STAGE=final"
+command = "make -o build/final/drizzly_ptd.odb check-final"
+says    = "FAIL spares:reach"
+needs   = ["build/final/drizzly_ptd.odb"]
+
+[[fault]]
 name    = "dr9_routed_sram_input_reset"
 build   = "make plant-fault FAULT=sram_input_reset FAULT_STAGE=final"
 command = "make -o build/final/drizzly_ptd.odb check-final"
