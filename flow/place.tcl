@@ -258,6 +258,14 @@ check_placement -verbose
 # Supply pins of the cells added since the grid
 global_connect
 
+# Spares keep their sites through the later legalizations, which otherwise
+# pushed a crowded cluster 19 um off its grid point
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 save_stage place
 
 # ============================================================================
