@@ -163,6 +163,14 @@ dict for {clock clock_groups} $groups {
     }
 }
 
+# Earliest and latest registers of the core clock at the slow corner
+set slow_all [lsort -real -stride 2 -index 1 [dict get $arrivals clk_core slow all]]
+puts ""
+puts "earliest and latest clk_core registers, slow"
+foreach {pin arrival} [concat [lrange $slow_all 0 19] [lrange $slow_all end-19 end]] {
+    puts [format "  %8.3f  %s" $arrival $pin]
+}
+
 # ============================================================================
 # Early SRAM branch
 # ============================================================================
