@@ -41,6 +41,12 @@ set sram_wire_delay    0.00020
 set sram_tap_tries     16
 set sram_clock_slew    0.20
 
+# Legalization moves the branch buffers, and a long branch then arrived
+# 0.3 ns later than measured when it was hung (bank 10 of the second 2.0
+# layout, 774 um). A branch that misses the target by more than this (ns)
+# once legalized is hung again.
+set sram_tap_recheck   0.10
+
 # ============================================================================
 # Repair after the tree
 # ============================================================================

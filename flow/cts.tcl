@@ -161,6 +161,52 @@ foreach iterm $sram_pins {
 adopt_new_cells
 detailed_placement
 
+# Branches that legalization took off their target are hung again, each
+# candidate judged after legalization
+estimate_parasitics -placement
+set index 0
+foreach iterm $sram_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [rise_arrival $pin slow clk_core]
+    set buffer [$block findInst sram_clock_buffer_$index]
+    incr index
+    if {abs($arrival - $tap_target) <= $sram_tap_recheck} {
+        continue
+    }
+    set name [plain_name [$iterm getInst]]
+    set old_net [[$buffer findITerm A] getNet]
+    set old_location [$buffer getLocation]
+    dict unset added [$old_net getName]
+    lassign [iterm_location $iterm] pin_x pin_y
+    set best [list $old_net "" "" 0 $arrival 0]
+    set best_miss [expr {abs($arrival - $tap_target)}]
+    foreach candidate [tap_candidates $taps $pin_x $pin_y $tap_target $added] {
+        lassign $candidate predicted_miss net tap_x tap_y distance
+        hang_on_tap $buffer $iterm $net $tap_x $tap_y
+        detailed_placement
+        estimate_parasitics -placement
+        set moved [rise_arrival $pin slow clk_core]
+        set slew [get_property $pin slew_max]
+        set miss [expr {abs($moved - $tap_target) + ($slew > $sram_clock_slew ? 1.0 : 0.0)}]
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best [list $net $tap_x $tap_y $distance $moved $slew]
+        }
+    }
+    lassign $best net tap_x tap_y distance moved slew
+    if {$tap_x eq ""} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $old_net
+        $buffer setLocation {*}$old_location
+    } else {
+        hang_on_tap $buffer $iterm $net $tap_x $tap_y
+    }
+    detailed_placement
+    dict incr added [$net getName]
+    puts [format "SRAM tap again %-42s %-28s %6.0f um  arrival %.3f ns, was %.3f ns" \
+              $name [$net getName] $distance $moved $arrival]
+}
+
 # ============================================================================
 # Constraints on the built tree
 # ============================================================================
