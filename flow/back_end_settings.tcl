@@ -22,6 +22,11 @@ set cts_cluster_size   8
 set cts_max_fanout     8
 set cts_max_skew       0.15
 
+# A clock gate whose registers are all fixed, farther than this (um,
+# Manhattan) from their centre, is moved there before the tree is built
+set clock_gate_master  sg13g2_slgcp_1
+set clock_gate_reach   100.0
+
 # SRAM clock pins hang on a tap of the built tree this far ahead of the mean
 # register arrival at the slow corner. Taps further than the reach from an
 # A_CLK pin are not considered. The target is 0.2 ns above the lead wanted

@@ -16,6 +16,51 @@ set block [ord::get_db_block]
 set core_net [[$block findBTerm clk_core] getNet]
 
 # ============================================================================
+# Clock gates at their loads
+# ============================================================================
+
+# Placement puts a clock gate by its enable logic. A capture gate, whose
+# registers the floorplan stage fixes along 760 um of SRAM edge, then stood
+# at one end of its row or 660 um away from it (bank 1's gate at x 190 um
+# for registers about x 820 um), and its gated branch arrived 0.35 ns after
+# the mean register once the tree was built. A gate whose registers are all
+# fixed and whose distance to their centre exceeds clock_gate_reach moves
+# there. Moving every far gate (75 of 89) was tried and rebalanced the whole
+# tree for the worse (skew 0.489 against 0.405 ns at slow).
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set loose 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            if {[[$iterm getInst] getPlacementStatus] ne "FIRM"} {
+                incr loose
+            }
+            lassign [iterm_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs] || $loose} {
+        continue
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [iterm_location [$inst findITerm GCLK]] gate_x gate_y
+    if {abs($gate_x - $centre_x) + abs($gate_y - $centre_y) > $clock_gate_reach} {
+        lassign [point_in_fences $centre_x $centre_y] x y
+        $inst setLocation [dbu $x] [dbu $y]
+        incr moved_gates
+    }
+}
+detailed_placement
+puts "clock gates moved to their registers: $moved_gates"
+
+# ============================================================================
 # SRAM clock pins
 # ============================================================================
 
