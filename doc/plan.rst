@@ -404,7 +404,10 @@ without patched cones. And the review of 1.1 found that the base has no
 spare cells and that ID's revision is fixed in logic, so a metal-only fix
 could neither add a gate nor show its own revision: the revision byte now
 comes from tie cells (section 11.2), and spares are added by the layout
-(section 11.3). The 2.0 RTL freeze is named in section 11 once it is made.
+(section 11.3). The RTL is frozen again for 2.0 at commit 0b23c41, which
+took the mask in and added ``revision_code``; the bench and cases that
+close the two 1.1 weaknesses followed at fb148c0 without an RTL change. The
+2.0 layouts (runs R20a to R20e) called for no further RTL change.
 
 10. Release 1.1: sector mask ECO
 ================================
@@ -731,6 +734,15 @@ corner instead: one row in three there is blocked for placement and
 legalization, as the mouth bands are, so E3's own gates move west and the
 port cells stand at about 60 %. The run record gives the overflow before
 and after, by area and direction, and what remains.
+
+The outcome is in runs/r20_release_2_0.rst: the blocked rows took 14 % off
+the tree stage's overflow on the same commit (2,319 to 1,983 tracks), but
+the route stage of the release layout R20e still ends 2,641 tracks over, at
+the same corner. Two tree faults found on the 2.0 layouts were fixed in the
+tree stage: an SRAM branch whose tap moved in legalization is hung again,
+and the SRAM capture clock gates move to their fixed registers before the
+tree is built, which brought the skew over all registers from 0.405 to
+0.281 ns at the tree stage.
 
 11.7 Sign-off and release
 -------------------------

@@ -726,3 +726,31 @@ A cut-off write while frames stream is not driven, so a core that took the
 write but used it a few loads late would be bracketed only as in section 7.3.
 No mutant was tried in which the core drops a write that it had taken, and
 cut-off writes to CTRL and CONFIG have no run of their own.
+
+7.5 Release 2.0 figures
+-----------------------
+
+``make function`` (``signoff run --only lock,design,bench,coverage,mutants``)
+on the 2.0 RTL, bench and cases, run at commit 030c6f2 (the RTL and bench of
+0b23c41 and fb148c0), gave the figures below; the record run R21 gave the same
+(runs/r20_release_2_0.rst, section 5). Coverage and mutants count the twelve
+slots of the design description, which hold the mask runs since 2.0.
+
+==================================  =======================================
+Figure                              Value
+==================================  =======================================
+Bench                               16 of 16 items
+Coverage, lines                     98.98 % (388 of 392; not
+                                    ``ahb_slave.v`` lines 75, 76, 137, 138)
+Coverage, branches                  98.72 % (154 of 156)
+Mutants, all / control              29 of 30 / 19 of 20
+Survivors                           ``u_ahb_slave.req_write`` stuck at 1 in
+                                    the write-data capture, and
+                                    ``slot_active`` of engine 3 stuck at 1,
+                                    the two of section 5.2
+==================================  =======================================
+
+Both coverage figures are at least those of 1.0 (98.95 % and 98.69 %). The
+two survivors are the mutants of 1.0 logic that section 5.2 explains; they
+are listed, not removed. CI runs these checks, the hold-copy mask check and
+its self-test in ``make test``.
