@@ -14,15 +14,17 @@ supply straps, and leaves TopMetal2 and the notch to the chip. Function,
 ports, registers and resets are specified in the Drizzly-PTD interface
 specification, whose section numbers are used below.
 
-The figures describe release 1.0, run R10d (commit c28be00), where the
-release 1.1 ECO leaves them as they were: outline, pins, supply, resets,
-port budgets and table loading. Unless noted otherwise, they come from the
-record run R10d, the whole sign-off run on that layout, which passed.
-Figures marked as view figures come from ``make handoff`` on the same layout.
-Release 1.1 (run R12f, commit 639220b) adds SECTOR_MASK at 0x014 (interface
-specification, section 2.1) and changes the figures that sections 6 and 10
-give for it: one scan chain is 12 flops longer, and its views are built from
-the 1.1 layout by ``make eco-handoff``.
+The figures describe release 2.0, run R20e (flow of commit ea61ff9), which
+is laid out from RTL on the 1.0 outline, pins, supply and constraints.
+Unless noted otherwise, they come from the record run R21, the whole
+sign-off run on that layout in a fresh clone, which passed. Figures marked
+as view figures come from ``make handoff`` on the same layout. Outline,
+pins, supply straps, resets, port budgets and table loading are those of
+1.0 and 1.1. Release 2.0 reads ID as 0x50544403, carries SECTOR_MASK in its
+RTL (interface specification, section 2.1) and has spare cells for a
+metal-only ECO (section 12). Releases 1.0 (77b3d4c) and 1.1 (ec1dc48) are
+rebuilt from their own commits; their figures are in the document at those
+commits.
 
 1. Outline
 ==========
@@ -102,8 +104,8 @@ The chip connects to the block from its own TopMetal2 grid, which crosses
 the straps and drops TopVia2 onto each of them. TopMetal2 is free over the
 whole block for that grid.
 
-The static IR drop of the record run R10d is 0.042 % (0.50 mV) on ``VDD``
-and 0.040 % (0.49 mV) on ``VSS``, at 91.5 mW (section 8). The sign-off
+The static IR drop of the record run R21 is 0.047 % (0.57 mV) on ``VDD``
+and 0.043 % (0.51 mV) on ``VSS``, at 93.2 mW (section 8). The sign-off
 command feeds the block over its TopMetal1 supply pins along their whole
 length as ideal sources, so the figure holds only where the chip feeds every
 strap closely along its length. The drop in the chip grid, and any drop along a strap
@@ -114,41 +116,43 @@ here.
 =========
 
 Both clocks enter on their own pins and drive the block's own trees, which
-end at 20,807 register clock pins and the twelve SRAM clock pins. Each SRAM
-clock pin hangs on a tap of its own, early in the tree. At the slow corner
-the SRAMs are clocked 0.53 ns ahead of the engine registers on average and
-at least 0.41 ns ahead (0.22 and 0.14 ns at the fast corner), against about
-0.3 ns planned. The lead is taken out of the setup of the SRAM inputs, which
-the layout meets, and the SRAM read paths keep 0.793 ns of setup slack at
-the slow corner. These figures come from the clock report and the SRAM
-timing check of run R10d (commit c28be00).
+end at 20,819 register clock pins, the 132 spare flops and the twelve SRAM
+clock pins. Each SRAM clock pin hangs on a tap of its own, early in the tree,
+and each SRAM capture clock gate stands at its capture registers. At the slow
+corner the SRAMs are clocked 0.53 ns ahead of the engine registers on
+average, at least 0.46 ns and at most 0.60 ns ahead (0.22 ns on average and
+at least 0.16 ns at the fast corner), against about 0.3 ns planned. The lead
+is taken out of the setup of the SRAM inputs, which the layout meets. These
+figures come from the clock report of run R20e on the flow's extraction.
 
 The insertion delays below are the mean arrival at the registers from
-sign-off, and the least and greatest insertion delay of the tree in the
-timing views (view figures of run R10d, at an input slew of 0.097 ns), in
-ns.
+sign-off (record run R21), and the least and greatest insertion delay of the
+tree in the timing views (view figures of run R20e, at an input slew of
+0.097 ns), in ns, with the skew of the port registers about the mean.
 
 ========  ======  ============  =============  =============  ===============
 Clock     Corner  Mean arrival  View, least    View, most     Port registers,
                                                               skew
 ========  ======  ============  =============  =============  ===============
-clk_core  slow    2.869         1.971          3.014          0.184
-clk_core  typ     1.866         1.312          2.025          0.158
-clk_core  fast    1.283         0.930          1.434          0.131
-hclk      slow    0.513         0.423          0.435          0.006
-hclk      typ     0.322         0.285          0.297          0.006
-hclk      fast    0.214         0.203          0.215          0.006
+clk_core  slow    2.478         1.799          2.691          0.124
+clk_core  typ     1.595         1.175          1.750          0.072
+clk_core  fast    1.090         0.814          1.224          0.064
+hclk      slow    0.496         0.433          0.438          0.003
+hclk      typ     0.314         0.293          0.299          0.004
+hclk      fast    0.212         0.209          0.216          0.004
 ========  ======  ============  =============  =============  ===============
 
 The mean arrival of sign-off counts from the input of the sg13g2_buf_4
 driver that the constraints place on every input, clocks included, while
 the views count from the pin. The least insertion delay of ``clk_core`` is
 that of an SRAM branch. The skew over all registers of ``clk_core`` is
-0.29 ns at the slow corner, and the port register skew is measured from the
-mean arrival. Clock slew at the register pins is at most 54 ps at the
-typical corner. The chip's tree must balance its leaf at each clock pin against the insertion
-delay of the view for the corner, because the port budgets of section 7
-count from the mean arrival inside the block.
+0.40 ns at the slow corner (sign-off; 1.0 0.29 ns, 1.1 1.12 ns), the latest
+being engine 0's fill copy behind its clock gate, and the port register skew
+is measured from the mean arrival. Clock slew at the register pins is at
+most 61 ps at the typical corner. The chip's tree must balance its leaf at
+each clock pin against the insertion delay of the view for the corner,
+because the port budgets of section 7 count from the mean arrival inside
+the block.
 
 5. Resets
 =========
@@ -184,17 +188,17 @@ crosses a clock domain or ends on a synchronizer's first stage.
 ============  ========  ======  =================================
 Chains        Clock     Flops   Ports
 ============  ========  ======  =================================
-0 to 10, 12   clk_core  1,381   ``scan_in[n]`` to ``scan_out[n]``
-11            clk_core  1,393   ``scan_in[11]`` to ``scan_out[11]``
-13, 14        clk_core  1,380   ``scan_in[n]`` to ``scan_out[n]``
+0 to 9        clk_core  1,382   ``scan_in[n]`` to ``scan_out[n]``
+10 to 14      clk_core  1,381   ``scan_in[n]`` to ``scan_out[n]``
 15            hclk      94      ``scan_in[15]`` to ``scan_out[15]``
 ============  ========  ======  =================================
 
-Release 1.1 adds the 12 SECTOR_MASK flops to chain 11, ahead of CONFIG bit
-0, which had 1,381 flops in 1.0. In mode ``shift``, ``scan_en`` and
-``test_mode`` are 1, both clocks run at 25 MHz (40 ns) from their pins, and
-the clock gates are open through their test enable. The longest chain then
-shifts in 55.7 us (55.2 us in 1.0). In mode ``func`` both
+The 20,819 flops of 2.0, the 12 SECTOR_MASK flops among them, are stitched by
+location. The 132 spare flops (section 12) are on no chain: their data, scan
+and reset inputs are tied, so they hold no state to test. In mode ``shift``,
+``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz (40 ns) from
+their pins, and the clock gates are open through their test enable. The
+longest chain then shifts in 55.3 us. In mode ``func`` both
 test pins must be held at 0. ``scan_en`` reaches about 20,000 pins through
 its own buffer tree.
 
@@ -238,17 +242,17 @@ below in mW.
 ====================  =======
 Part                  Power
 ====================  =======
-Internal              59.33
-Switching             32.14
+Internal              60.42
+Switching             32.76
 Leakage               0.04
-Total                 91.51
-Clock network         20.60
-Registers             47.87
-Combinational         20.98
+Total                 93.21
+Clock network         21.73
+Registers             48.56
+Combinational         20.86
 SRAMs                 2.05
 ====================  =======
 
-The total draws about 76 mA from ``VDD`` at 1.2 V.
+The total draws about 78 mA from ``VDD`` at 1.2 V.
 
 9. Table loading
 ================
@@ -264,18 +268,15 @@ variable number of cycles.
 
 The bench run ``tables`` writes and reads back entries 0, 1, 511, 512, 513
 and 1023 of all six tables at these addresses. It passed in the record run
-R10d on the RTL and, in the sign-off gate-level check, on the synthesized and
+R21 on the RTL and, in the sign-off gate-level check, on the synthesized and
 the routed netlist.
 
 10. Views
 =========
 
 The views are built by ``make handoff`` from the signed-off database in
-``build/final`` into ``build/handoff/`` and are never committed. The views of
-release 1.1 have the same files, built by ``make eco-handoff`` from the 1.1
-database in ``build/r11/final`` into ``build/r11/handoff/``, and ``make
-eco-handoff-checks`` runs the checks of section 11 on them. They are listed
-below with the target that builds each.
+``build/final`` into ``build/handoff/`` and are never committed. They are
+listed below with the target that builds each.
 
 ==============================  ============================================  ==================================
 File                            Contents                                      Target
@@ -291,6 +292,8 @@ File                            Contents                                      Ta
 ``_typ.spef``, ``_fast.spef``   file a corner
 ``drizzly_ptd_func.sdc``        functional constraints, stand-alone           ``make build/handoff/drizzly_ptd_func.sdc``
 ``drizzly_ptd_shift.sdc``       scan shift constraints, stand-alone           ``make build/handoff/drizzly_ptd_shift.sdc``
+``drizzly_ptd_spares.csv``      spare-cell map, one line a cluster            ``make build/handoff/drizzly_ptd_spares.csv``
+                                (section 12)
 ==============================  ============================================  ==================================
 
 The abstract is written by the router, whose obstructions cover the whole
@@ -318,20 +321,20 @@ measured at. The variable ``sdc_corner`` (slow, typ or fast, slow by
 default) must be set before the file is read, one corner a session. Input
 delays add the late arrival to the budget for ``-max`` and the early arrival
 for ``-min``, and output delays take the early arrival off ``-max`` and the
-late one off ``-min``. The arrivals that they give for run R10d (commit
-c28be00) and for run R12f (release 1.1, commit 639220b) are listed below in
-ns, with the derating of the constraints applied. Both modes use the same
-numbers.
+late one off ``-min``. The arrivals that they give for run R20e are listed
+below in ns, with the derating of the constraints applied, beside those of
+1.1 (run R12f). Both modes use the same numbers. The 2.0 tree is about
+0.4 ns shorter at slow than that of 1.0 and 1.1.
 
 ========  ======  =======  =======  =========  =========
 Clock     Corner  Early    Late     1.1 early  1.1 late
 ========  ======  =======  =======  =========  =========
-clk_core  slow    2.724    3.011    2.728      3.015
-clk_core  typ     1.771    1.958    1.773      1.960
-clk_core  fast    1.218    1.346    1.218      1.347
-hclk      slow    0.485    0.536    0.488      0.539
-hclk      typ     0.305    0.337    0.306      0.338
-hclk      fast    0.204    0.225    0.204      0.226
+clk_core  slow    2.352    2.600    2.728      3.015
+clk_core  typ     1.514    1.673    1.773      1.960
+clk_core  fast    1.035    1.144    1.218      1.347
+hclk      slow    0.469    0.518    0.488      0.539
+hclk      typ     0.297    0.328    0.306      0.338
+hclk      fast    0.200    0.221    0.204      0.226
 ========  ======  =======  =======  =========  =========
 
 11. View checks
@@ -369,32 +372,67 @@ most the spread between early and late arrival at the flow's reference
 register, because the flow's reference pin shares part of its clock path with
 each port register and earns clock reconvergence credit that a number cannot
 give. They must never lie higher than the flow's by more than 2 ps. The
-comparison on the layout of run R10d (commit c28be00) is given below in ns.
+comparison on the layout of run R20e is given below in ns (view figures).
 
 ======  ======  ======  =======  =======  ===============  ===============
 Mode    Corner  Check   Flow,    SDC,     Flow, outputs    SDC, outputs
                         worst    worst
 ======  ======  ======  =======  =======  ===============  ===============
-func    slow    setup   +0.128   +0.128   +0.977           +0.909
-func    slow    hold    +0.263   +0.263   +0.598           +0.468
-func    typ     setup   +1.476   +1.476   +1.967           +1.872
-func    typ     hold    +0.159   +0.159   +0.285           +0.240
-func    fast    setup   +2.263   +2.263   +2.513           +2.447
-func    fast    hold    +0.092   +0.092   +0.152           +0.120
-shift   slow    setup   +3.638   +3.638   +27.047          +26.979
-shift   slow    hold    +0.263   +0.263   +0.597           +0.468
-shift   typ     setup   +5.394   +5.394   +28.037          +27.941
-shift   typ     hold    +0.141   +0.141   +0.285           +0.240
-shift   fast    setup   +6.333   +6.333   +28.582          +28.516
-shift   fast    hold    +0.066   +0.066   +0.152           +0.120
+func    slow    setup   +0.392   +0.392   +1.175           +1.104
+func    slow    hold    +0.305   +0.305   +0.467           +0.397
+func    typ     setup   +1.769   +1.769   +2.143           +2.111
+func    typ     hold    +0.190   +0.190   +0.257           +0.192
+func    fast    setup   +2.470   +2.470   +2.718           +2.649
+func    fast    hold    +0.079   +0.079   +0.107           +0.085
+shift   slow    setup   +0.696   +0.696   +27.244          +27.174
+shift   slow    hold    +0.305   +0.305   +0.467           +0.397
+shift   typ     setup   +3.223   +3.223   +28.212          +28.180
+shift   typ     hold    +0.177   +0.177   +0.257           +0.192
+shift   fast    setup   +4.695   +4.695   +28.787          +28.718
+shift   fast    hold    +0.079   +0.079   +0.107           +0.085
 ======  ======  ======  =======  =======  ===============  ===============
 
-Input slack is equal under both files in every case. The worst slack of
-these sessions lies within 8 ps of the sign-off figures of the record run
-R10d at every corner (``func`` setup +0.124 ns and hold +0.263 ns at the slow
-corner), since they read the logic netlist where sign-off reads the layout.
+Input slack is equal under both files in every case. The worst ``shift``
+setup path is the bound of one core period between the clocks, from
+``u_ahb_slave.req_addr[2]`` (``hclk``) through the register read mux to
+``u_core_regs.rdata[0]`` (``clk_core``), which holds in both modes;
+``func`` times it too, where a path within the core clock binds first.
+The worst slack of these sessions lies within 9 ps of the sign-off figures
+of the record run R21 at every corner (``func`` setup +0.394 ns and hold
++0.305 ns at the slow corner), since they read the logic netlist where
+sign-off reads the layout.
 
-12. Open items
+12. Spare cells and revision
+============================
+
+Release 2.0 carries spare cells for a metal-only ECO (block plan, sections
+11.2 to 11.5). The map ``drizzly_ptd_spares.csv`` (section 10) gives, one
+line a cluster, its name, region, centre, bounding box in um and its cells
+by kind; it is written by ``flow/spare_map.py`` from the final DEF.
+
+* 132 clusters of 16 cells on a grid over every standard-cell region
+  (engine_0 18, engine_1 21, engine_2 21, engine_3 18, engine_5 18,
+  input_strip 12, top_row 24): two ``sg13g2_nand2_1``, two
+  ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_a22oi_1``,
+  ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and
+  ``sg13g2_sdfrbpq_1``, and four ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+  that tie their inputs. 2,112 cells, about 25,400 um2.
+* Every standard cell of the final layout stands within 136.0 um of a
+  cluster's centre (bound 150 um, floorplan check of the routed layout).
+* Inputs are tied low and outputs open. The spare flop's clock is a sink of
+  the ungated ``clk_core`` tree, so a fix in that domain changes only its
+  data, reset and scan wires; a fix under a clock gate or in the ``hclk``
+  domain moves its clock to a leaf of that branch. Spare cells are fixed in
+  place and named ``spare_<region>_b<box>_c<column>_r<row>_<cell>_<index>``.
+* ID's revision byte (0x03) comes from eight tie cells,
+  ``u_core_regs.u_revision.gen_bit[n]``, placed with the ID read path in the
+  register block at the west end of the top row (about x 307 to 330 um,
+  y 2230 to 2264 um). The revision cluster ``spare_revision`` beside them
+  holds four ``sg13g2_tiehi`` and four ``sg13g2_tielo``. A metal-only
+  revision change moves the net of each changed bit from its tie cell to a
+  spare tie of the other value (0x03 to 0x04: bits 2, 1 and 0).
+
+13. Open items
 ==============
 
 The items below are not closed for integration.
@@ -410,3 +448,5 @@ The items below are not closed for integration.
   read once for several corners.
 * The views have not been read by a chip-level flow, since there is no top
   level in this project.
+* No metal-only ECO has been made on the 2.0 layout, so the spare cells and
+  the revision cluster have been placed, tied and checked, not yet used.

@@ -1,21 +1,151 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst: releases 1.1 and 1.0 of the block
+.. release_notes.rst: releases 2.0, 1.1 and 1.0 of the block
 .. ----------------------------------------------------------------------------
 
-==============================
-Drizzly-PTD releases 1.1, 1.0
-==============================
+===================================
+Drizzly-PTD releases 2.0, 1.1, 1.0
+===================================
 
 Drizzly-PTD is delivered as one flat hard block on IHP SG13G2, at 127.2 MHz
-with twelve 512x64 SRAMs, for chip integration. Release 1.1 adds the sector
+with twelve 512x64 SRAMs, for chip integration. Release 1.1 added the sector
 mask register to release 1.0 as a functional ECO on the 1.0 layout. Release
-1.0 stays buildable from the same commit (``make gds``, ``make handoff``,
-``signoff/drizzly_ptd.toml``).
+2.0 takes that register into the RTL, adds spare cells and a revision code
+that a metal-only ECO can change, and is laid out again from RTL. The main
+line builds 2.0; 1.0 (77b3d4c) and 1.1 (ec1dc48) are rebuilt from their own
+commits (README, section "Earlier releases").
 
-1. Release 1.1
+1. Release 2.0
 ==============
 
 1.1 Release
+-----------
+
+Release 2.0 is described below.
+
+====================  ==========================================================
+Item                  Value
+====================  ==========================================================
+Release commit        the commit of the release run (section 1.4)
+Change                SECTOR_MASK in the RTL (interface specification, section
+                      2.1), ID revision 0x03 from eight tie cells, spare cells
+Layout                run R20e, built from RTL by the flow of commit ea61ff9
+RTL                   frozen for 2.0 at 0b23c41 (bench and cases at fb148c0)
+Sign-off              ``signoff/drizzly_ptd.toml``, the same locked limits
+Record run            SIGNOFF PASS drizzly_ptd, 30 passed; not applicable:
+                      frozen, rebuilt, levels, record (R21, fresh clone of
+                      ea61ff9 with an empty build folder, ``make signoff
+                      SIGNOFF_FLAGS=--record``)
+Release run           R22, ``signoff run --release`` (section 1.4)
+====================  ==========================================================
+
+1.2 Contents
+------------
+
+The release commit holds the 2.0 RTL (the mask in ``core_regs``,
+``ahb_slave``, ``frame_buffer`` and the top level; the wrapper
+``revision_code``), the model, testbench and cases with the mask runs in the
+bench's slots and the directed run ``mask_write_reset``, the hold-copy mask
+check and its self-test, the layout flow from synthesis to GDS with the
+spare-cell stage, the sign-off configuration with the locked limits and its
+fault entries, the own checks and the documents. Release 1.1's patches, its
+sign-off configuration and the mask ECO stages are not on the main line; they
+stay at ec1dc48. The views for integration, the spare-cell map among them,
+are built by ``make handoff`` and checked by ``make handoff-checks``, which CI
+runs; none is committed.
+
+For a metal-only ECO the block carries 132 spare clusters on a grid over
+every standard-cell region and a revision cluster beside the ID read path
+(block plan, sections 11.2 and 11.3; doc/integration.rst, section 12).
+
+1.3 Results
+-----------
+
+The figures of release 2.0 are given below against those of 1.1, from the
+record runs R21 and R13. Setup and hold are the worst slack of each mode at
+each corner; TNS is 0 in every mode and corner of both.
+
+======================================  ==========================  ==========================
+Figure                                  2.0 (R20e, record run R21)  1.1 (R12f, record run R13)
+======================================  ==========================  ==========================
+``func`` setup, slow / typ / fast (ns)  +0.394 / +1.766 / +2.469    +0.119 / +1.470 / +2.260
+``func`` hold, slow / typ / fast (ns)   +0.305 / +0.190 / +0.079    +0.264 / +0.167 / +0.097
+``shift`` setup, slow / typ / fast      +0.700 / +3.229 / +4.704    +3.199 / +5.135 / +6.169
+``shift`` hold, slow / typ / fast       +0.305 / +0.178 / +0.079    +0.264 / +0.145 / +0.068
+Cells synthesized (logic, all)          103,406 / 112,554           103,329 / 112,707 (1.0)
+Cells placed                            147,847                     147,580 (1.0 with the ECO)
+Standard-cell area (um2)                2,539,449                   2,531,658
+Spare cells                             2,120 (132 clusters and     none
+                                        the revision cluster),
+                                        farthest cell 136.0 um
+Power on the bench workload (mW)        93.2                        91.9
+Static IR drop                          0.047 % (0.57 mV)           0.042 %
+Clock skew, all registers (ns)          0.399                       1.116
+Clock latency, mean (ns)                2.478                       2.869 (1.0)
+SRAM clock lead at slow (ns)            0.46 to 0.60, mean 0.53     0.41 to 0.84, mean 0.53
+                                        (flow extraction)           (1.0)
+Global-route overflow (tracks)          2,641 on 1,589 edges        1,277 (1.0)
+Coverage, lines / branches (%)          98.98 / 98.72               99.0 / 98.7
+Mutants caught, all / control           29 of 30, 19 of 20          29 of 30, 19 of 20
+Scan chains, longest                    1,382                       1,393 (chain 11)
+DRC markers (main rules), router        0, 0                        0, 0
+======================================  ==========================  ==========================
+
+The shift setup figure at slow is the bound of one core period between the
+clocks, from ``u_ahb_slave.req_addr[2]`` through the register read mux to
+``u_core_regs.rdata[0]``, which takes 6.8 ns of the 7.861 ns bound at slow.
+In 2.0 the read mux is synthesized and placed anew with the rest of the
+design, and repair leaves a path with positive slack alone: this one keeps
+weak cells on long wires (an ``o21ai_1`` and an ``inv_2`` of about 1.5 ns
+each). In 1.1 the worst shift path also started at ``req_addr`` and kept
+3.2 ns. The same bound holds in ``func``, where a path inside the core
+clock binds first.
+
+1.4 Open and listed items of 2.0
+--------------------------------
+
+The items below are open for 2.0, or were checked only in part, each with
+its reason.
+
+* Global route ends 2,641 tracks over the capacity that it leaves to the
+  detailed router, on 1,589 gcell edges, every one with free physical
+  tracks, against 1,277 in 1.0; detailed routing converges from it to no
+  marker. The one further attempt at engine 3's north-east corner (one row
+  in three blocked for placement there) took 14 % off the tree stage's
+  overflow on the same commit (2,319 to 1,983 tracks), but the route
+  stage's overflow varied with the tree from 1,750 to 2,641 tracks over
+  the 2.0 runs and stays at that corner, mostly vertical on Metal2
+  (runs/r20_release_2_0.rst, section 3). The rule of starting detailed
+  routing only at zero overflow is not met.
+* Clock skew over all ``clk_core`` registers is 0.399 ns at sign-off, down
+  from 1.116 ns in 1.1 but above 1.0's 0.287 ns. The latest registers are
+  engine 0's fill copy (``gen_fill_b``), a gated branch 0.28 ns after the
+  mean in the clock report; sign-off's clock, port-skew and slack checks
+  pass.
+* The SRAM clock branch leads the engine flops by 0.46 to 0.60 ns at slow
+  (mean 0.53 ns), more than the plan's 0.3 ns; sign-off setup and the SRAM
+  timing check are met with it.
+* Fast-corner hold is +0.079 ns (1.1: +0.097), at scan inputs of engine
+  registers; it is met at sign-off.
+* The mask taken late is caught by the hold-copy mask check in CI, not by
+  the sign-off bench, whose mutant check builds the bench without it
+  (doc/verification.rst, section 7.4). The two surviving mutants are 1.0
+  logic that the ports cannot show (section 5.2 there).
+* The sign-off rtl check leaves 135 of 65,997 compare points to 20,000
+  random cycles.
+* The items of 1.0 that stand for 2.0 (section 3.4): IR drop with the block
+  fed along its whole straps, the extraction correlation tails, the
+  unreachable counter limits, the bench check running the twelve slots
+  only, the timing views without the clock-to-clock exceptions and not read
+  by a chip-level flow, and build stamps with absolute paths.
+* The review of the 2.0 plan was made before the RTL, spares and layout
+  were written (doc/design_review.rst, section 4).
+* The release run, the extra-rule DRC on the 2.0 GDS and the CI time are
+  recorded in runs/r20_release_2_0.rst, section 6, once run.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 is described below.
@@ -39,7 +169,7 @@ Release run           SIGNOFF PASS, 31 passed; not applicable: rebuilt, levels, 
                       with 1.0 in the same run)
 ====================  ==========================================================
 
-1.2 Contents
+2.2 Contents
 ------------
 
 The release commit adds to release 1.0 the patch of the RTL (eco/rtl.patch),
@@ -51,7 +181,7 @@ and ``make`` rebuilds the 1.0 database byte for byte. The 1.1 views are built
 by ``make eco-handoff`` into build/r11/handoff/ and checked by ``make
 eco-handoff-checks``, which CI runs.
 
-1.3 Results
+2.3 Results
 -----------
 
 The figures of release 1.1 are given below against those of 1.0, from the
@@ -68,7 +198,7 @@ Figure                                  1.0 (R10d)                  1.1 (R12f)
 Standard-cell area (um2)                2,524,839                   2,531,658
 Power on the bench workload (mW)        91.5                        91.9
 Static IR drop                          0.042 %                     0.042 %
-Clock skew, all registers (ns)          0.287                       1.116 (section 1.4)
+Clock skew, all registers (ns)          0.287                       1.116 (section 2.4)
 Cells added / removed / moved           --                          907 / 199 / 0
 Nets rerouted                           --                          2,622
 Coverage, lines / branches (%)          98.95 / 98.69               99.0 / 98.7
@@ -78,11 +208,11 @@ DRC markers (main rules), router        0, 0                        0, 0
 DRC markers, extra rules                0 (on the 1.0 GDS, alone)   not run
 ======================================  ==========================  ==========================
 
-1.4 Open and listed items of 1.1
+2.4 Open and listed items of 1.1
 --------------------------------
 
 The items below are open for 1.1, or were checked only in part, each with
-its reason. The items of release 1.0 (section 2.4) hold for 1.1 as well,
+its reason. The items of release 1.0 (section 3.4) hold for 1.1 as well,
 except the extra-rules DRC, which has now run on the 1.0 GDS.
 
 * The review of the 1.1 plan was made after the RTL patch and a first
@@ -123,10 +253,10 @@ except the extra-rules DRC, which has now run on the 1.0 GDS.
   the aim of 30 for the whole. In that clone, with its stages built, ``make
   -j2 test-eco`` passed in 80 s (bench, equivalence, views and their checks).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 The release is described below.
@@ -141,7 +271,7 @@ Sign-off, release     SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt, 
 Sign-off, record      SIGNOFF PASS, 30 passed (fresh clone of c28be00, ``--record``)
 ====================  ==========================================================
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release commit holds the RTL, the testbench and its cases, the
@@ -151,7 +281,7 @@ locked limits, the own checks, and the documents. The views for
 integration are built from it by make (README, section "Hand-off views")
 and are not committed.
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of the release run are given below. Setup and hold are the
@@ -174,7 +304,7 @@ DRC markers (main rules), router        0, 0
 Coverage, lines / branches (%)          98.95 / 98.69
 ======================================  ====================================
 
-2.4 Open and listed items
+3.4 Open and listed items
 ------------------------
 
 The items below are open, or were checked only in part, each with its

@@ -45,6 +45,13 @@ R12e   --        eco         -2.89       -17.0       +0.097     --        0     
 R12f   639220b   sign-off    +0.119      0           +0.068     --        0      2.532        r12
 R13    639220b   sign-off    +0.119      0           +0.068     --        0      2.532        clean_rebuilds
 R14    ec1dc48   release     +0.119      0           +0.068     --        0      2.532        clean_rebuilds
+R20nc  --        groute      --          --          --         2,319     --     --           r20
+R20a   76e6a51   sign-off    +0.117      0           +0.090     1,750     0      2.535        r20
+R20b   b625a86   route       +0.312      0           +0.085     2,130     0      --           r20
+R20c   030c6f2   eco         +0.290      0           +0.090     2,264     0      --           r20
+R20d   --        cts         --          --          --         --        --     --           r20
+R20e   ea61ff9   eco         +0.392      0           +0.079     2,641     0      --           r20
+R21    ea61ff9   sign-off    +0.394      0           +0.079     2,641     0      2.539        r20
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -71,5 +78,13 @@ layout). R13 is the record run of release 1.1 on R12f and R14 the release
 runs of 1.0 and 1.1 from a fresh clone (clean_rebuilds.rst, section 5). Overflow is
 not given for them, since the patch routes incrementally on R10d's global
 route.
+R20nc to R20e lay out release 2.0 from RTL (r20_release_2_0.rst): R20nc
+is the tree stage routed globally with ``make groute-cts`` (its overflow is
+that route's), R20a is timed by the sign-off command (``--only`` on the
+routed layout), R20b by the flow's own extraction at the route stage, R20c
+and R20e on the sign-off parasitics of the ECO rounds, and R20d was stopped
+at the tree stage. R20e is the layout of release 2.0. R21 is its record run
+in a fresh clone (``make signoff SIGNOFF_FLAGS=--record``), which rebuilt
+R20e byte for byte.
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.
