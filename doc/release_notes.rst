@@ -25,7 +25,7 @@ Release 2.0 is described below.
 ====================  ==========================================================
 Item                  Value
 ====================  ==========================================================
-Release commit        the commit of the release run (section 1.4)
+Release commit        2fd2957
 Change                SECTOR_MASK in the RTL (interface specification, section
                       2.1), ID revision 0x03 from eight tie cells, spare cells
 Layout                run R20e, built from RTL by the flow of commit ea61ff9
@@ -35,7 +35,10 @@ Record run            SIGNOFF PASS drizzly_ptd, 30 passed; not applicable:
                       frozen, rebuilt, levels, record (R21, fresh clone of
                       ea61ff9 with an empty build folder, ``make signoff
                       SIGNOFF_FLAGS=--record``)
-Release run           R22, ``signoff run --release`` (section 1.4)
+Release run           SIGNOFF PASS drizzly_ptd, 31 passed; not applicable:
+                      frozen, rebuilt, levels; record 17 of 17 (R22,
+                      ``signoff run --release`` on 2fd2957 in the clone of
+                      R21, no stage rebuilt)
 ====================  ==========================================================
 
 1.2 Contents
@@ -139,8 +142,10 @@ its reason.
   by a chip-level flow, and build stamps with absolute paths.
 * The review of the 2.0 plan was made before the RTL, spares and layout
   were written (doc/design_review.rst, section 4).
-* The release run, the extra-rule DRC on the 2.0 GDS and the CI time are
-  recorded in runs/r20_release_2_0.rst, section 6, once run.
+* CI took 3,930 s (65.5 minutes) in a fresh clone against the aim of 30,
+  with sign-off runs beside it for most of that time; it was not measured
+  alone (doc/verification.rst, section 6).
+* The extra-rule DRC on the 2.0 GDS: runs/r20_release_2_0.rst, section 6.
 
 2. Release 1.1
 ==============

@@ -412,7 +412,12 @@ Command                    What it checks                                       
 ``make check-final``       the same items on the final routed database, with    a 20 um TopMetal2 segment on a signal net
                            the signal wires held to Metal1 to Metal5 and no     (``floorplan_routed_topmetal2``), an SRAM
                            wire on TopMetal2 (section 6.1), and the DR-9 rule   address register on the core reset
-                           on the routed netlist                                (``dr9_routed_sram_input_reset``)
+                           on the routed netlist; from 2.0 the spare cells by   (``dr9_routed_sram_input_reset``), a spare
+                           kind and region and the farthest cell from a         cluster removed (``floorplan_routed_``
+                           cluster (150 um)                                     ``spare_cluster_removed``, 188.3 um)
+``make hold-check``        every bench run with the hold-copy mask check        the RTL taking the mask 4 cycles late
+                           (section 7.4.1)                                      (``make hold-check-selftest``, no sign-off
+                                                                                entry)
 ``make clock-report``      insertion delay and skew by register group, SRAM     the buffer of the SRAM 0 clock pin made a
                            clock lead at both corners                           ``sg13g2_dlygate4sd3_1`` in eco2
                                                                                 (``clock_report_sram_branch_late``)
@@ -509,6 +514,14 @@ view checks' self-test on one planted fault, which a8391e9 mended, and the
 self-test then passed on its own. Coverage is judged in CI by the sign-off
 command's coverage check (90 % of lines and branches; the bench reaches
 98.95 % and 98.69 %).
+
+From 2.0, CI runs the 2.0 flow only (the 1.1 ECO step left with its stages).
+A fresh clone of a1fcad9 (flow of ea61ff9) passed ``.ci/run`` with an empty
+``HOME`` in 3,930 s (65.5 minutes), against the aim of 30. It was not alone:
+the record run R21's fault check ran beside its first 24 minutes and the
+release run R22 from its 27th minute on. In it the layout reached the merged
+GDS after 35 minutes, and the routed sign-off checks ended 30 minutes after
+that. The bench reaches 98.98 % of lines and 98.72 % of branches in 2.0.
 
 7. Release 1.1
 ==============

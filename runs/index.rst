@@ -52,6 +52,7 @@ R20c   030c6f2   eco         +0.290      0           +0.090     2,264     0     
 R20d   --        cts         --          --          --         --        --     --           r20
 R20e   ea61ff9   eco         +0.392      0           +0.079     2,641     0      --           r20
 R21    ea61ff9   sign-off    +0.394      0           +0.079     2,641     0      2.539        r20
+R22    2fd2957   release     +0.394      0           +0.079     2,641     0      2.539        r20
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -85,6 +86,7 @@ routed layout), R20b by the flow's own extraction at the route stage, R20c
 and R20e on the sign-off parasitics of the ECO rounds, and R20d was stopped
 at the tree stage. R20e is the layout of release 2.0. R21 is its record run
 in a fresh clone (``make signoff SIGNOFF_FLAGS=--record``), which rebuilt
-R20e byte for byte.
+R20e byte for byte, and R22 the
+release run of 2.0 on commit 2fd2957 in the same clone.
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.

@@ -198,8 +198,21 @@ fill copy. The rtl check leaves 135 of 65,997 compare points to random cycles.
 6. Release run, extra-rule DRC and CI time
 ==========================================
 
-The release run (``signoff run signoff/drizzly_ptd.toml --release``) is made
-on the commit that adds this record and runs/signoff.csv, in the clone of
-R21 with no stage rebuilt; then the deck with the kit's extra rules runs on
-the 2.0 GDS with no other run on the machine, and CI's time is measured in a
-fresh clone. Their results are added here by the next commit.
+The release run R22, ``signoff run signoff/drizzly_ptd.toml --release``,
+ran on commit 2fd2957 (this record and runs/signoff.csv) in the clone of
+R21, with no stage rebuilt, in 1 h 19 min (largest process 17.0 GB), with
+CI's clone running beside its first 38 minutes. It ended ``SIGNOFF PASS
+drizzly_ptd: 31 passed; not applicable: frozen, rebuilt, levels``, its record
+check 17 of 17 against R21's figures and its faults check 8 of 8
+(runs/excerpts/r22_release.txt).
+
+CI: a fresh clone of a1fcad9 (flow of ea61ff9; later commits change documents
+only) passed ``.ci/run`` with an empty ``HOME`` in 3,930 s (65.5 minutes),
+against the aim of 30. It ran beside R21's fault check for its first 24
+minutes and beside R22 from its 27th minute, so the figure is not CI's time
+alone, which was not measured. The layout reached the merged GDS after 35
+minutes of it.
+
+The deck with the kit's extra rules (``signoff run signoff/drizzly_ptd.toml
+--only drc -D decks=extra``) runs on the 2.0 GDS of R21 with no other run on
+the machine after R22; its result is added here by the next commit.

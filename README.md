@@ -20,8 +20,7 @@ commits (section "Earlier releases").
 
 ## Release 2.0
 
-Release 2.0 is the commit of its release run (named here once that run
-has passed), with the layout R20e (flow of commit
+Release 2.0 is commit 2fd2957, with the layout R20e (flow of commit
 ea61ff9). It is the next base-layer tape-out of the block: the SECTOR_MASK
 register of 1.1 is part of the RTL (interface specification, section 2.1),
 ID reads 0x50544403, and the block is laid out again from RTL on the 1.0
@@ -42,9 +41,12 @@ resets held, so they hold no state to test (doc/plan.rst, section 11.5).
 
 The record run R21 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone
 with an empty build folder) ends `SIGNOFF PASS drizzly_ptd: 30 passed; not applicable: frozen, rebuilt, levels, record` and wrote runs/signoff.csv
-(runs/r20_release_2_0.rst, section 5). The release run, `signoff run
---release`, follows on the commit that holds these figures. The table gives the specification's targets
-against the record run, with release 1.1's figures beside them.
+(runs/r20_release_2_0.rst, section 5). The release run R22, `signoff run
+signoff/drizzly_ptd.toml --release` on 2fd2957 in the same clone with no
+stage rebuilt, ends `SIGNOFF PASS drizzly_ptd: 31 passed; not applicable:
+frozen, rebuilt, levels` (record 17 of 17; runs/excerpts/r22_release.txt).
+The table gives the specification's targets against the record run, with
+release 1.1's figures beside them.
 
 | Target | Specification | 2.0 (R21) | 1.1 (R13) |
 |---|---|---|---|
@@ -156,9 +158,10 @@ Open:
 - The deck with the kit's extra DRC rules has not yet run on the 2.0 GDS;
   it runs alone on the machine after the release run (1.0: no marker in 862
   rules, 1 h 47 min).
-- CI time of 2.0 is being measured in a fresh clone against the aim of 30
-  minutes; the layout flow alone takes about 23 minutes of it (1.0: 44
-  minutes with a deck run beside it).
+- CI took 3,930 s (65.5 minutes) in a fresh clone of a1fcad9 (flow of
+  ea61ff9), against the aim of 30, with the record and the release runs
+  beside it for most of that time; it was not measured alone. The layout
+  flow alone takes about 23 minutes (doc/verification.rst, section 6).
 - The content stamps of the build record absolute paths, so a build folder
   moved to another checkout redoes every stage; fresh clones are not affected.
 
