@@ -237,3 +237,25 @@ in synthesis; 132 clusters, 25,387 um2 and a fill rise of 0.54 to 0.57 points;
 tie fanout of at most 8; spares stitched into no chain; and the AHB reset
 outcome for a cut-off mask write against the interface specification,
 section 6.
+
+Three faults were found in the 2.0 layout runs (runs/r20_release_2_0.rst),
+after the review; they are listed below with the same columns.
+
+======  ========  ==============================================  ==============================================  ==================================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==================================
+DR-33   serious   R20a: legalizations after placement (tree,      Spare cells are fixed once placement ends       floorplan check ``spares:reach``
+                  repair, ECO rounds) moved engine 3's            (b625a86); the routed check read 136.0 um on    on the routed layout (``make
+                  north-east cluster 19 um west, and the routed   R20e.                                           check-final``), fault
+                  check failed ``spares:reach`` at 155.0 um.                                                      ``floorplan_routed_spare_``
+                                                                                                                  ``cluster_removed``
+DR-34   serious   R20b: the tap buffer of bank 10's 774 um SRAM   Each candidate tap is judged after              clock report (SRAM least lead),
+                  clock branch moved in legalization; the branch  legalization, and a branch that misses its      fault
+                  arrived 0.3 ns late and its lead fell to 0.109  target by over 0.10 ns is hung again            ``clock_report_sram_branch_late``
+                  ns at slow, under 0.15.                         (030c6f2).
+DR-35   minor     R20c: bank 1's capture clock gate stood at x    A clock gate whose registers are all fixed      clock report, group ``all``
+                  190 um by its enable logic, 630 um from its     moves to their centre before the tree is        (skew over every ``clk_core``
+                  fixed capture registers; the branch arrived     built when over 100 um away (ea61ff9); skew     register) and sign-off's clock
+                  0.35 ns late and the skew over all registers    0.281 ns at the tree stage, 0.399 ns at         skew figure
+                  was 0.405 ns at the tree stage.                 sign-off.
+======  ========  ==============================================  ==============================================  ==================================
