@@ -605,23 +605,23 @@ engine) and the rebuilt read mux; a metal-only change is a fix of a few
 gates at one place. So each cluster holds a few gates of every kind that the
 cone used most, one buffer to drive a long wire, and one flop:
 
-===================  =====  ==================================================
-Cell                 Count  Use
-===================  =====  ==================================================
-``sg13g2_nand2_1``   2      NAND, AND with an inverter
-``sg13g2_nor2_1``    2      NOR, and with an inverter the NOR with an inverted
-                            input that the 1.1 cone used most
-``sg13g2_inv_1``     2      inversion
-``sg13g2_a22oi_1``   1      mux and read-mux term
-``sg13g2_o21ai_1``   1      OR-AND terms
-``sg13g2_mux2_1``    1      select
-``sg13g2_buf_4``     1      drive for a new long wire
-``sg13g2_sdfrbpq_1`` 1      register; scan type, so that an ECO that uses it
-                            can also stitch it into a chain
-``sg13g2_tielo``     4      ties the cluster's 26 inputs, at most 8 pins each
-                            (Liberty's fanout limit)
-``sg13g2_tiehi``     1      spare constant 1
-===================  =====  ==================================================
+====================  =====  ==================================================
+Cell                  Count  Use
+====================  =====  ==================================================
+``sg13g2_nand2_1``    2      NAND, AND with an inverter
+``sg13g2_nor2_1``     2      NOR, and with an inverter the NOR with an inverted
+                             input that the 1.1 cone used most
+``sg13g2_inv_1``      2      inversion
+``sg13g2_a22oi_1``    1      mux and read-mux term
+``sg13g2_o21ai_1``    1      OR-AND terms
+``sg13g2_mux2_1``     1      select
+``sg13g2_buf_4``      1      drive for a new long wire
+``sg13g2_sdfrbpq_1``  1      register; scan type, so that an ECO that uses it
+                             can also stitch it into a chain
+``sg13g2_tielo``      4      ties the cluster's 26 inputs, at most 8 pins each
+                             (Liberty's fanout limit)
+``sg13g2_tiehi``      1      spare constant 1
+====================  =====  ==================================================
 
 That is 16 cells and 192.4 um2 a cluster. All inputs but the flop's clock
 are tied low (the flop's D, scan data, scan enable and reset; the reset so

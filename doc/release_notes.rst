@@ -310,7 +310,7 @@ Coverage, lines / branches (%)          98.95 / 98.69
 ======================================  ====================================
 
 3.4 Open and listed items
-------------------------
+-------------------------
 
 The items below are open, or were checked only in part, each with its
 reason.

@@ -79,13 +79,13 @@ and the 220 lane 2 port nets with their buffers, hold cells and diodes stand
 at about 60 % there. On the same commit, the tree stage routed globally with
 the route stage's settings (``make groute-cts``) gave:
 
-=====================  ====================  =========================================
-Run                    Overflow (tracks)     Worst areas
-=====================  ====================  =========================================
-R20nc, no blocked rows 2,319 on 1,164 gcells x 2100-2200, y 1600-1700 vertical first
-R20a, one row in three 1,983                 x 2100-2200, y 1600-1700 vertical 464;
-                                             x 2000-2100, y 1700-1800 horizontal 389
-=====================  ====================  =========================================
+========================  ====================  =========================================
+Run                       Overflow (tracks)     Worst areas
+========================  ====================  =========================================
+R20nc, no blocked rows    2,319 (1,164 gcells)  x 2100-2200, y 1600-1700 vertical first
+R20a, one row in three    1,983                 x 2100-2200, y 1600-1700 vertical 464;
+                                                x 2000-2100, y 1700-1800 horizontal 389
+========================  ====================  =========================================
 
 The blocked rows took 336 tracks (14 %) off that stage's overflow. The route
 stage's global route then varied with the tree from run to run (1,750 to
