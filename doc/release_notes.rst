@@ -142,9 +142,9 @@ its reason.
   by a chip-level flow, and build stamps with absolute paths.
 * The review of the 2.0 plan was made before the RTL, spares and layout
   were written (doc/design_review.rst, section 4).
-* CI took 3,930 s (65.5 minutes) in a fresh clone against the aim of 30,
-  with sign-off runs beside it for most of that time; it was not measured
-  alone (doc/verification.rst, section 6).
+* CI took 3,026 s (50.4 minutes) in a fresh clone of d1c599c with nothing
+  else on the machine, against the aim of 30 (3,930 s in an earlier clone
+  of a1fcad9 with sign-off runs beside it; doc/verification.rst, section 6).
 * The extra-rule DRC on the 2.0 GDS: runs/r20_release_2_0.rst, section 6.
 
 2. Release 1.1

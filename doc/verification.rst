@@ -521,7 +521,14 @@ A fresh clone of a1fcad9 (flow of ea61ff9) passed ``.ci/run`` with an empty
 the record run R21's fault check ran beside its first 24 minutes and the
 release run R22 from its 27th minute on. In it the layout reached the merged
 GDS after 35 minutes, and the routed sign-off checks ended 30 minutes after
-that. The bench reaches 98.98 % of lines and 98.72 % of branches in 2.0.
+that. A second fresh clone, of d1c599c (same flow; later commits change
+documents only), ran ``.ci/run`` with an empty ``HOME`` alone on the machine
+and passed in 3,026 s (50.4 minutes; largest process 6.8 GB), still 20
+minutes over the aim. It reached the merged GDS after 28 minutes, with the
+function checks beside the flow; the sign-off extraction of the final layout
+for the views, the view checks, the routed equivalence proof and the routed
+checks took the other 22 minutes. Its final DEF is byte-equal to R21's.
+The bench reaches 98.98 % of lines and 98.72 % of branches in 2.0.
 
 7. Release 1.1
 ==============

@@ -211,7 +211,11 @@ only) passed ``.ci/run`` with an empty ``HOME`` in 3,930 s (65.5 minutes),
 against the aim of 30. It ran beside R21's fault check for its first 24
 minutes and beside R22 from its 27th minute, so the figure is not CI's time
 alone, which was not measured. The layout reached the merged GDS after 35
-minutes of it.
+minutes of it. A second fresh clone, of d1c599c (flow of ea61ff9; later
+commits change documents only), ran ``.ci/run`` with an empty ``HOME`` and
+nothing else on the machine: it passed in 3,026 s (50.4 minutes, largest
+process 6.8 GB), 20 minutes over the aim, with the merged GDS after 28
+minutes and its final DEF byte-equal to R21's.
 
 The deck with the kit's extra rules (``signoff run signoff/drizzly_ptd.toml
 --only drc -D decks=extra``) runs on the 2.0 GDS of R21 with no other run on

@@ -158,10 +158,12 @@ Open:
 - The deck with the kit's extra DRC rules has not yet run on the 2.0 GDS;
   it runs alone on the machine after the release run (1.0: no marker in 862
   rules, 1 h 47 min).
-- CI took 3,930 s (65.5 minutes) in a fresh clone of a1fcad9 (flow of
-  ea61ff9), against the aim of 30, with the record and the release runs
-  beside it for most of that time; it was not measured alone. The layout
-  flow alone takes about 23 minutes (doc/verification.rst, section 6).
+- CI took 3,026 s (50.4 minutes) in a fresh clone of d1c599c (flow of
+  ea61ff9) with nothing else on the machine, against the aim of 30 minutes;
+  it reached the merged GDS after 28 minutes, and the views, their
+  sign-off extraction and the routed checks took the rest
+  (doc/verification.rst, section 6). An earlier CI run of a1fcad9, with
+  sign-off runs beside it, took 3,930 s.
 - The content stamps of the build record absolute paths, so a build folder
   moved to another checkout redoes every stage; fresh clones are not affected.
 
