@@ -238,8 +238,9 @@ tie fanout of at most 8; spares stitched into no chain; and the AHB reset
 outcome for a cut-off mask write against the interface specification,
 section 6.
 
-Three faults were found in the 2.0 layout runs (runs/r20_release_2_0.rst),
-after the review; they are listed below with the same columns.
+Four faults were found in the 2.0 layout runs (runs/r20_release_2_0.rst),
+after the review; they are listed below with the same columns. The fix of
+DR-36 is written here but not made in 2.0.
 
 ======  ========  ==============================================  ==============================================  ==================================
 ID      Severity  Failing case                                    Fix                                             Covered by
@@ -258,4 +259,13 @@ DR-35   minor     R20c: bank 1's capture clock gate stood at x    A clock gate w
                   fixed capture registers; the branch arrived     built when over 100 um away (ea61ff9); skew     register) and sign-off's clock
                   0.35 ns late and the skew over all registers    0.281 ns at the tree stage, 0.399 ns at         skew figure
                   was 0.405 ns at the tree stage.                 sign-off.
+DR-36   serious   R23: the kit's extra DRC rules give 2 markers   Not made in 2.0. Channel and band edges on the  the deck with the extra rules
+                  of ``pSD.b`` (0.31 um) on the 2.0 GDS at x      0.48 um site grid, or the side bands' open      (``-D decks=extra``), run alone;
+                  964.64 um. That band edge is off the site       rows in phase with the mouth band's, so that    not part of ``make signoff`` or
+                  grid, and the side band west of it keeps        no row end meets another row's start            CI
+                  other rows open than the mouth band east of     diagonally. The implant is a base layer: the
+                  it, so 12 row ends stand one site from the      fix needs a new layout.
+                  next row's start; a ``buf_8`` and an
+                  ``slgcp_1`` at two of them carry their tap
+                  implant 0.24 and 0.30 um past their edge.
 ======  ========  ==============================================  ==============================================  ==================================

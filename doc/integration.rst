@@ -450,3 +450,7 @@ The items below are not closed for integration.
   level in this project.
 * No metal-only ECO has been made on the 2.0 layout, so the spare cells and
   the revision cluster have been placed, tied and checked, not yet used.
+* The 2.0 GDS fails the kit's extra DRC rules at two places, ``pSD.b``
+  (implant space 0.31 um) at (964.64, 1281.42) and (964.67, 1304.10) um
+  inside the block; its 590 main rules are clean. The fix needs a new
+  layout (runs/r20_release_2_0.rst, section 6).

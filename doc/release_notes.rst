@@ -39,6 +39,8 @@ Release run           SIGNOFF PASS drizzly_ptd, 31 passed; not applicable:
                       frozen, rebuilt, levels; record 17 of 17 (R22,
                       ``signoff run --release`` on 2fd2957 in the clone of
                       R21, no stage rebuilt)
+Extra DRC rules       FAIL: 2 ``pSD.b`` markers of 862 rules (R23, alone on the
+                      machine; section 1.4); not part of the release run
 ====================  ==========================================================
 
 1.2 Contents
@@ -91,6 +93,7 @@ Coverage, lines / branches (%)          98.98 / 98.72               99.0 / 98.7
 Mutants caught, all / control           29 of 30, 19 of 20          29 of 30, 19 of 20
 Scan chains, longest                    1,382                       1,393 (chain 11)
 DRC markers (main rules), router        0, 0                        0, 0
+DRC markers, extra rules (862)          2 (``pSD.b``, run R23)      not run (1.0: 0)
 ======================================  ==========================  ==========================
 
 The shift setup figure at slow is the bound of one core period between the
@@ -145,7 +148,17 @@ its reason.
 * CI took 3,026 s (50.4 minutes) in a fresh clone of d1c599c with nothing
   else on the machine, against the aim of 30 (3,930 s in an earlier clone
   of a1fcad9 with sign-off runs beside it; doc/verification.rst, section 6).
-* The extra-rule DRC on the 2.0 GDS: runs/r20_release_2_0.rst, section 6.
+* The deck with the kit's extra DRC rules FAILS on the 2.0 GDS (run R23,
+  alone on the machine, 2 h 44 min, largest process 8.0 GB): 2 markers of
+  ``pSD.b`` (pSD space 0.31 um) at (964.64, 1281.42) and (964.67, 1304.10)
+  um, none of the other 861 rules. The busy channel's mouth band and its
+  side band keep different rows open and meet at x 964.64 um, off the 0.48
+  um site grid, so 12 row ends stand one site from another row's start
+  diagonally; at two of them the row ends in a ``buf_8`` and an
+  ``slgcp_1``, whose tap implant reaches 0.24 and 0.30 um past their edge.
+  The fix (band edges on the site grid, or side bands in phase) changes
+  base layers and needs a new layout; it is not made in 2.0
+  (doc/design_review.rst, DR-36; runs/r20_release_2_0.rst, section 6).
 
 2. Release 1.1
 ==============

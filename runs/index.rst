@@ -53,6 +53,7 @@ R20d   --        cts         --          --          --         --        --    
 R20e   ea61ff9   eco         +0.392      0           +0.079     2,641     0      --           r20
 R21    ea61ff9   sign-off    +0.394      0           +0.079     2,641     0      2.539        r20
 R22    2fd2957   release     +0.394      0           +0.079     2,641     0      2.539        r20
+R23    d1c599c   drc extra   --          --          --         --        2      --           r20
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -87,6 +88,8 @@ and R20e on the sign-off parasitics of the ECO rounds, and R20d was stopped
 at the tree stage. R20e is the layout of release 2.0. R21 is its record run
 in a fresh clone (``make signoff SIGNOFF_FLAGS=--record``), which rebuilt
 R20e byte for byte, and R22 the
-release run of 2.0 on commit 2fd2957 in the same clone.
+release run of 2.0 on commit 2fd2957 in the same clone. R23 is the deck with
+the kit's extra rules on the 2.0 GDS (two ``pSD.b`` markers; the DRC column
+counts them, the other rows count the main rules).
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.

@@ -217,6 +217,34 @@ nothing else on the machine: it passed in 3,026 s (50.4 minutes, largest
 process 6.8 GB), 20 minutes over the aim, with the merged GDS after 28
 minutes and its final DEF byte-equal to R21's.
 
-The deck with the kit's extra rules (``signoff run signoff/drizzly_ptd.toml
---only drc -D decks=extra``) runs on the 2.0 GDS of R21 with no other run on
-the machine after R22; its result is added here by the next commit.
+The deck with the kit's extra rules, ``signoff run signoff/drizzly_ptd.toml
+--only drc -D decks=extra`` (run R23), ran on the 2.0 GDS as the CI clone of
+d1c599c built it (final DEF byte-equal to R21's), with no other run on the
+machine. It FAILED: 2 markers of ``pSD.b`` (pSD space or notch, 0.31 um) at
+(964.64, 1281.42) and (964.67, 1304.10) um, and no marker of any other of
+its 862 rules (groups extra1 to extra5 clean, extra0 194 rules with the two
+markers). It took 2 h 44 min (the drc check 9,790 s; group extra0 alone
+9,069 s against 5,755 s on the 1.0 GDS), largest process 8.0 GB
+(runs/excerpts/r23_drc_extra.txt). The main rules (590) stay clean.
+
+Cause. Both markers lie on the west edge of the busy channel's mouth band,
+x 964.64 um, which is not on the site grid (sites every 0.48 um from x 4.80,
+so 964.32 and 964.80). West of it, the side band of the channel keeps other
+rows open than the mouth band east of it, since it starts a capture depth
+further from the channel; so 12 rows end at 964.32 where the row above or
+below starts at 964.80, one site apart diagonally. A cell carries its
+substrate-tap implant along the VSS rail 0.07 um past its right edge in most
+masters, which leaves 0.34 um to the next row's implant; ``sg13g2_buf_8``
+carries it 0.24 um and ``sg13g2_slgcp_1`` 0.30 um past, which leaves 0.17
+and 0.11 um. Of the 12 corners, these two have such a cell at the row end
+(a clock tree buffer, ``clkbuf_0__000848_``, and engine 5's clock gate
+``u_gate_ws``); the other ten end in masters with the usual 0.07 um. The
+channel edges and bands are those of 1.0 (unchanged since 77b3d4c), whose
+extra-rule run found no marker, so no such cell stood at a corner there.
+
+The fix, not made in 2.0 (design review DR-36): put the channel and band
+edges on the site grid, or keep the side bands' open rows in phase with the
+mouth band's, so that no row end meets another row's start diagonally. The
+implant is a base layer, so a metal-only change cannot repair it; the 2.0
+GDS keeps the two markers, and the deck with the extra rules is not part of
+``make signoff``, CI or the release run.

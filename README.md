@@ -45,6 +45,8 @@ with an empty build folder) ends `SIGNOFF PASS drizzly_ptd: 30 passed; not appli
 signoff/drizzly_ptd.toml --release` on 2fd2957 in the same clone with no
 stage rebuilt, ends `SIGNOFF PASS drizzly_ptd: 31 passed; not applicable:
 frozen, rebuilt, levels` (record 17 of 17; runs/excerpts/r22_release.txt).
+The deck with the kit's extra DRC rules, run alone on the 2.0 GDS (R23),
+FAILS with 2 `pSD.b` markers; the fix needs a new layout (Open, below).
 The table gives the specification's targets against the record run, with
 release 1.1's figures beside them.
 
@@ -63,7 +65,7 @@ release 1.1's figures beside them.
 | Clock skew, all `clk_core` registers | -- | 0.399 ns (sign-off) | 1.116 ns |
 | Static IR drop | 3 % per rail | 0.047 % (0.57 mV) at 93.2 mW on the bench workload | 0.042 % at 91.9 mW |
 | Standard-cell area | -- | 2.539 mm2 | 2.532 mm2 |
-| Routing | Metal2 to Metal5, clean | no router or DRC marker (main rules, 590), no open or short, no antenna violation | the same |
+| Routing | Metal2 to Metal5, clean | no router or DRC marker (main rules, 590), no open or short, no antenna violation; the kit's extra rules: 2 `pSD.b` markers (R23) | the same; extra rules not run on 1.1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (record run R21) | SIGNOFF PASS |
 
 ## Earlier releases
@@ -155,9 +157,14 @@ Open:
   only; the two counter-limit runs are run by its coverage and mutant checks.
 - The timing views leave out the clock-to-clock exceptions, and no chip-level
   flow has read the views yet.
-- The deck with the kit's extra DRC rules has not yet run on the 2.0 GDS;
-  it runs alone on the machine after the release run (1.0: no marker in 862
-  rules, 1 h 47 min).
+- The deck with the kit's extra DRC rules FAILS on the 2.0 GDS: 2 markers
+  of `pSD.b` (implant space 0.31 um) at x 964.64 um, y 1281.42 and 1304.10
+  um, where open rows of the busy channel's side band and mouth band meet
+  diagonally at an edge off the site grid and a `buf_8` and a clock gate,
+  whose implant reaches past their edge, end two rows (run R23, 2 h 44 min,
+  runs/r20_release_2_0.rst section 6). The fix (band edges on the site
+  grid) changes base layers and needs a new layout; it is not made in 2.0.
+  The 590 main rules are clean; 1.0's GDS passed all 862 rules.
 - CI took 3,026 s (50.4 minutes) in a fresh clone of d1c599c (flow of
   ea61ff9) with nothing else on the machine, against the aim of 30 minutes;
   it reached the merged GDS after 28 minutes, and the views, their
