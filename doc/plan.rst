@@ -308,9 +308,9 @@ input budget, so the slave takes a transfer in the first cycle after the reset.
 The block is signed off as one flat level with no hardened partitions, so flat
 timing across a hierarchy does not apply.
 
-The SRAM clock pins hang on an early branch of the ``clk_core`` tree, about
-0.3 ns ahead of the engine flops, which buys back read-path margin and reduces
-hold buffering on the SRAM inputs. Port registers are clocked near the mean
+The SRAM clock pins hang on an early branch of the ``clk_core`` tree, 0.15 to
+1.00 ns ahead of the engine flops at slow (section 12.5), which buys back
+read-path margin and reduces hold buffering on the SRAM inputs. Port registers are clocked near the mean
 arrival, since the port budgets count from it.
 
 7. Test and clock gating
@@ -408,6 +408,11 @@ comes from tie cells (section 11.2), and spares are added by the layout
 took the mask in and added ``revision_code``; the bench and cases that
 close the two 1.1 weaknesses followed at fb148c0 without an RTL change. The
 2.0 layouts (runs R20a to R20e) called for no further RTL change.
+
+Release 2.1 changes the RTL for one reason: a new set of base-layer masks
+must read a new revision, so that a part built from it can be told from a
+2.0 part. ID's revision byte goes from 0x03 to 0x04 in ``revision_code``
+(section 12.3); nothing else in ``rtl/`` changes.
 
 10. Release 1.1: sector mask ECO
 ================================
@@ -754,3 +759,166 @@ report, SRAM timing, floorplan check with the spare figures, equivalence)
 run ahead of the whole run. ``make handoff`` builds the 2.0 views and CI runs
 the 2.0 flow and the view checks only. The README gives the commands that
 rebuild 1.0 and 1.1 from their commits.
+
+12. Release 2.1: every row end on the site grid
+===============================================
+
+Release 2.1 is the corrected base-layer tape-out of 2.0. Its GDS must be
+clean under the kit's extra DRC rules, which the 2.0 GDS fails at two places
+(run R23, DR-36). The function is that of 2.0 with ID revision 0x04, laid
+out again from RTL on the same outline (die goal 8,534,000 um2) with the
+same pins, power grid, constraints, spare clusters and revision cells, so
+that the next job, a metal-only ECO on 2.1, finds the cells of section 11.
+Releases 1.0 (77b3d4c), 1.1 (ec1dc48) and 2.0 (2fd2957) stay buildable from
+their own commits.
+
+12.1 Cause
+----------
+
+Every open site of a row holds a cell once fill is placed, so a row of cells
+ends only where the row itself ends (core outline, SRAM halo) or where a hard
+placement blockage starts: a channel, a blocked run of a mouth band or a
+blocked row of engine 3's port corner. A blockage edge that lies off the
+0.48 um site grid blocks the whole site that it cuts, so the cells end at
+the site boundary beside it. In 2.0 the busy channel's west edge (964.64 um)
+lies a third of a site off the grid, and its side band (844.64 to 964.64 um)
+keeps other rows open than its mouth band (964.64 to 1284.96 um), because the
+side band starts the depth of the capture rows further from the channel.
+Where a row is open in the side band and its neighbour is open in the mouth
+band, one row ends at 964.32 um and the next starts at 964.80 um, one site
+apart diagonally.
+
+Most masters carry their pSD implant 0.07 um past their left and right
+edges, so two such row ends leave 0.34 um of the 0.31 um that ``pSD.b``
+asks. Three masters carry it further. The overhangs below were measured on
+the kit's cell GDS (layer pSD, 14/0) against each cell's LEF size by
+flow/implant_overhang.py, which also prints the distance of section 12.2:
+
+===========================  ==========  ==========  ===============================
+Master                       Left (um)   Right (um)  Placed by the flow
+===========================  ==========  ==========  ===============================
+``sg13g2_slgcp_1``           0.30        0.30        clock gates (RTL instances)
+``sg13g2_ebufn_2``           0.30        0.30        not in the netlist
+``sg13g2_buf_8``             0.24        0.24        clock tree, scan enable tree
+``sg13g2_buf_2``             0.07        0.16        repair
+``sg13g2_decap_4``           0.16        0.07        not placed (no decap cells)
+``sg13g2_a21o_2``            0.07        0.12        synthesis
+every other master           0.07 to     0.07 to     fill, tie and spare cells
+                             0.10        0.10        included
+===========================  ==========  ==========  ===============================
+
+At two of the twelve diagonal corners of 2.0 a ``buf_8`` (tree buffer
+``clkbuf_0__000848_``) and an ``slgcp_1`` (engine 5's ``u_gate_ws``) end the
+row, and the gaps left are 0.17 and 0.11 um.
+
+12.2 Floorplan rule
+-------------------
+
+Every blockage edge that starts or ends a row lies on the site grid (x =
+4.80 + k x 0.48 um), and where two neighbouring rows (one above the other)
+end or start near each other, they do so at the same site or at least
+0.96 um apart. The distance is derived from the rule and the largest
+overhang that any master can bring to a row end, since fill places every
+master there in some layout:
+
+  0.31 (``pSD.b``) + 0.30 + 0.30 = 0.91 um, rounded up to whole sites: 0.96 um
+
+Ends at the same site are clean, because the two cells then overlap in x and
+their implants meet over the shared rail as those of any two abutting rows
+do. The rule is met by writing every channel edge on the site grid at its
+nearest site boundary. The mouth bands, their side bands (120 um, 250
+sites) and the port corner rows take their edges from the channels, so they
+follow. Edges that two blockages share, such as the two channels that meet
+at 2249.60 um beside the notch, then stay shared, so their bands, which keep
+other rows open, end and start at the same site. The SRAM places and halos
+are those of 1.0: rows cut at a halo end on whole sites by construction, and
+a channel covers the rows beside each macro of its column.
+
+A channel moves by at most 0.24 um, which leaves its tracks and the SRAM
+rows as they are:
+
+==================  ==========  ==========
+Channel edge (um)   2.0         2.1
+==================  ==========  ==========
+West column, east   160.16      160.32
+Busy channel, west  964.64      964.80
+East channel, east  2409.76     2409.60
+Notch, both sides   2249.60     2249.76
+East column, west   3214.24     3214.08
+==================  ==========  ==========
+
+The floorplan check gets an item for the rule (``rows``), on the placed and
+on the routed database: every blockage edge off the site grid that cuts a
+row, and every pair of neighbouring rows whose ends or starts stand more
+than nothing and less than 0.96 um apart, each with its count and places.
+It must fail on the 2.0 floorplan at the twelve corners of section 12.1 and
+at any others that 2.0 has, and it becomes a fault entry of the sign-off
+configuration. It checks the project's own rule; the kit's rules stay with
+the sign-off command's DRC.
+
+12.3 Revision
+-------------
+
+ID's revision byte reads 0x04 (bit 2 high, bits 1 and 0 low) in the tie
+cells of ``revision_code`` (section 11.2). The revision cluster stays
+beside them, so a later metal-only change can move any bit again.
+
+12.4 Layout items
+-----------------
+
+The global-route overflow of 2.0 (1,750 to 2,641 tracks over the R20 runs)
+is about twice 1.0's (1,277), at the same corner of engine 3. The 2.1
+layout compares the demand in that corner on 1.0 and 2.0, by what 2.0
+added there (spare clusters, blocked rows, mask logic, tree), and removes
+what is found to add to it. Zero overflow stays open if it is not reached.
+
+The worst ``shift`` setup path of 2.0 runs from ``u_ahb_slave.req_addr[2]``
+through the read mux to ``u_core_regs.rdata[0]`` and uses 6.8 ns of its
+7.861 ns bound at slow, through an ``o21ai_1`` and an ``inv_2`` of about
+1.5 ns each on long wires. The 2.1 layout finds why placement and repair
+leave weak cells on those wires and removes the cause.
+
+The plan of section 6 asked for an SRAM clock lead of about 0.3 ns, which
+no layout has had (1.0 and 2.0: a mean of 0.53 ns at slow). The lead is
+derived from the SRAM's timing in section 12.5, and the clock report holds
+the tree to it.
+
+12.5 SRAM clock lead
+--------------------
+
+The lead shortens the SRAM input paths and lengthens the read path by the
+same amount. The read path budget of section 8.1 counts 0.15 ns of early
+SRAM clock after derates, which is the least lead that the clock report
+already asks at slow (0.05 ns at fast, where the read path has over 5 ns).
+The inputs set the most: on 2.0 (R21, final layout, sign-off parasitics)
+the worst SRAM input setup slack at slow is +2.779 ns at a lead near the
+mean of 0.529 ns, and the read path keeps +0.854 ns. A lead above the
+input slack less a margin of the setup uncertainty (0.24 ns) would turn the
+input paths critical, so the window for every SRAM clock pin at slow is:
+
+==========================  ==========  ===================================
+Bound                       ns          From
+==========================  ==========  ===================================
+Least lead                  0.15        read path budget (section 8.1)
+Most lead                   1.00        input setup, 2.779 + 0.529 less
+                                        the uncertainty and 2 ns kept for
+                                        repair and a metal-only change
+==========================  ==========  ===================================
+
+Within it a larger lead costs nothing that the flow measures and saves hold
+delay on the SRAM inputs, so the tree keeps its target of 0.5 ns at the tree
+stage. The clock report fails a pin outside the window and states the
+window in place of the 0.3 ns of section 6.
+
+12.6 Checks and CI
+------------------
+
+CI runs the list of the block implementation specification and no more:
+lock, design and bench with mutants and coverage, the flow to the routed
+layout with its router, timing, endpoint, constraint, macro and supply
+checks against signoff/pending, equivalence of the flow's last netlist with
+the RTL, ``signoff run --early`` and the floorplan check. The integration
+views, their sign-off extraction and their checks move to ``make handoff``
+and ``make signoff``, which also keep the own checks of section 11.7. The
+bench-side checks that run in seconds (candidate values, hold copy,
+counter limits, reset and scan) stay in CI with their self-tests.
