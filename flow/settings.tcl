@@ -141,20 +141,23 @@ set utilization_bounds {
 # Channels between the SRAM columns are left to the ring links, lanes and
 # result paths that cross the SRAM rows. Each is a hard placement blockage
 # (x0 x1 y0 y1), since a cell in a channel takes the tracks those wires need.
+# Every x edge lies on the site grid, at its nearest site boundary,
+# so rows end on whole sites and the bands that share an edge end together.
 set channels {
-    {   4.80   160.16     3.78   211.00}
-    { 964.64  1284.96     3.78   211.00}
-    {2089.44  2409.76     3.78   211.00}
-    {3214.24  3369.60     3.78   211.00}
-    {   4.80   160.16   781.00  1183.68}
-    { 964.64  1284.96   781.00  1183.68}
-    {2089.44  2249.60   781.00  1183.68}
-    {2249.60  2409.76   940.00  1151.34}
-    {3214.24  3369.60   940.00  1151.34}
-    {   4.80   160.16  1754.00  2156.68}
-    { 964.64  1284.96  1754.00  2156.68}
+    {   4.80   160.32     3.78   211.00}
+    { 964.80  1284.96     3.78   211.00}
+    {2089.44  2409.60     3.78   211.00}
+    {3214.08  3369.60     3.78   211.00}
+    {   4.80   160.32   781.00  1183.68}
+    { 964.80  1284.96   781.00  1183.68}
+    {2089.44  2249.76   781.00  1183.68}
+    {2249.76  2409.60   940.00  1151.34}
+    {3214.08  3369.60   940.00  1151.34}
+    {   4.80   160.32  1754.00  2156.68}
+    { 964.80  1284.96  1754.00  2156.68}
     {2089.44  2244.48  1754.00  2156.68}
 }
+
 
 # ============================================================================
 # Floorplan: pins
@@ -244,7 +247,7 @@ set mouth_density  10
 # The middle channels carry the ring links between E3, E4 and E5 and lane 2,
 # whose turns at the mouths overflowed 80 um bands. Their bands reach further
 # into the rows and beside the channel.
-set busy_channels    {964.64}
+set busy_channels    {964.80}
 set busy_mouth_depth 140.0
 set busy_mouth_side  120.0
 
