@@ -128,7 +128,7 @@ module core_regs (
 
   // Revision in tie cells
   revision_code #(
-    .REVISION (8'h03)
+    .REVISION (8'h04)
   ) u_revision (
     .revision (revision)
   );

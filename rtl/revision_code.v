@@ -5,7 +5,7 @@
 // One tie cell a bit, so that a metal-only change can move a bit's net to a
 // tie of the other value. Synthesis keeps the cells.
 module revision_code #(
-  parameter [7:0] REVISION = 8'h03
+  parameter [7:0] REVISION = 8'h04
 ) (
   output wire [7:0] revision
 );
