@@ -199,7 +199,7 @@ function:
 # item that fails and is not in signoff/pending fails the target.
 ROUTE_CHECKS := placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical,clocks,parasitics,corners
 
-route-checks: $(BUILD)/final/$(DESIGN).gds
+route-checks: $(BUILD)/final/$(DESIGN).odb
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only $(ROUTE_CHECKS) --out $(BUILD)/signoff_route
 
 # SRAM read path and input hold of the final layout on its sign-off
@@ -222,9 +222,11 @@ clock-report-final: $(BUILD)/final/$(DESIGN).odb
 	CLOCK_STAGE=eco2 $(call layout_stage,flow/clock_report.tcl,$(BUILD)/eco2/clock_report.log)
 
 # The whole sign-off run on the routed layout, after the own checks that it
-# does not make, and SRAM timing on the final layout's extraction. SIGNOFF_FLAGS
-# takes --record once the figures move, and --release for a release.
-signoff: $(BUILD)/final/$(DESIGN).gds check check-final reset-x-final clock-report-final scan-shift equiv-routed sram-timing
+# does not make with their self-tests, SRAM timing on the final layout's
+# extraction and the integration views with their checks. SIGNOFF_FLAGS takes
+# --record once the figures move, and --release for a release.
+signoff: $(BUILD)/final/$(DESIGN).gds check check-selftest check-final check-final-selftest reset-x-final clock-report-final \
+         scan-shift equiv-routed sram-timing congestion-selftest handoff-checks handoff-selftest
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
 
 .PHONY: route-checks sram-timing reset-x-final clock-report-final signoff
@@ -276,9 +278,13 @@ rc-compare: $(KIT_STAMP)
 # Continuous integration
 # ============================================================================
 
-# Everything that CI runs, in order, from an empty build folder
-test: function candidates candidates-selftest hold-check hold-check-selftest limits-selftest congestion-selftest place check check-selftest scan-shift scan-selftest reset-x reset-x-selftest early layout-checks equiv \
-      gds route-checks sram-timing equiv-routed reset-x-final clock-report-final check-final check-final-selftest handoff-checks handoff-selftest
+# Everything that CI runs, from an empty build folder: the function checks,
+# the bench-side checks with their self-tests, the flow to the routed layout
+# with its checks against signoff/pending, the early run, the floorplan check
+# and the equivalence of the routed netlist. The views and their checks run
+# in make signoff.
+test: function candidates candidates-selftest hold-check hold-check-selftest limits-selftest reset-x reset-x-selftest \
+      place check check-selftest scan-shift scan-selftest early route-checks check-final equiv-routed
 
 # ============================================================================
 # Scan and reset checks
