@@ -81,9 +81,12 @@ set pad_setup_keep     0.20
 # Clock report
 # ============================================================================
 
-# Least lead of every SRAM clock pin over the mean engine flop arrival, by
-# corner
+# Window of every SRAM clock pin's lead over the mean engine flop arrival,
+# by corner. The least is the read path's budget, the most keeps the SRAM
+# input paths 2 ns short of critical at slow; fast has no upper bound of its
+# own, since the slow corner's inputs bind.
 set sram_least_lead    {slow 0.15 fast 0.05}
+set sram_most_lead     {slow 1.00}
 
 # ============================================================================
 # Route

@@ -194,17 +194,21 @@ foreach corner $corners {
         if {$lead < $least_lead} {
             fail sram/$corner [format "%s leads by %.3f ns, less than %.3f" [file dirname $pin] $lead $least_lead]
         }
+        if {[dict exists $sram_most_lead $corner] && $lead > [dict get $sram_most_lead $corner]} {
+            fail sram/$corner [format "%s leads by %.3f ns, more than %.3f" [file dirname $pin] $lead \
+                                   [dict get $sram_most_lead $corner]]
+        }
     }
     dict set lead_summary $corner [list [tcl::mathfunc::min {*}$leads] [mean $leads] [tcl::mathfunc::max {*}$leads]]
 }
 
-# Lead against the block plan's 0.3 ns (section 6), for the record
-set sram_planned_lead 0.3
 puts ""
 dict for {corner figures} $lead_summary {
     lassign $figures least average most
-    puts [format "sram lead %-5s least %.3f mean %.3f most %.3f ns, plan %.3f ns" \
-              $corner $least $average $most $sram_planned_lead]
+    set window [format "%.2f to %s" [dict get $sram_least_lead $corner] \
+                    [expr {[dict exists $sram_most_lead $corner] ? [format %.2f [dict get $sram_most_lead $corner]] : "any"}]]
+    puts [format "sram lead %-5s least %.3f mean %.3f most %.3f ns, window %s ns" \
+              $corner $least $average $most $window]
 }
 
 finish

@@ -5,7 +5,9 @@
 # Reads a routed stage (SRAM_STAGE, default route) with the sign-off
 # command's parasitics of that stage (SRAM_SPEF_DIR, one SPEF a corner), and
 # reports the worst setup slack of the read paths (A_DOUT to the capture
-# registers, through A_DOUT) and the worst hold slack at the SRAM inputs, at both corners.
+# registers, through A_DOUT), the worst setup slack at the SRAM inputs at
+# slow, which bounds the SRAM clock lead, and their worst hold slack at both
+# corners.
 # Prints SRAM TIMING PASS only if every figure was found and none is
 # negative.
 
@@ -35,6 +37,7 @@ puts [format "%-12s %-6s %-5s %6s %10s" path check corner pins worst_ns]
 foreach {label check corner pins option} [list \
         read_path setup slow $read_pins  -through \
         read_path setup fast $read_pins  -through \
+        sram_input setup slow $input_pins -to \
         sram_input hold slow $input_pins -to \
         sram_input hold fast $input_pins -to] {
     set side [expr {$check eq "setup" ? "max" : "min"}]
