@@ -269,3 +269,67 @@ DR-36   serious   R23: the kit's extra DRC rules give 2 markers   Not made in 2.
                   ``slgcp_1`` at two of them carry their tap
                   implant 0.24 and 0.30 um past their edge.
 ======  ========  ==============================================  ==============================================  ==================================
+
+
+5. Release 2.1 review
+=====================
+
+Section 12 of the block plan was reviewed at commit 44691a9, before any 2.1
+script change, by working cases through it on the 2.0 layout of R21 (its
+final DEF with 1,318 row segments, 166 blockages and 318,716 placed cells).
+A model of the bands and blockages of the placement stage gives back the 166
+blockages of the DEF, and the open sites that rows and blockages leave
+(2,258,399) are exactly the sites that cells and fill take. On 2.0 the model
+gives the twelve diagonal corners of section 12.1 and the two R23 gaps
+(0.17 and 0.11 um). Row-end cases were also run through the kit cells' pSD
+shapes with a 0.31 um space check and an area check. The three findings
+below were kept.
+
+======  ========  ==============================================  ==============================================  ==================================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==================================
+DR-37   serious   The plan left the kit's extra rules to the      The deck with the extra rules on the 2.1 GDS,   the run of ``make drc-extra`` on
+                  sign-off command's DRC, which runs the main     with no marker, is a release condition of its   the 2.1 GDS, recorded before the
+                  deck only: the configuration names ``decks =    own (``make drc-extra``), recorded before the   release
+                  "main"``, and a release of a block this size    release run, and the README and release notes
+                  leaves the extra rules out. R22 passed on the   give its result.
+                  2.0 GDS that R23 later failed at 2 places.
+DR-38   minor     The 0.96 um distance was set for any two        The rule is stated per VSS rail: along each     floorplan check item ``rows`` on
+                  neighbouring rows, but pSD meets across VSS     VSS rail the union of the two rows' open        the placed and routed layout;
+                  rails only. Every master's tap implant spans    spans has no gap under 0.96 um and no piece     fault ``floorplan_routed_row_``
+                  0.18 um either side of its VSS edge, and its    under two sites. VDD rails are left out.        ``end_off_grid``; the deck with the
+                  PMOS implant stops 0.18 um short of its VDD                                                     extra rules
+                  edge, so across a VDD rail the implants stand
+                  0.36 um apart at any x. Of 2.0's twelve
+                  corners the four on VDD rails (y 2207.52 to
+                  2275.56) cannot fail, and both R23 markers
+                  lie on VSS rails (1281.42 and 1304.10). The
+                  rule as written also passes a one-site open
+                  piece, where ``fill_1`` alone leaves a tap
+                  implant of 0.62 x 0.36 = 0.223 um2, under
+                  ``pSD.k`` (0.25 um2).
+DR-39   minor     The plan said CI runs the specification's       The bench-side checks and their self-tests      CI log (``.ci/run``)
+                  list and no more, then kept the bench-side      move to ``make signoff``, which runs the
+                  checks (candidate values, hold copy, counter    command and the project's own scripts.
+                  limits, reset, scan) and their self-tests in
+                  CI, which the specification's list does not
+                  name.
+======  ========  ==============================================  ==============================================  ==================================
+
+The cases below were also worked and showed no fault on the 2.1 edges of
+section 12.2: each channel edge is its nearest site boundary; the busy
+channel's side bands (844.80 to 964.80 and 1284.96 to 1404.96 um, 250 sites)
+and its mouth band now end and start at 964.80 um, where the kit cells'
+implants overlap by at least 0.13 um; the two channels at 2249.76 um, whose
+bands' open rows are never neighbours; the core's notch corners (2244.48,
+1512.00 and 3369.60, 1512.00 um), on the grid and on a VDD rail; the SRAM
+halos, which ``cut_rows`` rounds outward to whole sites (159.84, 964.80,
+2409.60 and 3214.56 um) and whose cut rows lie inside their channels; the
+pin-edge bands, which are density blockages removed before legalization and
+end no row; engine 3's port-corner rows (2089.44 to 2244.48 um); the spare
+clusters, all on open sites; the region fences and fixed capture registers,
+which end no row; and fill at row ends (the kit has no tap master, and every
+master, ``fill_1`` included, carries its own substrate and well ties). The
+SRAM lead window of section 12.5 was recomputed (1.068 ns, taken as 1.00),
+with +0.475 ns left on the read path at the least lead of 0.15 ns.
+

@@ -815,17 +815,19 @@ row, and the gaps left are 0.17 and 0.11 um.
 -------------------
 
 Every blockage edge that starts or ends a row lies on the site grid (x =
-4.80 + k x 0.48 um), and where two neighbouring rows (one above the other)
-end or start near each other, they do so at the same site or at least
-0.96 um apart. The distance is derived from the rule and the largest
-overhang that any master can bring to a row end, since fill places every
-master there in some layout:
+4.80 + k x 0.48 um). Along every VSS rail, the union of the open spans of the
+two rows that share it has no gap under 0.96 um and no piece under two sites.
+Each master's tap implant spans 0.18 um either side of its VSS edge, so the
+two rows' implants meet along that rail, while across a VDD rail the PMOS
+implants stand 0.36 um apart at any x (DR-38). The distance is derived from
+the rule and the largest overhang that any master can bring to a row end,
+since fill places every master there in some layout:
 
   0.31 (``pSD.b``) + 0.30 + 0.30 = 0.91 um, rounded up to whole sites: 0.96 um
 
-Ends at the same site are clean, because the two cells then overlap in x and
-their implants meet over the shared rail as those of any two abutting rows
-do. The rule is met by writing every channel edge on the site grid at its
+A piece of one site leaves a tap implant of 0.62 x 0.36 = 0.223 um2 with
+``fill_1``, under the 0.25 um2 of ``pSD.k``. Rows that end and start at the
+same site leave no gap, and the implants of the two cells overlap there. The rule is met by writing every channel edge on the site grid at its
 nearest site boundary. The mouth bands, their side bands (120 um, 250
 sites) and the port corner rows take their edges from the channels, so they
 follow. Edges that two blockages share, such as the two channels that meet
@@ -849,12 +851,14 @@ East column, west   3214.24     3214.08
 
 The floorplan check gets an item for the rule (``rows``), on the placed and
 on the routed database: every blockage edge off the site grid that cuts a
-row, and every pair of neighbouring rows whose ends or starts stand more
-than nothing and less than 0.96 um apart, each with its count and places.
+row, and every gap under 0.96 um and piece under two sites along a VSS rail,
+each with its count and places.
 It must fail on the 2.0 floorplan at the twelve corners of section 12.1 and
 at any others that 2.0 has, and it becomes a fault entry of the sign-off
-configuration. It checks the project's own rule; the kit's rules stay with
-the sign-off command's DRC.
+configuration. It checks the project's own rule. The kit's extra rules are
+run by the sign-off command's deck with ``-D decks=extra`` (``make
+drc-extra``), which a 2.1 release needs with no marker (DR-37), because the
+whole run and the release run take the main deck only.
 
 12.3 Revision
 -------------
@@ -919,6 +923,6 @@ layout with its router, timing, endpoint, constraint, macro and supply
 checks against signoff/pending, equivalence of the flow's last netlist with
 the RTL, ``signoff run --early`` and the floorplan check. The integration
 views, their sign-off extraction and their checks move to ``make handoff``
-and ``make signoff``, which also keep the own checks of section 11.7. The
-bench-side checks that run in seconds (candidate values, hold copy,
-counter limits, reset and scan) stay in CI with their self-tests.
+and ``make signoff``, which also runs the own checks of section 11.7, the
+bench-side checks (candidate values, hold copy, counter limits, reset and
+scan) and every self-test (DR-39).
