@@ -226,10 +226,16 @@ clock-report-final: $(BUILD)/final/$(DESIGN).odb
 # extraction and the integration views with their checks. SIGNOFF_FLAGS takes
 # --record once the figures move, and --release for a release.
 signoff: $(BUILD)/final/$(DESIGN).gds check check-selftest check-final check-final-selftest reset-x-final clock-report-final \
-         scan-shift equiv-routed sram-timing congestion-selftest handoff-checks handoff-selftest
+         scan-shift scan-selftest equiv-routed sram-timing handoff-checks handoff-selftest \
+         candidates candidates-selftest hold-check hold-check-selftest limits-selftest reset-x reset-x-selftest congestion-selftest
 	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
 
-.PHONY: route-checks sram-timing reset-x-final clock-report-final signoff
+# The kit's extra DRC rules on the final GDS, which the whole run leaves out
+# and a release needs clean. It takes hours and runs on its own.
+drc-extra: $(BUILD)/final/$(DESIGN).gds
+	env -u SDC_TEST_PINS_FREE $(SIGNOFF) run signoff/$(DESIGN).toml --only drc -D decks=extra --out $(BUILD)/signoff_drc_extra
+
+.PHONY: route-checks sram-timing reset-x-final clock-report-final signoff drc-extra
 
 # ============================================================================
 # Extraction correlation
@@ -279,12 +285,10 @@ rc-compare: $(KIT_STAMP)
 # ============================================================================
 
 # Everything that CI runs, from an empty build folder: the function checks,
-# the bench-side checks with their self-tests, the flow to the routed layout
-# with its checks against signoff/pending, the early run, the floorplan check
-# and the equivalence of the routed netlist. The views and their checks run
-# in make signoff.
-test: function candidates candidates-selftest hold-check hold-check-selftest limits-selftest reset-x reset-x-selftest \
-      place check check-selftest scan-shift scan-selftest early route-checks check-final equiv-routed
+# the flow to the routed layout with its checks against signoff/pending, the
+# early run, the floorplan check and the equivalence of the routed netlist.
+# The bench-side checks, views and self-tests run in make signoff.
+test: function place check early route-checks equiv-routed
 
 # ============================================================================
 # Scan and reset checks
