@@ -75,9 +75,10 @@ Address    Name            Access  Reset        Fields
                                                 [5:4] TOL
 0x008      FRAMES          RO      0x00000000   [31:0] frames taken in, wrapping
 0x00C      FRAME_ERRORS    RO      0x00000000   [15:0] framing errors, saturating
-0x010      ID              RO      0x50544403   block identifier; [7:0] is the
+0x010      ID              RO      0x50544404   block identifier; [7:0] is the
                                                 revision: 0x01 in release 1.0,
-                                                0x02 in 1.1, 0x03 in 2.0
+                                                0x02 in 1.1, 0x03 in 2.0 and
+                                                0x04 in release 2.1
 0x014      SECTOR_MASK     RW      0x00000000   [11:0] MASK, one bit a sector
                                                 (from release 1.1)
 =========  ==============  ======  ===========  ==================================
