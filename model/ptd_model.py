@@ -29,7 +29,7 @@ CONFIG = 0x004
 FRAMES = 0x008
 FRAME_ERRORS = 0x00C
 ID = 0x010
-ID_VALUE = 0x50544403
+ID_VALUE = 0x50544404
 SECTOR_MASK = 0x014
 TABLE_BASE = 0x10000
 TABLE_STRIDE = 0x2000
@@ -462,7 +462,7 @@ def _self_check():
     assert registers.write(SECTOR_MASK, 0xFFFFFFFF) == OKAY
     assert registers.read(SECTOR_MASK) == (OKAY, 0xFFF) and registers.mask == 0xFFF
     assert registers.read(SECTOR_MASK + 4) == (ERROR, 0)
-    assert registers.read(ID) == (OKAY, 0x50544403)
+    assert registers.read(ID) == (OKAY, 0x50544404)
     registers.core_reset()
     assert registers.mask == 0
     assert bank_address(11, 511, 1) == 0x1_0000 + 5 * 0x2000 + 8 * 1023 + 4

@@ -51,7 +51,7 @@ module drizzly_ptd_tb;
   localparam logic [16:0] CTRL   = 17'h00000;
   localparam logic [16:0] CONFIG = 17'h00004;
   localparam logic [16:0] ID     = 17'h00010;
-  localparam logic [31:0] ID_VALUE = 32'h50544403;
+  localparam logic [31:0] ID_VALUE = 32'h50544404;
 
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_PHASE  = 3.7;
