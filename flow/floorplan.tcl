@@ -294,6 +294,42 @@ proc move_gains {name} {
     return $gains
 }
 
+# Gain of moving a group of gates of one region together, for each region
+# that a net of the group reaches
+proc group_gains {names} {
+    set from [dict get $::region_of_inst [lindex $names 0]]
+    set pins [dict create]
+    foreach name $names {
+        foreach id [dict get $::gate_nets $name] {
+            dict incr pins $id
+        }
+    }
+    set targets {}
+    dict for {id count} $pins {
+        foreach region [dict keys $::net_regions($id)] {
+            if {$region ni [list $from outside ""]} {
+                lappend targets $region
+            }
+        }
+    }
+    set gains [dict create]
+    foreach region [lsort -unique $targets] {
+        set gain 0
+        dict for {id count} $pins {
+            set regions $::net_regions($id)
+            set before [expr {[dict size $regions] > 1}]
+            dict incr regions $from -$count
+            if {[dict get $regions $from] == 0} {
+                dict unset regions $from
+            }
+            dict incr regions $region $count
+            incr gain [expr {$before - ([dict size $regions] > 1)}]
+        }
+        dict set gains $region $gain
+    }
+    return $gains
+}
+
 proc move_gate {name to} {
     set from [dict get $::region_of_inst $name]
     foreach id [dict get $::gate_nets $name] {
@@ -304,6 +340,14 @@ proc move_gate {name to} {
         dict incr ::net_regions($id) $to
     }
     dict set ::region_of_inst $name $to
+}
+
+# Voted gates by output net, for the gates that feed one other gate alone
+set driver_of_net [dict create]
+foreach name $voted_insts {
+    if {[dict exists $output_net $name]} {
+        dict set driver_of_net [dict get $output_net $name] $name
+    }
 }
 
 set cut_before [cut_nets]
@@ -337,11 +381,40 @@ for {set pass 1} {$pass <= $refine_passes} {incr pass} {
                 set best_gain $gain
             }
         }
+        # A gate and the gates that feed it alone move together where it
+        # gains nothing alone. A read mux gate with one input from the input
+        # strip otherwise stayed there with its feeder, while its other inputs
+        # and its load sat in the top row 2.5 mm away.
+        set members [list $name]
+        if {$best eq ""} {
+            set group [list $name]
+            foreach id [lsort -unique [dict get $gate_nets $name]] {
+                if {![dict exists $driver_of_net $id]} {
+                    continue
+                }
+                set driver [dict get $driver_of_net $id]
+                if {$driver ne $name && [dict get $region_of_inst $driver] eq $from
+                        && [tcl::mathop::+ {*}[dict values $net_regions($id)]] == 2} {
+                    lappend group $driver
+                }
+            }
+            if {[llength $group] > 1} {
+                dict for {region gain} [group_gains $group] {
+                    if {$gain > $best_gain} {
+                        set best $region
+                        set best_gain $gain
+                        set members $group
+                    }
+                }
+            }
+        }
         if {$best eq ""} {
             continue
         }
-        move_gate $name $best
-        incr moved
+        foreach member $members {
+            move_gate $member $best
+            incr moved
+        }
     }
     puts "region refinement pass $pass: $moved gates moved"
     if {$moved == 0} {
