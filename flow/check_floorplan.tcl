@@ -239,6 +239,205 @@ result placement:placed [expr {$unplaced == 0 && [llength $cells] > 0}] \
     "[llength $cells] cells, $unplaced unplaced"
 
 # ============================================================================
+# Rows
+# ============================================================================
+
+# Fill takes every site that no hard blockage overlaps, even partly, so the
+# cells of a row run exactly over its open runs. A blockage with a density
+# limit holds no site.
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Places in microns, twenty at most under the item
+proc place_microns {dbu} {
+    format %.2f [microns $dbu]
+}
+
+proc span_text {span} {
+    if {$span eq ""} {
+        return none
+    }
+    lassign $span x0 x1
+    return "x [place_microns $x0] to [place_microns $x1]"
+}
+
+proc list_places {places} {
+    foreach place [lrange $places 0 19] {
+        puts [format "%-33s %s" "" $place]
+    }
+    if {[llength $places] > 20} {
+        puts [format "%-33s %s" "" "and [expr {[llength $places] - 20}] more"]
+    }
+}
+
+# Open runs and off-grid edges by row
+set grid_x0 [[$block getCoreArea] xMin]
+set open_runs [dict create]
+set row_tops [dict create]
+set off_grid [dict create]
+set row_count 0
+set run_count 0
+foreach row [$block getRows] {
+    incr row_count
+    set box [$row getBBox]
+    set rx0 [$box xMin]
+    set ry0 [$box yMin]
+    set rx1 [$box xMax]
+    set ry1 [$box yMax]
+    set width [[$row getSite] getWidth]
+    set sites [$row getSiteCount]
+    dict set row_tops $ry0 $ry1
+
+    set touching {}
+    foreach blockage $hard_blockages {
+        lassign $blockage bx0 by0 bx1 by1
+        if {$bx0 < $rx1 && $bx1 > $rx0 && $by0 < $ry1 && $by1 > $ry0} {
+            lappend touching [list $bx0 $bx1]
+        }
+    }
+
+    set spans {}
+    foreach blockage $touching {
+        lassign $blockage bx0 bx1
+        lappend spans [list [expr {max(0, ($bx0 - $rx0) / $width)}] \
+                            [expr {min($sites, ($bx1 - $rx0 + $width - 1) / $width)}]]
+        # An edge inside or at the edge of another blockage ends no run
+        set west_open 1
+        set east_open 1
+        foreach other $touching {
+            lassign $other ox0 ox1
+            if {$ox0 < $bx0 && $ox1 >= $bx0} {
+                set west_open 0
+            }
+            if {$ox0 <= $bx1 && $ox1 > $bx1} {
+                set east_open 0
+            }
+        }
+        foreach x [list $bx0 $bx1] open [list $west_open $east_open] {
+            if {$open && $x > $rx0 && $x < $rx1 && ($x - $grid_x0) % $width != 0} {
+                dict lappend off_grid $x [list $ry0 $ry1]
+            }
+        }
+    }
+
+    set start 0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span first last
+        if {$first > $start} {
+            incr run_count
+            dict lappend open_runs $ry0 [list [expr {$rx0 + $start * $width}] [expr {$rx0 + $first * $width}]]
+        }
+        set start [expr {max($start, $last)}]
+    }
+    if {$start < $sites} {
+        incr run_count
+        dict lappend open_runs $ry0 [list [expr {$rx0 + $start * $width}] $rx1]
+    }
+}
+
+# One place per edge
+set grid_places {}
+set cut_ends 0
+foreach x [lsort -integer [dict keys $off_grid]] {
+    set spans [dict get $off_grid $x]
+    incr cut_ends [llength $spans]
+    set y0 [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]]
+    set y1 [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]
+    lappend grid_places "x [place_microns $x], [llength $spans] rows from y [place_microns $y0] to [place_microns $y1]"
+}
+result rows:grid [expr {$row_count > 0 && $cut_ends == 0}] \
+    [expr {$cut_ends ? "$cut_ends row ends at [llength $grid_places] blockage edges off the site grid"
+           : "$row_count rows, every blockage edge across a row on the site grid"}]
+list_places $grid_places
+
+# Neighbouring row ends closer than pSD.b (0.31 um) plus the largest implant
+# overhang on both sides, in whole sites (block plan, section 12.2)
+set end_spacing 0.96
+set spacing [dbu $end_spacing]
+
+set end_places {}
+set gap_places {}
+foreach y [lsort -integer [dict keys $open_runs]] {
+    set runs [lsort -integer -index 0 [dict get $open_runs $y]]
+    for {set i 1} {$i < [llength $runs]} {incr i} {
+        set x0 [lindex $runs $i-1 1]
+        set x1 [lindex $runs $i 0]
+        if {$x1 > $x0 && $x1 - $x0 < $spacing} {
+            lappend gap_places "gap x [place_microns $x0] to [place_microns $x1], row y [place_microns $y]"
+        }
+    }
+
+    set above [dict get $row_tops $y]
+    if {![dict exists $open_runs $above]} {
+        continue
+    }
+    set lower_ends [lsort -integer -unique [concat {*}$runs]]
+    set upper_ends [lsort -integer -unique [concat {*}[dict get $open_runs $above]]]
+    foreach lower $lower_ends {
+        foreach upper $upper_ends {
+            if {$lower != $upper && abs($lower - $upper) < $spacing} {
+                lappend end_places "x [place_microns $lower] below, [place_microns $upper] above, rail y [place_microns $above]"
+            }
+        }
+    }
+}
+set near_count [expr {[llength $end_places] + [llength $gap_places]}]
+result rows:ends [expr {$row_count > 0 && $near_count == 0}] \
+    [expr {$near_count ? "[llength $end_places] pairs of neighbouring row ends and [llength $gap_places] gaps in a row under $end_spacing um"
+           : "$run_count open runs, neighbouring ends the same or $end_spacing um apart"}]
+list_places [concat $end_places $gap_places]
+
+# Cells of a filled row against its open runs
+set cell_spans [dict create]
+set fill_count 0
+if {$routed} {
+    foreach inst $cells {
+        set box [$inst getBBox]
+        dict lappend cell_spans [$box yMin] [list [$box xMin] [$box xMax]]
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            incr fill_count
+        }
+    }
+}
+if {!$routed} {
+    not_applied rows:fill "placed database, rows not yet filled"
+} elseif {!$fill_count} {
+    not_applied rows:fill "routed database without fill cells"
+} else {
+    set fill_places {}
+    foreach y [lsort -integer [dict keys $row_tops]] {
+        set filled {}
+        if {[dict exists $cell_spans $y]} {
+            foreach span [lsort -integer -index 0 [dict get $cell_spans $y]] {
+                lassign $span x0 x1
+                if {[llength $filled] && $x0 <= [lindex $filled end 1]} {
+                    lset filled end 1 [expr {max($x1, [lindex $filled end 1])}]
+                } else {
+                    lappend filled $span
+                }
+            }
+        }
+        set runs [expr {[dict exists $open_runs $y] ? [lsort -integer -index 0 [dict get $open_runs $y]] : {}}]
+        if {$filled ne $runs} {
+            set i 0
+            while {[lindex $filled $i] eq [lindex $runs $i]} {
+                incr i
+            }
+            lappend fill_places "row y [place_microns $y], cells [span_text [lindex $filled $i]], open run [span_text [lindex $runs $i]]"
+        }
+    }
+    result rows:fill [expr {$row_count > 0 && ![llength $fill_places]}] \
+        [expr {[llength $fill_places] ? "[llength $fill_places] rows whose cells differ from their open runs"
+               : "cells of every row exactly over its open runs"}]
+    list_places $fill_places
+}
+
+# ============================================================================
 # Regions
 # ============================================================================
 
