@@ -129,6 +129,36 @@ switch -- $fault {
         }
         puts "plant_fault: cluster spare_engine_3_b0_c2_r1 removed, $removed cells"
     }
+    row_end_offgrid {
+        # The blocked runs of the busy channel's mouth bands go back to the
+        # west edge of release 2.0, a third of a site off the grid, while
+        # the side bands beside them keep theirs
+        set busy_x0 [lindex $busy_channels 0]
+        set channel_boxes {}
+        foreach channel $channels {
+            lassign $channel x0 x1 y0 y1
+            lappend channel_boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+            if {$x0 == $busy_x0} {
+                set busy_x1 $x1
+            }
+        }
+        set moved 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box xMin] != [dbu $busy_x0] || [$box xMax] != [dbu $busy_x1] || $corners in $channel_boxes} {
+                continue
+            }
+            odb::dbBlockage_destroy $blockage
+            lset corners 0 [dbu 964.64]
+            odb::dbBlockage_create $block {*}$corners
+            incr moved
+        }
+        if {!$moved} {
+            error "plant_fault: no mouth band blockage at x $busy_x0"
+        }
+        puts "plant_fault: $moved blocked runs of the busy channel mouths from x 964.64"
+    }
     default {
         error "plant_fault: unknown fault $fault"
     }

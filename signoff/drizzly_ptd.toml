@@ -140,6 +140,13 @@ says    = "FAIL spares:reach"
 needs   = ["build/final/drizzly_ptd.odb"]
 
 [[fault]]
+name    = "floorplan_routed_row_end_offgrid"
+build   = "make plant-fault FAULT=row_end_offgrid FAULT_STAGE=final"
+command = "make -o build/final/drizzly_ptd.odb check-final"
+says    = "FAIL rows:ends"
+needs   = ["build/final/drizzly_ptd.odb"]
+
+[[fault]]
 name    = "dr9_routed_sram_input_reset"
 build   = "make plant-fault FAULT=sram_input_reset FAULT_STAGE=final"
 command = "make -o build/final/drizzly_ptd.odb check-final"
