@@ -849,12 +849,21 @@ Notch, both sides   2249.60     2249.76
 East column, west   3214.24     3214.08
 ==================  ==========  ==========
 
-The floorplan check gets an item for the rule (``rows``), on the placed and
-on the routed database: every blockage edge off the site grid that cuts a
-row, and every gap under 0.96 um and piece under two sites along a VSS rail,
-each with its count and places.
-It must fail on the 2.0 floorplan at the twelve corners of section 12.1 and
-at any others that 2.0 has, and it becomes a fault entry of the sign-off
+The floorplan check gets items for the rule, on the placed and on the
+routed database, each with its count and places: ``rows:grid`` lists every
+hard blockage edge off the site grid that ends a row, ``rows:rails`` every
+gap under 0.96 um and piece under two sites along a VSS rail, and
+``rows:ends`` every pair of ends or starts of neighbouring rows, on either
+rail, that stand more than nothing and less than 0.96 um apart (stricter
+than the rule on VDD rails, and the form in which all twelve corners of 2.0
+show). On a filled layout ``rows:fill`` holds the cells of every row to the
+open runs that the check derives from rows and blockages.
+On the 2.0 placed and final databases of R21 the check fails with 421 row
+ends at six edges off the grid (160.16, 844.64, 964.64, 2249.60, 2409.76 and
+3214.24 um), the twelve corners of section 12.1 in ``rows:ends``, and the
+eight of them on VSS rails in ``rows:rails``, both R23 markers among them. A
+planted fault that moves the busy channel's mouth-band blockages back to
+964.64 um is a self-test case and a fault entry of the sign-off
 configuration. It checks the project's own rule. The kit's extra rules are
 run by the sign-off command's deck with ``-D decks=extra`` (``make
 drc-extra``), which a 2.1 release needs with no marker (DR-37), because the

@@ -279,6 +279,7 @@ proc list_places {places} {
 set grid_x0 [[$block getCoreArea] xMin]
 set open_runs [dict create]
 set row_tops [dict create]
+set vss_rails [dict create]
 set off_grid [dict create]
 set row_count 0
 set run_count 0
@@ -292,6 +293,9 @@ foreach row [$block getRows] {
     set width [[$row getSite] getWidth]
     set sites [$row getSiteCount]
     dict set row_tops $ry0 $ry1
+
+    # The VSS rail is a row's bottom edge in R0 and its top edge in MX
+    dict lappend vss_rails [expr {[$row getOrient] eq "MX" ? $ry1 : $ry0}] $ry0
 
     set touching {}
     foreach blockage $hard_blockages {
@@ -391,6 +395,42 @@ result rows:ends [expr {$row_count > 0 && $near_count == 0}] \
     [expr {$near_count ? "[llength $end_places] pairs of neighbouring row ends and [llength $gap_places] gaps in a row under $end_spacing um"
            : "$run_count open runs, neighbouring ends the same or $end_spacing um apart"}]
 list_places [concat $end_places $gap_places]
+
+# Along a VSS rail the tap implants of both rows meet, so the union of their
+# open runs must leave no gap under the spacing and no piece of one site,
+# whose implant falls under pSD.k (0.25 um2)
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rail_places {}
+foreach rail [lsort -integer [dict keys $vss_rails]] {
+    set spans {}
+    foreach y [lsort -integer -unique [dict get $vss_rails $rail]] {
+        if {[dict exists $open_runs $y]} {
+            lappend spans {*}[dict get $open_runs $y]
+        }
+    }
+    set pieces {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x0 x1
+        if {[llength $pieces] && $x0 <= [lindex $pieces end 1]} {
+            lset pieces end 1 [expr {max($x1, [lindex $pieces end 1])}]
+        } else {
+            lappend pieces $span
+        }
+    }
+    for {set i 0} {$i < [llength $pieces]} {incr i} {
+        lassign [lindex $pieces $i] x0 x1
+        if {$x1 - $x0 < 2 * $site_width} {
+            lappend rail_places "piece x [place_microns $x0] to [place_microns $x1], VSS rail y [place_microns $rail]"
+        }
+        if {$i > 0 && $x0 - [lindex $pieces $i-1 1] < $spacing} {
+            lappend rail_places "gap x [place_microns [lindex $pieces $i-1 1]] to [place_microns $x0], VSS rail y [place_microns $rail]"
+        }
+    }
+}
+result rows:rails [expr {$row_count > 0 && [dict size $vss_rails] > 0 && ![llength $rail_places]}] \
+    [expr {[llength $rail_places] ? "[llength $rail_places] gaps under $end_spacing um or one-site pieces along VSS rails"
+           : "[dict size $vss_rails] VSS rails, no gap under $end_spacing um and no one-site piece"}]
+list_places $rail_places
 
 # Cells of a filled row against its open runs
 set cell_spans [dict create]
