@@ -412,7 +412,10 @@ close the two 1.1 weaknesses followed at fb148c0 without an RTL change. The
 Release 2.1 changes the RTL for one reason: a new set of base-layer masks
 must read a new revision, so that a part built from it can be told from a
 2.0 part. ID's revision byte goes from 0x03 to 0x04 in ``revision_code``
-(section 12.3); nothing else in ``rtl/`` changes.
+(section 12.3); nothing else in ``rtl/`` changes. The RTL is frozen for 2.1
+at commit 14a560b, which made that change; the interface specification,
+model, bench cases and testbench followed at aed6d1b and a4dcdaa without an
+RTL change.
 
 10. Release 1.1: sector mask ECO
 ================================
