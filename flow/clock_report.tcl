@@ -205,8 +205,11 @@ foreach corner $corners {
 puts ""
 dict for {corner figures} $lead_summary {
     lassign $figures least average most
-    set window [format "%.2f to %s" [dict get $sram_least_lead $corner] \
-                    [expr {[dict exists $sram_most_lead $corner] ? [format %.2f [dict get $sram_most_lead $corner]] : "any"}]]
+    set most_lead any
+    if {[dict exists $sram_most_lead $corner]} {
+        set most_lead [format %.2f [dict get $sram_most_lead $corner]]
+    }
+    set window [format "%.2f to %s" [dict get $sram_least_lead $corner] $most_lead]
     puts [format "sram lead %-5s least %.3f mean %.3f most %.3f ns, window %s ns" \
               $corner $least $average $most $window]
 }
