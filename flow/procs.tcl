@@ -217,6 +217,9 @@ proc nearest_region {x y} {
 # Cells added by placement, repair or the tree belong to no group, and would
 # be left in the channels. Each one joins the group of the fence it stands
 # in, or of the nearest fence, which legalization then moves it into.
+# An input port's buffer joins the group of the cells it drives instead:
+# lane 0 and 1 buffers left over engine 3's box were legalized into its full
+# north-east corner, and each port net climbed there and back.
 proc adopt_new_cells {} {
     set block [ord::get_db_block]
     set adopted 0
@@ -228,7 +231,34 @@ proc adopt_new_cells {} {
         set box [$inst getBBox]
         set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set region [region_at $x $y]
+
+        # Groups driven by an input port's buffer
+        set from_port 0
+        set driven {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[$iterm isInputSignal] && [llength [$net getBTerms]] > 0} {
+                set from_port 1
+            }
+            if {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set group [[$load getInst] getGroup]
+                    if {[$load isInputSignal] && $group ne "NULL"} {
+                        lappend driven [$group getName]
+                    }
+                }
+            }
+        }
+        set driven [lsort -unique $driven]
+
+        if {$from_port && [llength $driven] == 1} {
+            set region [lindex $driven 0]
+        } else {
+            set region [region_at $x $y]
+        }
         if {$region eq ""} {
             set region [nearest_region $x $y]
             incr outside
