@@ -406,15 +406,20 @@ Command                    What it checks                                       
 ``make scan-shift``        a pattern shifted through all 16 chains of the       chain 7 cut (``scan_chain_cut``)
                            placed netlist and checked at ``scan_out``
 ``make check``             utilization of the L-shaped core and of each         SRAM 0 turned to R90
-                           region, SRAM places, keep-outs, fences, pins,        (``floorplan_macro_rotated``)
-                           layers, scan flops, the DR-9 rule, on the placed
-                           database
+                           region, SRAM places, keep-outs, fences, pins,        (``floorplan_macro_rotated``);
+                           layers, scan flops, the DR-9 rule, on the placed     in ``make check-selftest`` also the
+                           database; from 2.1 the row ends of plan section      busy channel's mouth-band blockages
+                           12.2 (``rows:grid``, ``rows:ends``, ``rows:rails``)  moved back to 964.64 um
 ``make check-final``       the same items on the final routed database, with    a 20 um TopMetal2 segment on a signal net
                            the signal wires held to Metal1 to Metal5 and no     (``floorplan_routed_topmetal2``), an SRAM
                            wire on TopMetal2 (section 6.1), and the DR-9 rule   address register on the core reset
                            on the routed netlist; from 2.0 the spare cells by   (``dr9_routed_sram_input_reset``), a spare
                            kind and region and the farthest cell from a         cluster removed (``floorplan_routed_``
-                           cluster (150 um)                                     ``spare_cluster_removed``, 188.3 um)
+                           cluster (150 um); from 2.1 the row ends and the      ``spare_cluster_removed``, 188.3 um),
+                           cells of every filled row against its open runs      the busy channel's mouth-band
+                           (``rows:fill``)                                      blockages moved back to 964.64 um
+                                                                                (``floorplan_routed_row_end_``
+                                                                                ``offgrid``)
 ``make hold-check``        every bench run with the hold-copy mask check        the RTL taking the mask 4 cycles late
                            (section 7.4.1)                                      (``make hold-check-selftest``, no sign-off
                                                                                 entry)
@@ -490,6 +495,11 @@ Entry                                  Plant (s)   Faulted (s)    Clean (s)
 ``clock_report_sram_branch_late``      0.7         26.2           26.3
 ``sram_timing_read_path_slow``         0.6         13.1           12.1
 =====================================  ==========  =============  ===========
+
+On the 2.1 layout R24b (commit f5631e5, entries of 8e78165), ``signoff run
+signoff/drizzly_ptd.toml --only faults`` caught all nine entries, the row-end
+entry among them, in 1,166 s; most of it is the two sign-off extractions of
+the SRAM timing entry.
 
 No entry is held back for a release. The SRAM timing entry reads the
 sign-off extraction of the final layout (``make final-rc``), which ``make
@@ -656,8 +666,9 @@ a bench that does so, and the netlists and the flattened mutants have no such
 names, so the sign-off bench, gatesim and the mutant check build the bench
 without it. ``tests/hold_check/run_hold_check.sh OUT [RTL]`` builds the RTL
 (``rtl/`` unless another folder is given) in Verilator with the check and runs
-every run of the design description. It takes about 16 s. CI runs it
-(``make hold-check``) with its self-test (``make hold-check-selftest``), which
+every run of the design description. It takes about 16 s. ``make signoff``
+runs it (``make hold-check``) with its self-test (``make hold-check-selftest``),
+which
 builds a copy of the RTL that takes the mask 4 cycles late
 (tests/hold_check/late_mask.py) and must fail; it fails in
 ``config,mask_inflight``.
@@ -680,7 +691,8 @@ Mask 1 cycle late         ``config,mask_inflight`` fails with 9 mismatches, and 
 Both mutants pass ``config,mask_inflight``, ``ring,mask_ring`` and
 ``ahb_reset,mask_ahb_reset,mask_write_reset`` in the bench without the check,
 so the sign-off bench alone still does not catch them, since the access
-crossing has no fixed length at the pins; the hold-copy check in CI does. Only ``mask_inflight`` writes
+crossing has no fixed length at the pins; the hold-copy check in ``make
+signoff`` does. Only ``mask_inflight`` writes
 the mask while frames stream back to back. The other runs write it between
 streams, where no load falls within a few cycles of the write. The check
 compares the hold copy with the register itself, so a fault that also changes
@@ -772,5 +784,5 @@ Survivors                           ``u_ahb_slave.req_write`` stuck at 1 in
 
 Both coverage figures are at least those of 1.0 (98.95 % and 98.69 %). The
 two survivors are the mutants of 1.0 logic that section 5.2 explains; they
-are listed, not removed. CI runs these checks, the hold-copy mask check and
-its self-test in ``make test``.
+are listed, not removed. CI runs these checks in ``make test``, and ``make
+signoff`` the hold-copy mask check and its self-test.
