@@ -54,6 +54,9 @@ R20e   ea61ff9   eco         +0.392      0           +0.079     2,641     0     
 R21    ea61ff9   sign-off    +0.394      0           +0.079     2,641     0      2.539        r20
 R22    2fd2957   release     +0.394      0           +0.079     2,641     0      2.539        r20
 R23    d1c599c   drc extra   --          --          --         --        2      --           r20
+R24a   14a560b   eco         +0.051      0           +0.052     2,236     0      --           r24
+R24b   f5631e5   eco         +0.270      0           +0.078     1,070     0      --           r24
+R24c   cc842e4   eco         +0.584      0           +0.063     716       0      --           r24
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -91,5 +94,7 @@ R20e byte for byte, and R22 the
 release run of 2.0 on commit 2fd2957 in the same clone. R23 is the deck with
 the kit's extra rules on the 2.0 GDS (two ``pSD.b`` markers; the DRC column
 counts them, the other rows count the main rules).
+R24a to R24c lay out release 2.1 from RTL (r24_release_2_1.rst), timed on
+the sign-off parasitics of the ECO rounds; R24c is the layout of release 2.1.
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.

@@ -1,0 +1,184 @@
+.. ----------------------------------------------------------------------------
+.. r24_release_2_1.rst: the 2.1 layouts, runs R24a to R24c
+.. ----------------------------------------------------------------------------
+
+======================================
+R24 Release 2.1 laid out from RTL
+======================================
+
+R24 lays out the 2.1 RTL (ID revision 0x04) with the full flow on the 2.0
+outline, pins, power grid, constraints, spare clusters and revision cells,
+with every channel edge on the site grid (block plan, section 12). R24c, on
+commit cc842e4, is the layout of release 2.1. The runs before it are listed
+with what stopped each. Every run used 8 threads for synthesis and layout,
+in one build folder, one run at a time.
+
+1. Runs
+=======
+
+Setup and hold are the flow's ``func`` figures after the second ECO round,
+on the sign-off parasitics of the first. Overflow is that of the route
+stage's global route, counted against the capacity that it leaves to the
+detailed router. Skew is the clock report's over every ``clk_core``
+register at the slow corner on the routed layout (flow extraction).
+
+=====  ========  ================  ================  ==========  ===========================================
+Run    Commit    Setup / hold      Overflow          Skew (ns)   Stopped by
+                 (ns)              (tracks, edges)
+=====  ========  ================  ================  ==========  ===========================================
+R20e   ea61ff9   +0.392 / +0.079   2,641 on 1,589    0.392       the layout of release 2.0, for comparison
+R24a   14a560b   +0.051 / +0.052   2,236 on 1,471    --          overflow at 2.0's corner, and the worst
+                                                                 ``shift`` path of 2.0 unchanged (sections
+                                                                 3 and 4)
+R24b   f5631e5   +0.270 / +0.078   1,070 on 774      0.266       lane 0 and 1 input buffers still in
+                                                                 engine 3's corner (section 3)
+R24c   cc842e4   +0.584 / +0.063   716 on 584        0.362       --; the layout of release 2.1
+=====  ========  ================  ================  ==========  ===========================================
+
+R24a's worst ``func`` path is the 2.0 one, ``rst_core_n`` to the first
+reset synchronizer stage, which the hold repair of ``shift`` pads; it was at
++0.05 ns there and at +0.27 ns in R24b. R24a's clock report was not kept: a
+later ``make`` in the same folder redid its tree stage after a settings
+change and was stopped. Every run ended detailed routing with no router
+marker and no antenna violation. The repair stages added 5,889 hold buffers
+in R24b and 5,750 in R24c, against 4,921 in R20e; the cause was not traced.
+
+2. Row ends
+===========
+
+The channel edges of the block plan, section 12.2, put every blockage edge
+that ends a row on the 0.48 um site grid. The floorplan check's ``rows``
+items give, on the 2.0 layout of R21 (the CI clone of d1c599c, whose final
+DEF is R21's) and on the 2.1 layouts:
+
+==============  ============================  ========================  ========================
+Item            2.0 (R21, placed and final)   R24a to R24c, placed      R24a to R24c, final
+==============  ============================  ========================  ========================
+``rows:grid``   FAIL, 421 row ends at 6       PASS, 1,318 rows          PASS
+                edges off the grid
+``rows:ends``   FAIL, 12 pairs, 964.80 below  PASS, 679 open runs       PASS
+                and 964.32 above
+``rows:rails``  FAIL, 8 gaps 964.32 to        PASS, 334 VSS rails       PASS
+                964.80 on VSS rails
+``rows:fill``   N/A placed; PASS final        N/A                       PASS
+==============  ============================  ========================  ========================
+
+The eight VSS-rail gaps of 2.0 lie at y 260.82, 283.50, 306.18, 328.86,
+1236.06, 1258.74, 1281.42 and 1304.10 um; the last two are the places of
+R23's ``pSD.b`` markers. The four other pairs of ``rows:ends`` are on VDD
+rails (y 2207.52 to 2275.56 um), where the implants stand 0.36 um apart
+(DR-38). The planted fault that moves the busy channel's 30 mouth-band
+blockages back to 964.64 um gives ``rows:grid`` 42 row ends at 1 edge,
+the same 12 pairs and, on the final copy, ``rows:fill`` 42 rows.
+
+3. Overflow at engine 3's north-east corner
+===========================================
+
+1.0 (77b3d4c, rebuilt to the tree stage), 2.0 (R20e's tree stage) and R24a
+were routed globally at the tree stage with the route stage's settings
+(``flow/groute_cts.tcl``); 1.0 and 2.0 gave the route-stage totals of their
+records. The Metal2 vertical guide edges in x 2000 to 2300, y 1600 to
+1800 um were counted by what the net serves:
+
+=================================================  ======  ======  ======
+Nets in the corner                                 1.0     2.0     R24a
+=================================================  ======  ======  ======
+Engine 3's own logic                               2,676   2,921   2,737
+Lane 0 and 1 port nets (pins on the notch's south  5       489     504
+edge)
+Lane 2 port nets, buffer chains, register outputs  830     1,338   860
+Other (ring links, top row and strip into E3)      1,512   1,539   1,546
+Clock                                              225     160     205
+Mask logic                                         0       59      38
+Scan                                               20      17      28
+Spare-cluster tie nets                             0       5       7
+Total                                              5,268   6,528   5,925
+=================================================  ======  ======  ======
+
+What 2.0 added in the corner is small: the spare cluster there holds 192 um2
+and its tie nets cross 5 edges, the mask logic 34 to 73, and the clock
+less than 1.0's. With every port-corner row open again (R24a's commit) the
+corner read 980 tracks against 892, so the blocked rows do not cause it
+either. The addition common to every 2.x run is the lane 0 and 1 port nets:
+53 to 62 of their input buffers stood at x 2150 to 2244, y 1665 to 1745 um,
+in engine 3's corner (2 in 1.0). Their pins are at x 2680 to 2900 um on the
+notch's south edge and their registers at the west end of the input strip,
+but global placement left the buffers over engine 3's box, so they joined
+engine 3's fence and legalization took them up into its free top rows. Each
+port net then climbed 150 to 230 um into the corner and back. Since cc842e4
+an input port's buffer joins the fence of the cells that it drives; in R24c
+none of the lane 0 and 1 port nets has a cell in the corner (44 in R24b, 53
+in R20e).
+
+R24b's change (section 4) also took cross-die wires out of the corner: the
+region refinement had left read-mux gates of the register block in the
+input strip, and their wires ran from the top row down through the corner.
+The route stage's worst areas were:
+
+=====  ===========  ===============================================================
+Run    Overflow     Worst areas (um), tracks (vertical)
+=====  ===========  ===============================================================
+R20e   2,641        x 2100-2200, y 1600-1700: 501 (492); x 2000-2100, y 1600-1700:
+                    447 (353); x 2000-2100, y 1700-1800: 330 (85)
+R24a   2,236        x 2100-2200, y 1600-1700: 353 (343); x 2000-2100, y 1600-1700:
+                    206 (142); x 2200-2300, y 1600-1700: 176 (176)
+R24b   1,070        x 2100-2200, y 1600-1700: 195 (194); x 2000-2100, y 1600-1700:
+                    105 (90); x 2200-2300, y 1600-1700: 88 (88)
+R24c   716          x 2000-2100, y 1600-1700: 46 (42); x 2100-2200, y 1100-1200: 39
+                    (39); x 2300-2400, y 1200-1300: 39 (39)
+=====  ===========  ===============================================================
+
+R24c's global route is under 1.0's (1,277) with Metal2 holding 500 of the
+716 tracks; its tightest area, (2044.8, 1195.2) to (2073.6, 1224.0) um, is
+at 114 % of what detailed routing can fill, and 0.7 % of the die is above
+100 %. Every edge over its adjusted capacity has free physical tracks. What
+is left lies in the input strip above the east channel of the lower SRAM
+row, which was already 1.0's second area. Zero overflow is not reached, so
+the rule of starting detailed routing at zero overflow is still not met.
+
+4. Worst ``shift`` path
+=======================
+
+The worst ``shift`` setup path of 2.0, ``u_ahb_slave.req_addr[2]`` through
+the read mux to ``u_core_regs.rdata[0]`` under the one-core-period bound,
+took 6.825 ns at slow on sign-off parasitics (+0.696 ns). The bound is in
+both modes' constraints, so placement and repair saw it. Two read-mux gates
+(``_136307_`` o21ai_1 and its feeder ``_135942_``) stood at (2256, 1506) um
+in the input strip, 2.5 mm from their other inputs and load in the top row:
+the o21ai has one input from a register of the strip, the region vote put it
+there, its feeder followed, and refinement moved one gate at a time, so
+neither gained alone. The estimates read those wires 0.9 to 1.2 ns fast, the
+tree stage's sizing then took the inverters on them down (inv_16 to inv_8,
+inv_4 to inv_2) on 1.6 ns of estimated slack, and the ECO rounds saw 0.70 ns
+and left them.
+
+Since f5631e5 a gate that gains nothing alone is tried with the gates that
+feed it alone. The nets spanning regions fell from 4,088 to 4,028, both
+gates stand in the top row, and the path needs no repeater. On a copy of
+2.0's flow with the change, routed and on sign-off parasitics, the path took
+2.992 ns (+4.527 ns). R24b and R24c have the change.
+
+5. Clock tree and SRAM lead
+===========================
+
+The clock report on the routed layout of R24c (flow extraction) gives, by
+group at slow:
+
+=====================  ========  ========  ========  ========
+Group (slow)           Min (ns)  Mean      Max       Skew
+=====================  ========  ========  ========  ========
+all ``clk_core``       2.417     2.517     2.778     0.362
+sram                   1.935     2.022     2.185     0.250
+engine                 2.417     2.509     2.751     0.334
+seg_in, trk_out        2.477     2.606     2.704     0.195
+=====================  ========  ========  ========  ========
+
+The SRAM lead is 0.324 / 0.487 / 0.574 ns at slow (least, mean, most) and
+0.120 / 0.217 / 0.272 ns at fast, inside the window of the block plan,
+section 12.5 (0.15 to 1.00 ns at slow, at least 0.05 ns at fast). SRAM
+timing on R24c's sign-off parasitics: read path +0.650 ns slow and +5.030
+ns fast, SRAM input setup +3.488 ns at slow, SRAM input hold +0.284 ns slow
+and +0.102 ns fast.
+
+The floorplan check on R24c passes on the placed and on the final database,
+with the farthest standard cell 139.5 um from a spare cluster (bound 150 um).
