@@ -899,6 +899,19 @@ no layout has had (1.0 and 2.0: a mean of 0.53 ns at slow). The lead is
 derived from the SRAM's timing in section 12.5, and the clock report holds
 the tree to it.
 
+The outcome is in runs/r24_release_2_1.rst. Neither item was caused by what
+2.0 added at the corner (spare cluster, blocked rows, mask logic, tree). The
+regions left two kinds of cells far from their nets. Input buffers of lanes 0
+and 1, whose pins and registers lie in and beside the input strip, were left
+by global placement over engine 3's box and joined its fence, and each port
+net climbed into the corner and back: an input port's buffer now joins the
+fence of the cells that it drives. Region refinement moved one gate at a
+time, so the read-mux pair of ``rdata[0]`` stayed in the input strip through
+one input: a gate that gains nothing alone is now tried with the gates that
+feed it alone. The route stage's overflow fell from 2,641 tracks (R20e) to
+716 (R24c), under 1.0's 1,277, and the ``shift`` path no longer leaves the
+top row.
+
 12.5 SRAM clock lead
 --------------------
 
