@@ -22,9 +22,12 @@ def main():
     cells = list(re.finditer(r"\n +(\S+) (\S+ ?) \(([^;]*?)\);", text))
     net = args.port
 
-    # A routed netlist buffers the port, so the flop behind that buffer is taken
-    buffers = [cell for cell in cells if re.search(r"\.X\(\s*{}\s*\)".format(re.escape(net)), cell.group(3))]
-    if len(buffers) == 1:
+    # A routed netlist buffers the port, and hold repair may add delay cells
+    # behind that buffer, so the chain is followed back to its flop
+    for _ in range(16):
+        buffers = [cell for cell in cells if re.search(r"\.X\(\s*{}\s*\)".format(re.escape(net)), cell.group(3))]
+        if len(buffers) != 1:
+            break
         net = re.search(r"\.A\(\s*(\\\S+|[^\s)]+)\s*\)", buffers[0].group(3)).group(1)
 
     victims = [cell for cell in cells if re.search(r"\.Q\(\s*{}\s*\)".format(re.escape(net)), cell.group(3))]
