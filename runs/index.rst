@@ -57,6 +57,8 @@ R23    d1c599c   drc extra   --          --          --         --        2     
 R24a   14a560b   eco         +0.051      0           +0.052     2,236     0      --           r24
 R24b   f5631e5   eco         +0.270      0           +0.078     1,070     0      --           r24
 R24c   cc842e4   eco         +0.584      0           +0.063     716       0      --           r24
+R25    cc842e4   sign-off    +0.589      0           +0.064     716       0      2.522        r24
+R26    cc842e4   drc extra   --          --          --         --        0      --           r24
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -96,5 +98,8 @@ the kit's extra rules on the 2.0 GDS (two ``pSD.b`` markers; the DRC column
 counts them, the other rows count the main rules).
 R24a to R24c lay out release 2.1 from RTL (r24_release_2_1.rst), timed on
 the sign-off parasitics of the ECO rounds; R24c is the layout of release 2.1.
+R25 is its record run in a fresh clone, which rebuilt R24c byte for byte and
+failed one fault entry's build (section 6 there), and R26 the deck with the
+kit's extra rules on the 2.1 GDS (no marker).
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.
