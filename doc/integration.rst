@@ -14,15 +14,16 @@ supply straps, and leaves TopMetal2 and the notch to the chip. Function,
 ports, registers and resets are specified in the Drizzly-PTD interface
 specification, whose section numbers are used below.
 
-The figures describe release 2.0, run R20e (flow of commit ea61ff9), which
+The figures describe release 2.1, run R24c (flow of commit cc842e4), which
 is laid out from RTL on the 1.0 outline, pins, supply and constraints.
-Unless noted otherwise, they come from the record run R21, the whole
-sign-off run on that layout in a fresh clone, which passed. Figures marked
+Unless noted otherwise, they come from the record run R25, the whole
+sign-off run on that layout in a fresh clone, whose every check passed but
+one fault entry's build (runs/r24_release_2_1.rst, section 6). Figures marked
 as view figures come from ``make handoff`` on the same layout. Outline,
 pins, supply straps, resets, port budgets and table loading are those of
-1.0 and 1.1. Release 2.0 reads ID as 0x50544403, carries SECTOR_MASK in its
+1.0 and 1.1. Release 2.1 reads ID as 0x50544404, carries SECTOR_MASK in its
 RTL (interface specification, section 2.1) and has spare cells for a
-metal-only ECO (section 12). Releases 1.0 (77b3d4c) and 1.1 (ec1dc48) are
+metal-only ECO (section 12). Releases 1.0 (77b3d4c), 1.1 (ec1dc48) and 2.0 (2fd2957) are
 rebuilt from their own commits; their figures are in the document at those
 commits.
 
@@ -104,8 +105,8 @@ The chip connects to the block from its own TopMetal2 grid, which crosses
 the straps and drops TopVia2 onto each of them. TopMetal2 is free over the
 whole block for that grid.
 
-The static IR drop of the record run R21 is 0.047 % (0.57 mV) on ``VDD``
-and 0.043 % (0.51 mV) on ``VSS``, at 93.2 mW (section 8). The sign-off
+The static IR drop of the record run R25 is 0.055 % (0.66 mV) on ``VDD``
+and 0.046 % (0.56 mV) on ``VSS``, at 89.2 mW (section 8). The sign-off
 command feeds the block over its TopMetal1 supply pins along their whole
 length as ideal sources, so the figure holds only where the chip feeds every
 strap closely along its length. The drop in the chip grid, and any drop along a strap
@@ -120,36 +121,38 @@ end at 20,819 register clock pins, the 132 spare flops and the twelve SRAM
 clock pins. Each SRAM clock pin hangs on a tap of its own, early in the tree,
 and each SRAM capture clock gate stands at its capture registers. At the slow
 corner the SRAMs are clocked 0.53 ns ahead of the engine registers on
-average, at least 0.46 ns and at most 0.60 ns ahead (0.22 ns on average and
-at least 0.16 ns at the fast corner), against about 0.3 ns planned. The lead
-is taken out of the setup of the SRAM inputs, which the layout meets. These
-figures come from the clock report of run R20e on the flow's extraction.
+average, at least 0.32 ns and at most 0.57 ns ahead (0.22 ns on average and
+at least 0.12 ns at the fast corner), inside the window of 0.15 to 1.00 ns
+that the SRAM timing allows (block plan, section 12.5). The lead is taken
+out of the setup of the SRAM inputs, which keep +3.49 ns at slow. These
+figures come from the clock report of run R24c on the flow's extraction.
 
 The insertion delays below are the mean arrival at the registers from
-sign-off (record run R21), and the least and greatest insertion delay of the
-tree in the timing views (view figures of run R20e, at an input slew of
+sign-off (record run R25), and the least and greatest insertion delay of the
+tree in the timing views (view figures of run R24c, at an input slew of
 0.097 ns), in ns, with the skew of the port registers about the mean.
 
 ========  ======  ============  =============  =============  ===============
 Clock     Corner  Mean arrival  View, least    View, most     Port registers,
                                                               skew
 ========  ======  ============  =============  =============  ===============
-clk_core  slow    2.478         1.799          2.691          0.124
-clk_core  typ     1.595         1.175          1.750          0.072
-clk_core  fast    1.090         0.814          1.224          0.064
-hclk      slow    0.496         0.433          0.438          0.003
-hclk      typ     0.314         0.293          0.299          0.004
-hclk      fast    0.212         0.209          0.216          0.004
+clk_core  slow    2.525         1.855          2.694          --
+clk_core  typ     1.642         1.214          1.749          --
+clk_core  fast    1.143         0.851          1.248          --
+hclk      slow    0.426         0.347          0.359          --
+hclk      typ     0.272         0.241          0.253          --
+hclk      fast    0.185         0.176          0.189          --
 ========  ======  ============  =============  =============  ===============
 
 The mean arrival of sign-off counts from the input of the sg13g2_buf_4
 driver that the constraints place on every input, clocks included, while
 the views count from the pin. The least insertion delay of ``clk_core`` is
 that of an SRAM branch. The skew over all registers of ``clk_core`` is
-0.40 ns at the slow corner (sign-off; 1.0 0.29 ns, 1.1 1.12 ns), the latest
-being engine 0's fill copy behind its clock gate, and the port register skew
-is measured from the mean arrival. Clock slew at the register pins is at
-most 61 ps at the typical corner. The chip's tree must balance its leaf at
+0.36 ns at the slow corner (sign-off; 2.0 0.40 ns, 1.0 0.29 ns), and the
+port register skew, 0.22 ns at slow over all port registers in R25, is
+measured from the mean arrival; R25 did not report it by corner, so the
+column is left empty. Clock slew at the register pins is at most 64 ps at
+the typical corner. The chip's tree must balance its leaf at
 each clock pin against the insertion delay of the view for the corner,
 because the port budgets of section 7 count from the mean arrival inside
 the block.
@@ -193,7 +196,7 @@ Chains        Clock     Flops   Ports
 15            hclk      94      ``scan_in[15]`` to ``scan_out[15]``
 ============  ========  ======  =================================
 
-The 20,819 flops of 2.0, the 12 SECTOR_MASK flops among them, are stitched by
+The 20,819 flops of 2.1, the 12 SECTOR_MASK flops among them, are stitched by
 location. The 132 spare flops (section 12) are on no chain: their data, scan
 and reset inputs are tied, so they hold no state to test. In mode ``shift``,
 ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz (40 ns) from
@@ -242,17 +245,17 @@ below in mW.
 ====================  =======
 Part                  Power
 ====================  =======
-Internal              60.42
-Switching             32.76
+Internal              55.83
+Switching             33.32
 Leakage               0.04
-Total                 93.21
-Clock network         21.73
-Registers             48.56
-Combinational         20.86
+Total                 89.19
+Clock network         18.27
+Registers             48.29
+Combinational         20.58
 SRAMs                 2.05
 ====================  =======
 
-The total draws about 78 mA from ``VDD`` at 1.2 V.
+The total draws about 74 mA from ``VDD`` at 1.2 V (record run R25).
 
 9. Table loading
 ================
@@ -268,7 +271,7 @@ variable number of cycles.
 
 The bench run ``tables`` writes and reads back entries 0, 1, 511, 512, 513
 and 1023 of all six tables at these addresses. It passed in the record run
-R21 on the RTL and, in the sign-off gate-level check, on the synthesized and
+R25 on the RTL and, in the sign-off gate-level check, on the synthesized and
 the routed netlist.
 
 10. Views
@@ -321,20 +324,19 @@ measured at. The variable ``sdc_corner`` (slow, typ or fast, slow by
 default) must be set before the file is read, one corner a session. Input
 delays add the late arrival to the budget for ``-max`` and the early arrival
 for ``-min``, and output delays take the early arrival off ``-max`` and the
-late one off ``-min``. The arrivals that they give for run R20e are listed
+late one off ``-min``. The arrivals that they give for run R24c are listed
 below in ns, with the derating of the constraints applied, beside those of
-1.1 (run R12f). Both modes use the same numbers. The 2.0 tree is about
-0.4 ns shorter at slow than that of 1.0 and 1.1.
+2.0 (run R20e). Both modes use the same numbers.
 
 ========  ======  =======  =======  =========  =========
-Clock     Corner  Early    Late     1.1 early  1.1 late
+Clock     Corner  Early    Late     2.0 early  2.0 late
 ========  ======  =======  =======  =========  =========
-clk_core  slow    2.352    2.600    2.728      3.015
-clk_core  typ     1.514    1.673    1.773      1.960
-clk_core  fast    1.035    1.144    1.218      1.347
-hclk      slow    0.469    0.518    0.488      0.539
-hclk      typ     0.297    0.328    0.306      0.338
-hclk      fast    0.200    0.221    0.204      0.226
+clk_core  slow    2.397    2.649    2.352      2.600
+clk_core  typ     1.559    1.723    1.514      1.673
+clk_core  fast    1.085    1.199    1.035      1.144
+hclk      slow    0.403    0.445    0.469      0.518
+hclk      typ     0.258    0.285    0.297      0.328
+hclk      fast    0.175    0.193    0.200      0.221
 ========  ======  =======  =======  =========  =========
 
 11. View checks
@@ -372,41 +374,37 @@ most the spread between early and late arrival at the flow's reference
 register, because the flow's reference pin shares part of its clock path with
 each port register and earns clock reconvergence credit that a number cannot
 give. They must never lie higher than the flow's by more than 2 ps. The
-comparison on the layout of run R20e is given below in ns (view figures).
+comparison on the layout of run R24c is given below in ns (view figures).
 
 ======  ======  ======  =======  =======  ===============  ===============
 Mode    Corner  Check   Flow,    SDC,     Flow, outputs    SDC, outputs
                         worst    worst
 ======  ======  ======  =======  =======  ===============  ===============
-func    slow    setup   +0.392   +0.392   +1.175           +1.104
-func    slow    hold    +0.305   +0.305   +0.467           +0.397
-func    typ     setup   +1.769   +1.769   +2.143           +2.111
-func    typ     hold    +0.190   +0.190   +0.257           +0.192
-func    fast    setup   +2.470   +2.470   +2.718           +2.649
-func    fast    hold    +0.079   +0.079   +0.107           +0.085
-shift   slow    setup   +0.696   +0.696   +27.244          +27.174
-shift   slow    hold    +0.305   +0.305   +0.467           +0.397
-shift   typ     setup   +3.223   +3.223   +28.212          +28.180
-shift   typ     hold    +0.177   +0.177   +0.257           +0.192
-shift   fast    setup   +4.695   +4.695   +28.787          +28.718
-shift   fast    hold    +0.079   +0.079   +0.107           +0.085
+func    slow    setup   +0.587   +0.587   +1.316           +1.243
+func    slow    hold    +0.212   +0.212   +0.461           +0.422
+func    typ     setup   +1.797   +1.797   +2.046           +2.019
+func    typ     hold    +0.155   +0.155   +0.257           +0.225
+func    fast    setup   +2.469   +2.469   +2.544           +2.493
+func    fast    hold    +0.064   +0.064   +0.116           +0.097
+shift   slow    setup   +3.505   +3.505   +27.386          +27.312
+shift   slow    hold    +0.212   +0.212   +0.461           +0.422
+shift   typ     setup   +5.281   +5.281   +28.115          +28.089
+shift   typ     hold    +0.135   +0.135   +0.257           +0.225
+shift   fast    setup   +6.251   +6.251   +28.614          +28.562
+shift   fast    hold    +0.064   +0.064   +0.116           +0.097
 ======  ======  ======  =======  =======  ===============  ===============
 
-Input slack is equal under both files in every case. The worst ``shift``
-setup path is the bound of one core period between the clocks, from
-``u_ahb_slave.req_addr[2]`` (``hclk``) through the register read mux to
-``u_core_regs.rdata[0]`` (``clk_core``), which holds in both modes;
-``func`` times it too, where a path within the core clock binds first.
-The worst slack of these sessions lies within 9 ps of the sign-off figures
-of the record run R21 at every corner (``func`` setup +0.394 ns and hold
-+0.305 ns at the slow corner), since they read the logic netlist where
+Input slack is equal under both files in every case.
+The worst slack of these sessions lies within 3 ps of the sign-off figures
+of the record run R25 at every corner (``func`` setup +0.589 ns and hold
++0.212 ns at the slow corner), since they read the logic netlist where
 sign-off reads the layout.
 
 12. Spare cells and revision
 ============================
 
-Release 2.0 carries spare cells for a metal-only ECO (block plan, sections
-11.2 to 11.5). The map ``drizzly_ptd_spares.csv`` (section 10) gives, one
+Release 2.1 carries the spare cells of 2.0 for a metal-only ECO (block plan,
+sections 11.2 to 11.5 and 12). The map ``drizzly_ptd_spares.csv`` (section 10) gives, one
 line a cluster, its name, region, centre, bounding box in um and its cells
 by kind; it is written by ``flow/spare_map.py`` from the final DEF.
 
@@ -417,20 +415,20 @@ by kind; it is written by ``flow/spare_map.py`` from the final DEF.
   ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and
   ``sg13g2_sdfrbpq_1``, and four ``sg13g2_tielo`` and one ``sg13g2_tiehi``
   that tie their inputs. 2,112 cells, about 25,400 um2.
-* Every standard cell of the final layout stands within 136.0 um of a
+* Every standard cell of the final layout stands within 139.5 um of a
   cluster's centre (bound 150 um, floorplan check of the routed layout).
 * Inputs are tied low and outputs open. The spare flop's clock is a sink of
   the ungated ``clk_core`` tree, so a fix in that domain changes only its
   data, reset and scan wires; a fix under a clock gate or in the ``hclk``
   domain moves its clock to a leaf of that branch. Spare cells are fixed in
   place and named ``spare_<region>_b<box>_c<column>_r<row>_<cell>_<index>``.
-* ID's revision byte (0x03) comes from eight tie cells,
+* ID's revision byte (0x04) comes from eight tie cells,
   ``u_core_regs.u_revision.gen_bit[n]``, placed with the ID read path in the
-  register block at the west end of the top row (about x 307 to 330 um,
-  y 2230 to 2264 um). The revision cluster ``spare_revision`` beside them
+  register block at the west end of the top row (about x 618 to 656 um,
+  y 2215 to 2242 um). The revision cluster ``spare_revision`` beside them
   holds four ``sg13g2_tiehi`` and four ``sg13g2_tielo``. A metal-only
   revision change moves the net of each changed bit from its tie cell to a
-  spare tie of the other value (0x03 to 0x04: bits 2, 1 and 0).
+  spare tie of the other value (0x04 to 0x05: bit 0 only).
 
 13. Open items
 ==============
@@ -448,9 +446,8 @@ The items below are not closed for integration.
   read once for several corners.
 * The views have not been read by a chip-level flow, since there is no top
   level in this project.
-* No metal-only ECO has been made on the 2.0 layout, so the spare cells and
+* No metal-only ECO has been made on the 2.1 layout, so the spare cells and
   the revision cluster have been placed, tied and checked, not yet used.
-* The 2.0 GDS fails the kit's extra DRC rules at two places, ``pSD.b``
-  (implant space 0.31 um) at (964.64, 1281.42) and (964.67, 1304.10) um
-  inside the block; its 590 main rules are clean. The fix needs a new
-  layout (runs/r20_release_2_0.rst, section 6).
+* The 2.0 GDS fails the kit's extra DRC rules at two places (``pSD.b``),
+  which 2.1 mends with every row end on the site grid (block plan, section
+  12); 2.0 is not for a mask shop.

@@ -1,23 +1,128 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst: releases 2.0, 1.1 and 1.0 of the block
+.. release_notes.rst: releases 2.1, 2.0, 1.1 and 1.0 of the block
 .. ----------------------------------------------------------------------------
 
-===================================
-Drizzly-PTD releases 2.0, 1.1, 1.0
-===================================
+========================================
+Drizzly-PTD releases 2.1, 2.0, 1.1, 1.0
+========================================
 
 Drizzly-PTD is delivered as one flat hard block on IHP SG13G2, at 127.2 MHz
 with twelve 512x64 SRAMs, for chip integration. Release 1.1 added the sector
 mask register to release 1.0 as a functional ECO on the 1.0 layout. Release
 2.0 takes that register into the RTL, adds spare cells and a revision code
-that a metal-only ECO can change, and is laid out again from RTL. The main
-line builds 2.0; 1.0 (77b3d4c) and 1.1 (ec1dc48) are rebuilt from their own
-commits (README, section "Earlier releases").
+that a metal-only ECO can change, and is laid out again from RTL. Release
+2.1 is the corrected base-layer tape-out of 2.0: the same function with ID
+revision 0x04, laid out again from RTL with every row end on the site grid,
+so that its GDS is clean under the kit's extra DRC rules, which 2.0's fails.
+The main line builds 2.1; 1.0 (77b3d4c), 1.1 (ec1dc48) and 2.0 (2fd2957)
+are rebuilt from their own commits (README, section "Earlier releases").
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Release
+-----------
+
+Release 2.1 is described below.
+
+====================  ==========================================================
+Item                  Value
+====================  ==========================================================
+Release commit        not made: the release run is still to come
+Change                every row end on the 0.48 um site grid (block plan,
+                      section 12), ID revision 0x04
+Layout                run R24c, built from RTL by the flow of commit cc842e4
+RTL                   frozen for 2.1 at 14a560b (interface specification,
+                      model and bench at a4dcdaa)
+Sign-off              ``signoff/drizzly_ptd.toml``, the same locked limits
+Record run            SIGNOFF FAIL drizzly_ptd: 29 passed; failed: faults
+                      (R25, fresh clone of cc842e4, ``make signoff
+                      SIGNOFF_FLAGS=--record``); the reset entry's build
+                      failed, mended in 952c9eb, run not repeated
+Release run           not run
+Extra DRC rules       no marker of 862 rules (R26, ``make drc-extra``,
+                      2 h 57 min, largest process 7.8 GB)
+====================  ==========================================================
+
+1.2 Contents
+------------
+
+The release commit holds the 2.1 RTL (2.0's with ``revision_code`` at
+0x04), the model, testbench and cases, the layout flow from synthesis to GDS
+with the channel edges on the site grid, the port buffers in the fence of
+their loads and the grouped region refinement, the sign-off configuration
+with the locked limits and its fault entries (the row-end fault among them),
+the own checks and the documents. The views for integration, the spare-cell
+map among them, are built by ``make handoff`` and checked by ``make
+handoff-checks`` in ``make signoff``; none is committed. The spare clusters
+and revision cells are those of 2.0 (block plan, sections 11.2 and 11.3;
+doc/integration.rst, section 12).
+
+1.3 Results
+-----------
+
+The figures of release 2.1 are given below against those of 2.0, from the
+record runs R25 and R21. Setup and hold are the worst slack of each mode at
+each corner; TNS is 0 in every mode and corner of both.
+
+======================================  ==========================  ==========================
+Figure                                  2.1 (R24c, record run R25)  2.0 (R20e, record run R21)
+======================================  ==========================  ==========================
+``func`` setup, slow / typ / fast (ns)  +0.589 / +1.794 / +2.467    +0.394 / +1.766 / +2.469
+``func`` hold, slow / typ / fast (ns)   +0.212 / +0.155 / +0.064    +0.305 / +0.190 / +0.079
+``shift`` setup, slow / typ / fast      +3.505 / +5.281 / +6.251    +0.700 / +3.229 / +4.704
+``shift`` hold, slow / typ / fast       +0.212 / +0.137 / +0.064    +0.305 / +0.178 / +0.079
+Cells synthesized (logic, all)          103,274 / 112,562           103,406 / 112,554
+Cells placed                            148,634                     147,847
+Standard-cell area (um2)                2,521,660                   2,539,449
+Spare cells, farthest cell (um)         2,120, 139.5                2,120, 136.0
+Power on the bench workload (mW)        89.2                        93.2
+Static IR drop                          0.055 % (0.66 mV)           0.047 % (0.57 mV)
+Clock skew, all registers (ns)          0.358                       0.399
+Clock latency, mean (ns)                2.525                       2.478
+SRAM clock lead at slow (ns)            0.32 to 0.57, mean 0.49     0.46 to 0.60, mean 0.53
+Global-route overflow (tracks)          716 on 584 edges            2,641 on 1,589 edges
+Row ends (``rows`` items)               pass                        421 off the grid, 12 pairs
+Coverage, lines / branches (%)          98.98 / 98.72               98.98 / 98.72
+Mutants caught, all / control           29 of 30, 19 of 20          29 of 30, 19 of 20
+DRC markers (main rules), router        0, 0                        0, 0
+DRC markers, extra rules (862)          0 (run R26)                 2 (``pSD.b``, run R23)
+======================================  ==========================  ==========================
+
+1.4 Open and listed items of 2.1
+--------------------------------
+
+The items below are open for 2.1, or were checked only in part, each with
+its reason.
+
+* 2.1 is not signed off: the record run R25 failed the faults check at the
+  reset entry, whose build could not plant its fault behind the hold buffer
+  that 2.1 has on ``trk_valid``. The build is mended (952c9eb); the whole
+  record run, the release run and a CI run alone are still to be made.
+* Global route ends 716 tracks over the capacity that it leaves to the
+  detailed router, in the input strip above the east channel of the lower
+  SRAM row; the rule of starting detailed routing only at zero overflow is
+  not met (runs/r24_release_2_1.rst, section 3).
+* The repair stages add 5,750 hold buffers against 4,921 in 2.0, for a
+  reason not traced; fast-corner hold is +0.064 ns (2.0: +0.079).
+* The ``rows:rails`` item was seen to fail on gaps only; its one-site-piece
+  branch has no planted case.
+* The mask taken late is caught by the hold-copy mask check in ``make
+  signoff``, not by the sign-off bench or CI; the two surviving mutants are
+  1.0 logic (doc/verification.rst, section 5.2).
+* The sign-off rtl check leaves 136 of 65,997 compare points to 20,000
+  random cycles.
+* No metal-only ECO has been made with the spare cells.
+* The items of 1.0 that stand (section 4.4): IR drop with the block fed
+  along its whole straps, the extraction correlation tails, the unreachable
+  counter limits, the bench check running the twelve slots only, the timing
+  views without the clock-to-clock exceptions and not read by a chip-level
+  flow, and build stamps with absolute paths.
+
+2. Release 2.0
+==============
+
+2.1 Release
 -----------
 
 Release 2.0 is described below.
@@ -40,10 +145,10 @@ Release run           SIGNOFF PASS drizzly_ptd, 31 passed; not applicable:
                       ``signoff run --release`` on 2fd2957 in the clone of
                       R21, no stage rebuilt)
 Extra DRC rules       FAIL: 2 ``pSD.b`` markers of 862 rules (R23, alone on the
-                      machine; section 1.4); not part of the release run
+                      machine; section 2.4); not part of the release run
 ====================  ==========================================================
 
-1.2 Contents
+2.2 Contents
 ------------
 
 The release commit holds the 2.0 RTL (the mask in ``core_regs``,
@@ -62,7 +167,7 @@ For a metal-only ECO the block carries 132 spare clusters on a grid over
 every standard-cell region and a revision cluster beside the ID read path
 (block plan, sections 11.2 and 11.3; doc/integration.rst, section 12).
 
-1.3 Results
+2.3 Results
 -----------
 
 The figures of release 2.0 are given below against those of 1.1, from the
@@ -106,7 +211,7 @@ each). In 1.1 the worst shift path also started at ``req_addr`` and kept
 3.2 ns. The same bound holds in ``func``, where a path inside the core
 clock binds first.
 
-1.4 Open and listed items of 2.0
+2.4 Open and listed items of 2.0
 --------------------------------
 
 The items below are open for 2.0, or were checked only in part, each with
@@ -138,7 +243,7 @@ its reason.
   logic that the ports cannot show (section 5.2 there).
 * The sign-off rtl check leaves 135 of 65,997 compare points to 20,000
   random cycles.
-* The items of 1.0 that stand for 2.0 (section 3.4): IR drop with the block
+* The items of 1.0 that stand for 2.0 (section 4.4): IR drop with the block
   fed along its whole straps, the extraction correlation tails, the
   unreachable counter limits, the bench check running the twelve slots
   only, the timing views without the clock-to-clock exceptions and not read
@@ -160,10 +265,10 @@ its reason.
   base layers and needs a new layout; it is not made in 2.0
   (doc/design_review.rst, DR-36; runs/r20_release_2_0.rst, section 6).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 is described below.
@@ -187,7 +292,7 @@ Release run           SIGNOFF PASS, 31 passed; not applicable: rebuilt, levels, 
                       with 1.0 in the same run)
 ====================  ==========================================================
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release commit adds to release 1.0 the patch of the RTL (eco/rtl.patch),
@@ -199,7 +304,7 @@ and ``make`` rebuilds the 1.0 database byte for byte. The 1.1 views are built
 by ``make eco-handoff`` into build/r11/handoff/ and checked by ``make
 eco-handoff-checks``, which CI runs.
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of release 1.1 are given below against those of 1.0, from the
@@ -216,7 +321,7 @@ Figure                                  1.0 (R10d)                  1.1 (R12f)
 Standard-cell area (um2)                2,524,839                   2,531,658
 Power on the bench workload (mW)        91.5                        91.9
 Static IR drop                          0.042 %                     0.042 %
-Clock skew, all registers (ns)          0.287                       1.116 (section 2.4)
+Clock skew, all registers (ns)          0.287                       1.116 (section 3.4)
 Cells added / removed / moved           --                          907 / 199 / 0
 Nets rerouted                           --                          2,622
 Coverage, lines / branches (%)          98.95 / 98.69               99.0 / 98.7
@@ -226,11 +331,11 @@ DRC markers (main rules), router        0, 0                        0, 0
 DRC markers, extra rules                0 (on the 1.0 GDS, alone)   not run
 ======================================  ==========================  ==========================
 
-2.4 Open and listed items of 1.1
+3.4 Open and listed items of 1.1
 --------------------------------
 
 The items below are open for 1.1, or were checked only in part, each with
-its reason. The items of release 1.0 (section 3.4) hold for 1.1 as well,
+its reason. The items of release 1.0 (section 4.4) hold for 1.1 as well,
 except the extra-rules DRC, which has now run on the 1.0 GDS.
 
 * The review of the 1.1 plan was made after the RTL patch and a first
@@ -271,10 +376,10 @@ except the extra-rules DRC, which has now run on the 1.0 GDS.
   the aim of 30 for the whole. In that clone, with its stages built, ``make
   -j2 test-eco`` passed in 80 s (bench, equivalence, views and their checks).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 The release is described below.
@@ -289,7 +394,7 @@ Sign-off, release     SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt, 
 Sign-off, record      SIGNOFF PASS, 30 passed (fresh clone of c28be00, ``--record``)
 ====================  ==========================================================
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release commit holds the RTL, the testbench and its cases, the
@@ -299,7 +404,7 @@ locked limits, the own checks, and the documents. The views for
 integration are built from it by make (README, section "Hand-off views")
 and are not committed.
 
-3.3 Results
+4.3 Results
 -----------
 
 The figures of the release run are given below. Setup and hold are the
@@ -322,7 +427,7 @@ DRC markers (main rules), router        0, 0
 Coverage, lines / branches (%)          98.95 / 98.69
 ======================================  ====================================
 
-3.4 Open and listed items
+4.4 Open and listed items
 -------------------------
 
 The items below are open, or were checked only in part, each with its

@@ -538,6 +538,23 @@ minutes over the aim. It reached the merged GDS after 28 minutes, with the
 function checks beside the flow; the sign-off extraction of the final layout
 for the views, the view checks, the routed equivalence proof and the routed
 checks took the other 22 minutes. Its final DEF is byte-equal to R21's.
+
+From 2.1, CI runs exactly the list of the block implementation
+specification (``make test``): the function checks (``make function``:
+lock, design, bench with coverage and mutants), the flow to the routed and
+filled layout with the sign-off checks of the routed layout short of the
+decks and power against signoff/pending (``make route-checks``, which no
+longer waits for the GDS merge), ``signoff run --early`` on the placed
+layout, the floorplan check of the placed layout and the equivalence proof
+of the routed netlist. The bench-side checks (candidate values, hold copy,
+counter limits, reset and scan), every self-test, the checks of the routed
+layout that the sign-off command does not make, the SRAM timing and the
+integration views with their sign-off extraction and checks moved to ``make
+signoff`` (DR-39). In the 2.0 run alone, the flow reached the final layout
+after about 28 minutes and the routed sign-off checks took about 22 minutes
+after it, most of them in the router's DRC check (``routing``), which
+checks the layout in strips and runs a strip again where markers fall at
+its tiles' edges.
 The bench reaches 98.98 % of lines and 98.72 % of branches in 2.0.
 
 7. Release 1.1
