@@ -16,9 +16,9 @@ specification, whose section numbers are used below.
 
 The figures describe release 2.1, run R24c (flow of commit cc842e4), which
 is laid out from RTL on the 1.0 outline, pins, supply and constraints.
-Unless noted otherwise, they come from the record run R25, the whole
-sign-off run on that layout in a fresh clone, whose every check passed but
-one fault entry's build (runs/r24_release_2_1.rst, section 6). Figures marked
+Unless noted otherwise, they come from the record run R28, the whole
+sign-off run on that layout in a fresh clone of commit 3a68706, which ended
+SIGNOFF PASS (runs/r24_release_2_1.rst, section 6). Figures marked
 as view figures come from ``make handoff`` on the same layout. Outline,
 pins, supply straps, resets, port budgets and table loading are those of
 1.0 and 1.1. Release 2.1 reads ID as 0x50544404, carries SECTOR_MASK in its
@@ -105,7 +105,7 @@ The chip connects to the block from its own TopMetal2 grid, which crosses
 the straps and drops TopVia2 onto each of them. TopMetal2 is free over the
 whole block for that grid.
 
-The static IR drop of the record run R25 is 0.055 % (0.66 mV) on ``VDD``
+The static IR drop of the record run R28 is 0.055 % (0.66 mV) on ``VDD``
 and 0.046 % (0.56 mV) on ``VSS``, at 89.2 mW (section 8). The sign-off
 command feeds the block over its TopMetal1 supply pins along their whole
 length as ideal sources, so the figure holds only where the chip feeds every
@@ -120,7 +120,7 @@ Both clocks enter on their own pins and drive the block's own trees, which
 end at 20,819 register clock pins, the 132 spare flops and the twelve SRAM
 clock pins. Each SRAM clock pin hangs on a tap of its own, early in the tree,
 and each SRAM capture clock gate stands at its capture registers. At the slow
-corner the SRAMs are clocked 0.53 ns ahead of the engine registers on
+corner the SRAMs are clocked 0.49 ns ahead of the engine registers on
 average, at least 0.32 ns and at most 0.57 ns ahead (0.22 ns on average and
 at least 0.12 ns at the fast corner), inside the window of 0.15 to 1.00 ns
 that the SRAM timing allows (block plan, section 12.5). The lead is taken
@@ -128,7 +128,7 @@ out of the setup of the SRAM inputs, which keep +3.49 ns at slow. These
 figures come from the clock report of run R24c on the flow's extraction.
 
 The insertion delays below are the mean arrival at the registers from
-sign-off (record run R25), and the least and greatest insertion delay of the
+sign-off (record run R28), and the least and greatest insertion delay of the
 tree in the timing views (view figures of run R24c, at an input slew of
 0.097 ns), in ns, with the skew of the port registers about the mean.
 
@@ -136,12 +136,12 @@ tree in the timing views (view figures of run R24c, at an input slew of
 Clock     Corner  Mean arrival  View, least    View, most     Port registers,
                                                               skew
 ========  ======  ============  =============  =============  ===============
-clk_core  slow    2.525         1.855          2.694          --
-clk_core  typ     1.642         1.214          1.749          --
-clk_core  fast    1.143         0.851          1.248          --
-hclk      slow    0.426         0.347          0.359          --
-hclk      typ     0.272         0.241          0.253          --
-hclk      fast    0.185         0.176          0.189          --
+clk_core  slow    2.525         1.855          2.694          0.189
+clk_core  typ     1.642         1.214          1.749          0.113
+clk_core  fast    1.143         0.851          1.248          0.069
+hclk      slow    0.426         0.347          0.359          0.007
+hclk      typ     0.272         0.241          0.253          0.006
+hclk      fast    0.185         0.176          0.189          0.007
 ========  ======  ============  =============  =============  ===============
 
 The mean arrival of sign-off counts from the input of the sg13g2_buf_4
@@ -149,9 +149,10 @@ driver that the constraints place on every input, clocks included, while
 the views count from the pin. The least insertion delay of ``clk_core`` is
 that of an SRAM branch. The skew over all registers of ``clk_core`` is
 0.36 ns at the slow corner (sign-off; 2.0 0.40 ns, 1.0 0.29 ns), and the
-port register skew, 0.22 ns at slow over all port registers in R25, is
-measured from the mean arrival; R25 did not report it by corner, so the
-column is left empty. Clock slew at the register pins is at most 64 ps at
+port register skew is measured from the mean arrival over the 762 port
+registers of ``clk_core`` and the 94 of ``hclk`` in mode ``func`` (sign-off
+bounds 0.5 and 0.6 ns); in mode ``shift``, over the 1,123 registers that
+the scan ports add, it is 0.224 ns at slow (bound 1.2 ns). Clock slew at the register pins is at most 64 ps at
 the typical corner. The chip's tree must balance its leaf at
 each clock pin against the insertion delay of the view for the corner,
 because the port budgets of section 7 count from the mean arrival inside
@@ -255,7 +256,7 @@ Combinational         20.58
 SRAMs                 2.05
 ====================  =======
 
-The total draws about 74 mA from ``VDD`` at 1.2 V (record run R25).
+The total draws about 74 mA from ``VDD`` at 1.2 V (record run R28).
 
 9. Table loading
 ================
@@ -271,7 +272,7 @@ variable number of cycles.
 
 The bench run ``tables`` writes and reads back entries 0, 1, 511, 512, 513
 and 1023 of all six tables at these addresses. It passed in the record run
-R25 on the RTL and, in the sign-off gate-level check, on the synthesized and
+R28 on the RTL and, in the sign-off gate-level check, on the synthesized and
 the routed netlist.
 
 10. Views
@@ -396,7 +397,7 @@ shift   fast    hold    +0.064   +0.064   +0.116           +0.097
 
 Input slack is equal under both files in every case.
 The worst slack of these sessions lies within 3 ps of the sign-off figures
-of the record run R25 at every corner (``func`` setup +0.589 ns and hold
+of the record run R28 at every corner (``func`` setup +0.589 ns and hold
 +0.212 ns at the slow corner), since they read the logic netlist where
 sign-off reads the layout.
 

@@ -28,18 +28,21 @@ Release 2.1 is described below.
 ====================  ==========================================================
 Item                  Value
 ====================  ==========================================================
-Release commit        not made: the release run is still to come
+Release commit        the commit that carries the records of R28, on which
+                      the release run R29 is made (section 1.4)
 Change                every row end on the 0.48 um site grid (block plan,
                       section 12), ID revision 0x04
 Layout                run R24c, built from RTL by the flow of commit cc842e4
 RTL                   frozen for 2.1 at 14a560b (interface specification,
                       model and bench at a4dcdaa)
 Sign-off              ``signoff/drizzly_ptd.toml``, the same locked limits
-Record run            SIGNOFF FAIL drizzly_ptd: 29 passed; failed: faults
-                      (R25, fresh clone of cc842e4, ``make signoff
-                      SIGNOFF_FLAGS=--record``); the reset entry's build
-                      failed, mended in 952c9eb, run not repeated
-Release run           not run
+Record run            SIGNOFF PASS drizzly_ptd, 30 passed; not applicable:
+                      frozen, rebuilt, levels, record
+                      (R28, fresh clone of 3a68706, ``make signoff
+                      SIGNOFF_FLAGS=--record``); R25 before it failed one
+                      fault entry's build, mended in 952c9eb
+Release run           R29, ``signoff run --release`` on the release commit,
+                      not run when this text was written (section 1.4)
 Extra DRC rules       no marker of 862 rules (R26, ``make drc-extra``,
                       2 h 57 min, largest process 7.8 GB)
 ====================  ==========================================================
@@ -62,11 +65,11 @@ doc/integration.rst, section 12).
 -----------
 
 The figures of release 2.1 are given below against those of 2.0, from the
-record runs R25 and R21. Setup and hold are the worst slack of each mode at
+record runs R28 and R21. Setup and hold are the worst slack of each mode at
 each corner; TNS is 0 in every mode and corner of both.
 
 ======================================  ==========================  ==========================
-Figure                                  2.1 (R24c, record run R25)  2.0 (R20e, record run R21)
+Figure                                  2.1 (R24c, record run R28)  2.0 (R20e, record run R21)
 ======================================  ==========================  ==========================
 ``func`` setup, slow / typ / fast (ns)  +0.589 / +1.794 / +2.467    +0.394 / +1.766 / +2.469
 ``func`` hold, slow / typ / fast (ns)   +0.212 / +0.155 / +0.064    +0.305 / +0.190 / +0.079
@@ -95,10 +98,9 @@ DRC markers, extra rules (862)          0 (run R26)                 2 (``pSD.b``
 The items below are open for 2.1, or were checked only in part, each with
 its reason.
 
-* 2.1 is not signed off: the record run R25 failed the faults check at the
-  reset entry, whose build could not plant its fault behind the hold buffer
-  that 2.1 has on ``trk_valid``. The build is mended (952c9eb); the whole
-  record run, the release run and a CI run alone are still to be made.
+* The release run R29 and a CI run alone are made on the release commit
+  after these records; they were not run when this text was written. The
+  2.0 CI took 3,026 s (50.4 minutes) alone, against the aim of 30.
 * Global route ends 716 tracks over the capacity that it leaves to the
   detailed router, in the input strip above the east channel of the lower
   SRAM row; the rule of starting detailed routing only at zero overflow is

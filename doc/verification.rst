@@ -499,7 +499,8 @@ Entry                                  Plant (s)   Faulted (s)    Clean (s)
 On the 2.1 layout R24b (commit f5631e5, entries of 8e78165), ``signoff run
 signoff/drizzly_ptd.toml --only faults`` caught all nine entries, the row-end
 entry among them, in 1,166 s; most of it is the two sign-off extractions of
-the SRAM timing entry.
+the SRAM timing entry. In the record runs R27 and R28 on R24c (commit 3a68706), the
+faults check of the whole run caught all nine entries, in 570 s and 538 s.
 
 No entry is held back for a release. The SRAM timing entry reads the
 sign-off extraction of the final layout (``make final-rc``), which ``make

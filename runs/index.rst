@@ -59,6 +59,8 @@ R24b   f5631e5   eco         +0.270      0           +0.078     1,070     0     
 R24c   cc842e4   eco         +0.584      0           +0.063     716       0      --           r24
 R25    cc842e4   sign-off    +0.589      0           +0.064     716       0      2.522        r24
 R26    cc842e4   drc extra   --          --          --         --        0      --           r24
+R27    3a68706   sign-off    +0.589      0           +0.064     716       0      2.522        r24
+R28    3a68706   sign-off    +0.589      0           +0.064     716       0      2.522        r24
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -100,6 +102,8 @@ R24a to R24c lay out release 2.1 from RTL (r24_release_2_1.rst), timed on
 the sign-off parasitics of the ECO rounds; R24c is the layout of release 2.1.
 R25 is its record run in a fresh clone, which rebuilt R24c byte for byte and
 failed one fault entry's build (section 6 there), and R26 the deck with the
-kit's extra rules on the 2.1 GDS (no marker).
+kit's extra rules on the 2.1 GDS (no marker). R27 and R28 are record runs
+of 3a68706 in fresh clones, both SIGNOFF PASS (in R27 the lock check had
+no locked limits beside the clone to compare).
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.

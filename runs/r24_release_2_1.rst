@@ -186,24 +186,41 @@ with the farthest standard cell 139.5 um from a spare cluster (bound 150 um).
 6. Sign-off figures
 ===================
 
-R24c was rebuilt in a fresh clone of cc842e4 with an empty build folder by
-``make -j4 signoff SIGNOFF_FLAGS=--record PNR_THREADS=8 SYNTH_THREADS=8``
-(record run R25). Its final DEF is byte-equal to that of the working build.
-The first attempt was stopped by the kernel for memory during the whole
-run, with the deck run R26 beside it (the two took about 47 GB); the whole
-run was then run again in the same clone with ``SIGNOFF_FLAGS="--record -j
-2"``, which redid only the own checks and the run itself (2 h 53 min with
-two jobs at a time; largest
-process 15.3 GB, 17.0 GB in the first attempt). Every own check passed (floorplan check on the placed and
+R24c was rebuilt three times in a fresh clone with an empty build folder by
+``make -j4 signoff SIGNOFF_FLAGS=--record PNR_THREADS=8 SYNTH_THREADS=8``,
+nothing else running on the machine but where noted:
+
+=====  ========  =====================================================================
+Run    Commit    Outcome
+=====  ========  =====================================================================
+R25    cc842e4   SIGNOFF FAIL, 29 passed; failed: faults (one entry's build, below).
+                 The first attempt was stopped by the kernel for memory with the
+                 deck run R26 beside it (the two took about 47 GB); the whole run
+                 was run again in the same clone with ``SIGNOFF_FLAGS="--record -j
+                 2"`` (2 h 53 min, largest process 15.3 GB)
+R27    3a68706   SIGNOFF PASS, 29 passed; not applicable: lock, frozen, rebuilt,
+                 levels, record. The clone stood where the locked limits were not
+                 beside it, so the lock check compared nothing and was not
+                 applicable; 53 min 53 s in all, largest process 17.2 GB
+R28    3a68706   SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels,
+                 record; the lock check compared the locked limits; 52 min 12 s
+                 in all, largest process 17.5 GB
+=====  ========  =====================================================================
+
+In R27 and R28 every own check passed (floorplan check on the placed and
 the routed database with the row ends and spare figures, scan shift of 16
 chains and 20,819 flops, four-state reset, clock report, equivalence of the
 routed netlist with the RTL, SRAM timing, the bench-side checks, the view
-checks and every self-test), and the whole run ended ``SIGNOFF FAIL drizzly_ptd (not signed off): 29 passed; failed: faults; not
-applicable: frozen, rebuilt, levels, record``
-(runs/excerpts/r25_signoff.txt). Its figures against those of 2.0 (R21):
+checks and every self-test), and the faults check caught all 9 entries
+(570 s in R27, 538 s in R28). The final DEF of R27 and R28 is byte-equal,
+their merged GDS differs only in the time stamps of its library and
+structure records, and
+their runs/signoff.csv is the same, figure for figure, as R25's
+(runs/excerpts/r28_signoff.txt). The figures below are R28's, against those
+of 2.0 (R21):
 
 ======================================  ==========================  ==========================
-Figure                                  2.1 (R25)                   2.0 (R21)
+Figure                                  2.1 (R28)                   2.0 (R21)
 ======================================  ==========================  ==========================
 ``func`` setup, slow / typ / fast (ns)  +0.589 / +1.794 / +2.467    +0.394 / +1.766 / +2.469
 ``func`` hold, slow / typ / fast (ns)   +0.212 / +0.155 / +0.064    +0.305 / +0.190 / +0.079
@@ -216,11 +233,12 @@ Power on the bench workload (mW)        89.2                        93.2
 Static IR drop                          0.055 % (0.66 mV, VDD)      0.047 % (0.57 mV, VDD)
 Clock skew, all registers (ns)          0.358                       0.399
 Clock latency, mean at slow (ns)        2.525                       2.478
-Port register skew (ns)                 0.224 (slow)                0.136 (shift, slow)
+Port register skew, slow (ns)           0.189 ``func``, 0.224       0.136 (shift)
+                                        ``shift``
 DRC (main rules, 590), router, LVS      0, 0, pass                  0, 0, pass
 Coverage, lines / branches (%)          98.98 / 98.72               98.98 / 98.72
 Mutants, all / control                  29 of 30, 19 of 20          29 of 30, 19 of 20
-Faults check                            8 of 9 (one build error)    8 of 8
+Faults check                            9 of 9                      8 of 8
 ======================================  ==========================  ==========================
 
 Synthesis gave 112,562 cells (103,274 logic cells, 9,278 buffers, 10 ties;
@@ -230,26 +248,24 @@ Synthesis gave 112,562 cells (103,274 logic cells, 9,278 buffers, 10 ties;
 fast-corner hold is +0.064 ns (2.0: +0.079). The rtl check leaves 136 of
 65,997 compare points to random cycles.
 
-The whole run failed one item of the faults check: the build of the entry
+R25 failed one item of the faults check: the build of the entry
 ``reset_x_unreset_output`` (``tests/reset_x/untie_reset.py``) followed the
 port ``trk_valid`` back through one buffer only, and in R24c a hold buffer
 stands behind the output buffer, so no fault was planted and the entry
-counted as an error. Every other item of the run passed, and the floorplan,
-clock, SRAM and scan entries were caught. The script now follows the whole
-buffer chain (commit 952c9eb); its copy of R25's routed netlist fails the
-four-state reset check with X on ``trk_valid``. The record run was not
-repeated, so 2.1 has no SIGNOFF PASS yet; runs/signoff.csv holds R25's
-figures, written by a record run of main's configuration only.
+counted as an error. The script now follows the whole buffer chain (commit
+952c9eb), and in R27 and R28 the entry is caught with X on ``trk_valid``.
+runs/signoff.csv holds R28's figures, written by a record run of main's
+configuration.
 
 7. Extra-rule DRC, release run and CI
 =====================================
 
 The deck with the kit's extra rules ran on R24c's GDS (``make drc-extra``,
-run R26, with the record run beside it): 862 rules, no marker, ``pSD.b`` and
+run R26, with the record run R25 beside it): 862 rules, no marker, ``pSD.b`` and
 ``pSD.k`` included, in 2 h 57 min, largest process 7.8 GB
 (runs/excerpts/r26_drc_extra.txt). The group that holds the implant rules
 took 9,484 s, against 9,069 s alone on the 2.0 GDS.
 
-The release run (``signoff run --release``) and a run of CI alone on the
-2.1 commits were not made: the record run took until the end of the time
-available for runs.
+The release run (``signoff run --release``, R29) is made on the commit that
+carries these records, in R28's clone with no stage rebuilt, and CI is then
+timed alone in a fresh clone; neither had run when this text was written.

@@ -49,20 +49,20 @@ input strip, 2.5 mm from their other inputs. The route stage's overflow fell
 from 2,641 tracks (2.0) to 716, under 1.0's 1,277, and the worst `shift`
 path of 2.0 no longer leaves the top row (runs/r24_release_2_1.rst).
 
-The record run R25 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of cc842e4 with an empty build folder) ends `SIGNOFF FAIL drizzly_ptd (not signed off): 29 passed; failed: faults`:
-every own check and every other sign-off check passed, but the build of
-one fault entry (the reset fault's netlist copy) did not follow a hold
-buffer that 2.1 places behind an output buffer; the script is mended
-(952c9eb) and the record run is not yet repeated, so 2.1 is NOT signed off
-yet. The run wrote runs/signoff.csv (runs/r24_release_2_1.rst, section 6). The deck with the kit's extra DRC rules on the 2.1
-GDS (`make drc-extra`, run R26; 862 rules) gives no marker: `pSD.b` and
-`pSD.k` included, in 2 h 57 min with the record run beside it, largest
-process 7.8 GB (runs/excerpts/r26_drc_extra.txt). The release run has not
-been run on 2.1 yet (Open, below). The table gives the specification's
+The record run R28 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+of 3a68706, flow of cc842e4, with an empty build folder) rebuilt R24c and
+ended `SIGNOFF PASS drizzly_ptd: 30 passed; not applicable: frozen, rebuilt,
+levels, record`, with every own check and self-test passing and the faults
+check catching all 9 entries; it wrote runs/signoff.csv
+(runs/r24_release_2_1.rst, section 6; runs/excerpts/r28_signoff.txt). The
+record run R25 before it had failed one fault entry's build, mended in
+952c9eb. The deck with the kit's extra DRC rules on the 2.1 GDS (`make
+drc-extra`, run R26; 862 rules) gives no marker: `pSD.b` and `pSD.k`
+included, in 2 h 57 min with the record run beside it, largest process 7.8
+GB (runs/excerpts/r26_drc_extra.txt). The table gives the specification's
 targets against the record run, with release 2.0's figures beside them.
 
-| Target | Specification | 2.1 (R25) | 2.0 (R21) |
+| Target | Specification | 2.1 (R28) | 2.0 (R21) |
 |---|---|---|---|
 | Latency, last input word to first output word | 14 cycles, every frame | 14 on every frame of every run | 14 |
 | Frame spacing, sustained | 4 cycles | 4 | 4 |
@@ -78,7 +78,7 @@ targets against the record run, with release 2.0's figures beside them.
 | Standard-cell area | -- | 2.522 mm2 | 2.539 mm2 |
 | Global-route overflow | zero before detailed routing | 716 tracks on 584 edges (R24c) | 2,641 on 1,589 |
 | Routing | Metal2 to Metal5, clean | no router or DRC marker (main rules, 590), no open or short, no antenna violation; the kit's extra rules (862): no marker (R26) | extra rules: 2 `pSD.b` markers (R23) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: faults check, one entry's build (mended, run not repeated) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (record run R28) | SIGNOFF PASS |
 
 ## Earlier releases
 
@@ -120,7 +120,7 @@ Closed:
 - Testbench: the 12 slots of the design description pass on the RTL and,
   in the sign-off gatesim check, on the synthesized and the routed netlist;
   coverage 98.98 % of lines and 98.72 % of branches; mutants 29 of 30 and
-  19 of 20 in control logic (R25).
+  19 of 20 in control logic (R28).
 - Row ends: every channel edge on the site grid; the floorplan check's
   `rows` items pass on the placed and the routed layout of R24c and fail on
   2.0's (runs/r24_release_2_1.rst, section 2).
@@ -134,26 +134,19 @@ Closed:
 - Spare cells: 132 clusters and the revision cluster, 2,120 cells; farthest
   standard cell 139.5 um from a cluster on the routed layout (bound 150
   um), and the check fails with a cluster removed.
-- Clock tree: skew over all `clk_core` registers 0.358 ns at sign-off (R25); the SRAM
+- Clock tree: skew over all `clk_core` registers 0.358 ns at sign-off (R28); the SRAM
   clock lead is held to the window that the SRAM timing allows (0.15 to 1.00
   ns at slow, doc/plan.rst section 12.5): 0.32 to 0.57 ns, mean 0.49 ns, on
   R24c.
 - Own checks (floorplan check with the row ends and spare figures, scan
   shift, four-state reset, clock report, SRAM timing, DR-9 rule) fail on a
   missing input, and each is a fault entry of the sign-off configuration;
-  in R25 the faults check caught 8 of the 9 entries and could not build the
-  reset entry (Open, below).
+  in R28 the faults check caught all 9 entries.
 - Integration views built by `make handoff` and checked in `make signoff`
   (doc/integration.rst), with the spare-cell map.
 
 Open:
 
-- 2.1 is not signed off yet: the record run R25 ended SIGNOFF FAIL on the
-  faults check, whose reset entry could not plant its fault in the 2.1
-  netlist (a hold buffer behind the `trk_valid` output buffer). The script
-  is mended in 952c9eb and its copy of R25's routed netlist fails the reset
-  check as it must; the whole record run, the release run and a CI run
-  alone are still to be made on 2.1.
 - Global route of R24c ends 716 tracks over the capacity that it leaves to
   the detailed router, on 584 gcell edges, each with free physical tracks
   (2.0: 2,641; 1.0: 1,277); detailed routing converges from it to no
@@ -181,8 +174,9 @@ Open:
 - No metal-only ECO has been made with the spare cells of 2.1.
 - The content stamps of the build record absolute paths, so a build folder
   moved to another checkout redoes every stage; fresh clones are not affected.
-- The release run (`signoff run --release`) has not been run on 2.1 yet,
-  and CI has not been timed alone on the 2.1 commits. The 2.0 CI took
+- The release run (`signoff run --release`, R29) is made on the commit
+  that carries the records of R28, and CI is then timed alone on 2.1;
+  neither had run when this text was written. The 2.0 CI took
   3,026 s (50.4 minutes) alone, of which the flow to the final layout took
   about 28 minutes and the routed sign-off checks about 22, most of them in
   the router's DRC check (doc/verification.rst, section 6); 2.1's CI keeps
