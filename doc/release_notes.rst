@@ -28,8 +28,7 @@ Release 2.1 is described below.
 ====================  ==========================================================
 Item                  Value
 ====================  ==========================================================
-Release commit        the commit that carries the records of R28, on which
-                      the release run R29 is made (section 1.4)
+Release commit        6aa480e
 Change                every row end on the 0.48 um site grid (block plan,
                       section 12), ID revision 0x04
 Layout                run R24c, built from RTL by the flow of commit cc842e4
@@ -41,8 +40,9 @@ Record run            SIGNOFF PASS drizzly_ptd, 30 passed; not applicable:
                       (R28, fresh clone of 3a68706, ``make signoff
                       SIGNOFF_FLAGS=--record``); R25 before it failed one
                       fault entry's build, mended in 952c9eb
-Release run           R29, ``signoff run --release`` on the release commit,
-                      not run when this text was written (section 1.4)
+Release run           SIGNOFF PASS drizzly_ptd, 31 passed; not applicable:
+                      frozen, rebuilt, levels (R29, ``signoff run --release``
+                      on 6aa480e in R28's clone, no stage rebuilt)
 Extra DRC rules       no marker of 862 rules (R26, ``make drc-extra``,
                       2 h 57 min, largest process 7.8 GB)
 ====================  ==========================================================
@@ -98,9 +98,9 @@ DRC markers, extra rules (862)          0 (run R26)                 2 (``pSD.b``
 The items below are open for 2.1, or were checked only in part, each with
 its reason.
 
-* The release run R29 and a CI run alone are made on the release commit
-  after these records; they were not run when this text was written. The
-  2.0 CI took 3,026 s (50.4 minutes) alone, against the aim of 30.
+* CI is timed alone in a fresh clone of the release commit after the
+  release run; it had not ended when this text was written. The 2.0 CI
+  took 3,026 s (50.4 minutes) alone, against the aim of 30.
 * Global route ends 716 tracks over the capacity that it leaves to the
   detailed router, in the input strip above the east channel of the lower
   SRAM row; the rule of starting detailed routing only at zero overflow is

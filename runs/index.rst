@@ -61,6 +61,7 @@ R25    cc842e4   sign-off    +0.589      0           +0.064     716       0     
 R26    cc842e4   drc extra   --          --          --         --        0      --           r24
 R27    3a68706   sign-off    +0.589      0           +0.064     716       0      2.522        r24
 R28    3a68706   sign-off    +0.589      0           +0.064     716       0      2.522        r24
+R29    6aa480e   release     +0.589      0           +0.064     716       0      2.522        r24
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===========  ===============
 
 Synthesis timing (R01) is the synthesis tool's own, with ideal clocks and
@@ -104,6 +105,7 @@ R25 is its record run in a fresh clone, which rebuilt R24c byte for byte and
 failed one fault entry's build (section 6 there), and R26 the deck with the
 kit's extra rules on the 2.1 GDS (no marker). R27 and R28 are record runs
 of 3a68706 in fresh clones, both SIGNOFF PASS (in R27 the lock check had
-no locked limits beside the clone to compare).
+no locked limits beside the clone to compare), and R29 the release run
+of 2.1 on 6aa480e in R28's clone.
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.

@@ -266,6 +266,13 @@ run R26, with the record run R25 beside it): 862 rules, no marker, ``pSD.b`` and
 (runs/excerpts/r26_drc_extra.txt). The group that holds the implant rules
 took 9,484 s, against 9,069 s alone on the 2.0 GDS.
 
-The release run (``signoff run --release``, R29) is made on the commit that
-carries these records, in R28's clone with no stage rebuilt, and CI is then
-timed alone in a fresh clone; neither had run when this text was written.
+The release run R29 ran ``signoff run signoff/drizzly_ptd.toml --release``
+in R28's clone, advanced to the release commit 6aa480e (documents only), so
+that no stage was rebuilt. It ended ``SIGNOFF PASS drizzly_ptd: 31 passed;
+not applicable: frozen, rebuilt, levels``, with the record check passing 17
+of 17 against runs/signoff.csv and the faults check catching 9 of 9, in 34
+min 46 s, largest process 17.8 GB; a placement run of another clone ran
+beside its first 9 minutes (runs/excerpts/r29_release.txt).
+
+CI is timed alone in a fresh clone of 6aa480e after the release run; it
+had not ended when this text was written.

@@ -20,8 +20,11 @@ own commits (section "Earlier releases").
 
 ## Release 2.1
 
-Release 2.1 is built by `main` from the layout R24c (flow of commit
-cc842e4); its records and documents follow in later commits. It is the corrected base-layer tape-out of 2.0, whose GDS fails
+Release 2.1 is commit 6aa480e, and `main` builds it: the layout R24c (flow
+of commit cc842e4) with the records and documents of later commits. The
+release is rebuilt as the earlier ones are (section "Earlier releases"):
+`git checkout 6aa480e`, `make finish gds`, `make handoff`, then `make
+signoff SIGNOFF_FLAGS=--release`. It is the corrected base-layer tape-out of 2.0, whose GDS fails
 the kit's extra DRC rules at two places (run R23, `pSD.b`). 2.1 has the
 function of 2.0 with ID 0x50544404 (revision 0x04), and is laid out again
 from RTL on the same outline, pins, power grid and constraints, with every
@@ -55,7 +58,10 @@ ended `SIGNOFF PASS drizzly_ptd: 30 passed; not applicable: frozen, rebuilt,
 levels, record`, with every own check and self-test passing and the faults
 check catching all 9 entries; it wrote runs/signoff.csv
 (runs/r24_release_2_1.rst, section 6; runs/excerpts/r28_signoff.txt). The
-record run R25 before it had failed one fault entry's build, mended in
+release run R29 (`signoff run --release` on the release commit 6aa480e, in
+R28's clone with no stage rebuilt) ended `SIGNOFF PASS drizzly_ptd: 31
+passed; not applicable: frozen, rebuilt, levels`
+(runs/excerpts/r29_release.txt). The record run R25 before them had failed one fault entry's build, mended in
 952c9eb. The deck with the kit's extra DRC rules on the 2.1 GDS (`make
 drc-extra`, run R26; 862 rules) gives no marker: `pSD.b` and `pSD.k`
 included, in 2 h 57 min with the record run beside it, largest process 7.8
@@ -78,7 +84,7 @@ targets against the record run, with release 2.0's figures beside them.
 | Standard-cell area | -- | 2.522 mm2 | 2.539 mm2 |
 | Global-route overflow | zero before detailed routing | 716 tracks on 584 edges (R24c) | 2,641 on 1,589 |
 | Routing | Metal2 to Metal5, clean | no router or DRC marker (main rules, 590), no open or short, no antenna violation; the kit's extra rules (862): no marker (R26) | extra rules: 2 `pSD.b` markers (R23) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (record run R28) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: record run R28 (30 passed), release run R29 (31 passed) | SIGNOFF PASS |
 
 ## Earlier releases
 
@@ -174,9 +180,8 @@ Open:
 - No metal-only ECO has been made with the spare cells of 2.1.
 - The content stamps of the build record absolute paths, so a build folder
   moved to another checkout redoes every stage; fresh clones are not affected.
-- The release run (`signoff run --release`, R29) is made on the commit
-  that carries the records of R28, and CI is then timed alone on 2.1;
-  neither had run when this text was written. The 2.0 CI took
+- CI is timed alone on the release commit after the release run; it had
+  not ended when this text was written. The 2.0 CI took
   3,026 s (50.4 minutes) alone, of which the flow to the final layout took
   about 28 minutes and the routed sign-off checks about 22, most of them in
   the router's DRC check (doc/verification.rst, section 6); 2.1's CI keeps
