@@ -297,7 +297,7 @@ DR-37   serious   The plan left the kit's extra rules to the      The deck with 
 DR-38   minor     The 0.96 um distance was set for any two        The rule is stated per VSS rail: along each     floorplan check item ``rows`` on
                   neighbouring rows, but pSD meets across VSS     VSS rail the union of the two rows' open        the placed and routed layout;
                   rails only. Every master's tap implant spans    spans has no gap under 0.96 um and no piece     fault ``floorplan_routed_row_``
-                  0.18 um either side of its VSS edge, and its    under two sites. VDD rails are left out.        ``end_off_grid``; the deck with the
+                  0.18 um either side of its VSS edge, and its    under two sites. VDD rails are left out.        ``end_offgrid``; the deck with the
                   PMOS implant stops 0.18 um short of its VDD                                                     extra rules
                   edge, so across a VDD rail the implants stand
                   0.36 um apart at any x. Of 2.0's twelve
