@@ -154,10 +154,10 @@ define check_selftest
 endef
 
 check-selftest: $(BUILD)/place/$(DESIGN).odb
-	$(call check_selftest,place,macro_rotated:macro:orientation sram_input_reset:dr9:sram_input_reset spare_cluster_removed:spares:reach row_end_offgrid:rows:ends)
+	$(call check_selftest,place,macro_rotated:macro:orientation sram_input_reset:dr9:sram_input_reset spare_cluster_removed:spares:reach row_end_offgrid:rows:ends rail_one_site_piece:rows:rails)
 
 check-final-selftest: $(BUILD)/final/$(DESIGN).odb
-	$(call check_selftest,final,high_wire:layers:signal_wires sram_input_reset:dr9:sram_input_reset spare_cluster_removed:spares:reach row_end_offgrid:rows:ends)
+	$(call check_selftest,final,high_wire:layers:signal_wires sram_input_reset:dr9:sram_input_reset spare_cluster_removed:spares:reach row_end_offgrid:rows:ends rail_one_site_piece:rows:rails)
 
 # Plants FAULT (flow/plant_fault.tcl) into the database of FAULT_STAGE in
 # place. Run it only in a throw-away copy of the project, as the sign-off

@@ -107,8 +107,11 @@ its reason.
   not met (runs/r24_release_2_1.rst, section 3).
 * The repair stages add 5,750 hold buffers against 4,921 in 2.0, for a
   reason not traced; fast-corner hold is +0.064 ns (2.0: +0.079).
-* The ``rows:rails`` item was seen to fail on gaps only; its one-site-piece
-  branch has no planted case.
+* In the release commit the ``rows:rails`` item was seen to fail on gaps
+  only. Its one-site-piece branch got a planted case after the release
+  (``make check-selftest`` and ``check-final-selftest``), on which it fails
+  with three one-site pieces on the placed and the routed layout of 2.1;
+  the layout and the sign-off configuration are unchanged by it.
 * The mask taken late is caught by the hold-copy mask check in ``make
   signoff``, not by the sign-off bench or CI; the two surviving mutants are
   1.0 logic (doc/verification.rst, section 5.2).

@@ -409,7 +409,10 @@ Command                    What it checks                                       
                            region, SRAM places, keep-outs, fences, pins,        (``floorplan_macro_rotated``);
                            layers, scan flops, the DR-9 rule, on the placed     in ``make check-selftest`` also the
                            database; from 2.1 the row ends of plan section      busy channel's mouth-band blockages
-                           12.2 (``rows:grid``, ``rows:ends``, ``rows:rails``)  moved back to 964.64 um
+                           12.2 (``rows:grid``, ``rows:ends``, ``rows:rails``)  moved back to 964.64 um, and a hole of
+                                                                                one site cut through the widest
+                                                                                blockage over three rows
+                                                                                (``rows:rails``, one-site pieces)
 ``make check-final``       the same items on the final routed database, with    a 20 um TopMetal2 segment on a signal net
                            the signal wires held to Metal1 to Metal5 and no     (``floorplan_routed_topmetal2``), an SRAM
                            wire on TopMetal2 (section 6.1), and the DR-9 rule   address register on the core reset
@@ -419,7 +422,9 @@ Command                    What it checks                                       
                            cells of every filled row against its open runs      the busy channel's mouth-band
                            (``rows:fill``)                                      blockages moved back to 964.64 um
                                                                                 (``floorplan_routed_row_end_``
-                                                                                ``offgrid``)
+                                                                                ``offgrid``); in ``make
+                                                                                check-final-selftest`` also the one-site
+                                                                                hole
 ``make hold-check``        every bench run with the hold-copy mask check        the RTL taking the mask 4 cycles late
                            (section 7.4.1)                                      (``make hold-check-selftest``, no sign-off
                                                                                 entry)

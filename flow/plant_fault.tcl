@@ -159,6 +159,67 @@ switch -- $fault {
         }
         puts "plant_fault: $moved blocked runs of the busy channel mouths from x 964.64"
     }
+    rail_one_site_piece {
+        # The widest hard blockage over three rows gets a hole of one
+        # site on the site grid at its middle, through its whole height, so
+        # that the rows inside it keep one-site pieces along their VSS rails,
+        # far from any other open site; rows:ends also counts the two ends
+        # of each such run against those of the run above
+        set row [lindex [$block getRows] 0]
+        set site [[$row getSite] getWidth]
+        set row_height [[$row getSite] getHeight]
+        set grid_x0 [[$block getCoreArea] xMin]
+        set hard {}
+        foreach blockage [$block getBlockages] {
+            if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+                lappend hard $blockage
+            }
+        }
+        set chosen ""
+        set chosen_width 0
+        foreach blockage $hard {
+            set box [$blockage getBBox]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            if {$width < 8 * $site || [$box yMax] - [$box yMin] < 2 * $row_height || $width <= $chosen_width} {
+                continue
+            }
+            set hole_x0 [expr {$grid_x0 + (([$box xMin] + [$box xMax]) / 2 - $grid_x0) / $site * $site}]
+            set hole_x1 [expr {$hole_x0 + $site}]
+            set covered 0
+            foreach other $hard {
+                set obox [$other getBBox]
+                if {$other ne $blockage && [$obox xMin] < $hole_x1 && [$obox xMax] > $hole_x0 \
+                        && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+                    set covered 1
+                    break
+                }
+            }
+            # Three rows inside it under the hole, so that two of them
+            # share a VSS rail
+            set rows_inside 0
+            foreach row [$block getRows] {
+                set rbox [$row getBBox]
+                if {[$rbox xMin] <= $hole_x0 && [$rbox xMax] >= $hole_x1 \
+                        && [$rbox yMin] >= [$box yMin] && [$rbox yMax] <= [$box yMax]} {
+                    incr rows_inside
+                }
+            }
+            if {!$covered && $rows_inside >= 3} {
+                set chosen [list $blockage $hole_x0 $hole_x1]
+                set chosen_width $width
+            }
+        }
+        if {$chosen eq ""} {
+            error "plant_fault: no hard blockage of three rows and eight sites to cut"
+        }
+        lassign $chosen blockage hole_x0 hole_x1
+        set box [$blockage getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        odb::dbBlockage_destroy $blockage
+        odb::dbBlockage_create $block $x0 $y0 $hole_x0 $y1
+        odb::dbBlockage_create $block $hole_x1 $y0 $x1 $y1
+        puts "plant_fault: one-site hole at x [microns $hole_x0] to [microns $hole_x1] in the blockage y [microns $y0] to [microns $y1]"
+    }
     default {
         error "plant_fault: unknown fault $fault"
     }

@@ -129,7 +129,11 @@ Closed:
   19 of 20 in control logic (R28).
 - Row ends: every channel edge on the site grid; the floorplan check's
   `rows` items pass on the placed and the routed layout of R24c and fail on
-  2.0's (runs/r24_release_2_1.rst, section 2).
+  2.0's (runs/r24_release_2_1.rst, section 2). After the release commit,
+  the check's self-tests plant a one-site hole in a blockage, and
+  `rows:rails` fails on it with three one-site pieces on the placed layout
+  of a fresh build of 6aa480e's flow and on R28's routed layout; before,
+  only its gap branch had been seen to fail.
 - The hold-copy mask check (`make hold-check`, 9,576 loads) and the
   directed run `mask_write_reset` close the two weaknesses of 1.1
   (doc/verification.rst, section 7.4).
@@ -161,8 +165,6 @@ Open:
   overflow is not met (runs/r24_release_2_1.rst, section 3).
 - The repair stages add 5,750 hold buffers in R24c against 4,921 in 2.0;
   the cause was not traced.
-- The floorplan check's `rows:rails` item was seen to fail on gaps (2.0 and
-  the planted fault); its one-site-piece branch has no planted case.
 - IR drop is computed with the block fed over its TopMetal1 supply pins along
   their whole length, which is how the sign-off command feeds a block; the
   chip's feed points are not known here.
