@@ -98,9 +98,12 @@ DRC markers, extra rules (862)          0 (run R26)                 2 (``pSD.b``
 The items below are open for 2.1, or were checked only in part, each with
 its reason.
 
-* CI is timed alone in a fresh clone of the release commit after the
-  release run; it had not ended when this text was written. The 2.0 CI
-  took 3,026 s (50.4 minutes) alone, against the aim of 30.
+* CI took 30 min 39 s alone in a fresh clone of 6aa480e (run R30; its
+  test step 1,839 s), 39 s over the aim of 30 minutes (2.0: 50.4 minutes).
+  Three sign-off extractions of the layout, two in the ECO rounds and one
+  in the routed checks, take about 15 minutes of it, and the router DRC
+  check ends 7 minutes after the routed checks' extraction
+  (doc/verification.rst, section 6).
 * Global route ends 716 tracks over the capacity that it leaves to the
   detailed router, in the input strip above the east channel of the lower
   SRAM row; the rule of starting detailed routing only at zero overflow is

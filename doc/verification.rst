@@ -563,6 +563,43 @@ checks the layout in strips and runs a strip again where markers fall at
 its tiles' edges.
 The bench reaches 98.98 % of lines and 98.72 % of branches in 2.0.
 
+A fresh clone of the 2.1 release commit 6aa480e ran ``.ci/run`` with an
+empty ``HOME`` and an empty build folder, alone on the machine (run R30):
+its one step ``make -j4 -Otarget test`` passed in 1,839 s, and the whole
+script took 30 min 39 s with its largest process at 6.7 GB, 39 s over the
+aim of 30 minutes. Where the time goes, from the times of the stage outputs
+and the check reports (seconds from the start):
+
+======================================================  ===============  ==========
+Part                                                    From - to (s)    Time (s)
+======================================================  ===============  ==========
+Synthesis                                               0 - 19           19
+Function checks (lock, design, bench, coverage,         0 - 279          279,
+mutants), beside the flow                                                beside
+Floorplan, scan swap, grid, placement with repair       19 - 113         94
+Floorplan check of the placed layout                    113 - 117        4
+``signoff run --early``, beside the flow                117 - 233        116,
+                                                                         beside
+Clock tree with its repair                              116 - 337        221
+Detailed route with repair on extracted routes          340 - 395        55
+ECO round 1: sign-off extraction of the route stage,    395 - 689        294
+repair
+ECO round 2: sign-off extraction of round 1, repair     689 - 954        265
+Fill and final database                                 955 - 958        3
+Equivalence of the routed netlist, beside the checks    959 - 1003       44,
+                                                                         beside
+Routed sign-off checks (``make route-checks``)          959 - 1837       878
+======================================================  ===============  ==========
+
+The layout reaches its final database after 16 minutes, and the routed
+sign-off checks take the other 14.6. Of those, the sign-off command's own
+extraction of the final layout takes 383 s and its router DRC check
+(``routing``) ends 420 s after it; the constraint checks end at 877 s.
+Three sign-off extractions of the same layout, two in the ECO rounds and
+one in the routed checks, take about 15 of the 30.6 minutes.
+The function, placed-layout and equivalence checks run beside the flow and
+the routed checks, on cores they share with them, and end before them.
+
 7. Release 1.1
 ==============
 

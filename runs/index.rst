@@ -106,6 +106,7 @@ failed one fault entry's build (section 6 there), and R26 the deck with the
 kit's extra rules on the 2.1 GDS (no marker). R27 and R28 are record runs
 of 3a68706 in fresh clones, both SIGNOFF PASS (in R27 the lock check had
 no locked limits beside the clone to compare), and R29 the release run
-of 2.1 on 6aa480e in R28's clone.
+of 2.1 on 6aa480e in R28's clone. R30, CI alone on 6aa480e, is in section 7
+of the same record and in doc/verification.rst, section 6.
 rc_correlation.rst compares the flow's extraction and estimates of R08's
 routed database with the sign-off command's parasitics of it.

@@ -274,5 +274,13 @@ of 17 against runs/signoff.csv and the faults check catching 9 of 9, in 34
 min 46 s, largest process 17.8 GB; a placement run of another clone ran
 beside its first 9 minutes (runs/excerpts/r29_release.txt).
 
-CI is timed alone in a fresh clone of 6aa480e after the release run; it
-had not ended when this text was written.
+CI was then timed alone (run R30): a fresh clone of 6aa480e with an empty
+build folder ran ``.ci/run`` with an empty ``HOME`` and nothing else on the
+machine. Its step ``make -j4 -Otarget test`` passed in 1,839 s; the whole
+script took 30 min 39 s (largest process 6.7 GB), 39 s over the aim of 30
+minutes, against 50.4 minutes for 2.0 alone. The layout reached its final
+database after 958 s, about 9 minutes of it in the two ECO rounds' sign-off
+extractions, and the routed sign-off checks took 878 s after it, of which
+383 s went to their own extraction and the router DRC check ended 420 s
+later (doc/verification.rst, section 6). The landing CI run of 3a68706,
+on the landing machine, passed in 3,678 s.

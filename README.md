@@ -182,12 +182,13 @@ Open:
 - No metal-only ECO has been made with the spare cells of 2.1.
 - The content stamps of the build record absolute paths, so a build folder
   moved to another checkout redoes every stage; fresh clones are not affected.
-- CI is timed alone on the release commit after the release run; it had
-  not ended when this text was written. The 2.0 CI took
-  3,026 s (50.4 minutes) alone, of which the flow to the final layout took
-  about 28 minutes and the routed sign-off checks about 22, most of them in
-  the router's DRC check (doc/verification.rst, section 6); 2.1's CI keeps
-  both, so it is not expected under the 30-minute aim.
+- CI alone on the release commit (run R30, fresh clone, empty `HOME` and
+  build folder) passed in 30 min 39 s, 39 s over the 30-minute aim (2.0:
+  50.4 minutes): the flow reaches its final layout after 16 minutes and
+  the routed sign-off checks take 14.6 more. Three sign-off extractions of
+  the layout, two in the ECO rounds and one in the routed checks, take
+  about 15 minutes, and the router DRC check ends 7 minutes after the
+  routed checks' extraction (doc/verification.rst, section 6).
 
 ## Hand-off views
 
