@@ -183,6 +183,49 @@ and +0.102 ns fast.
 The floorplan check on R24c passes on the placed and on the final database,
 with the farthest standard cell 139.5 um from a spare cluster (bound 150 um).
 
+The repair stages of R24c insert 5,750 hold buffers, against 4,921 in 2.0.
+To find why, 2.0 was built again from 2fd2957 in a fresh clone up to its
+final database (4 threads), which gave R20e's count exactly, and the two
+builds were compared stage by stage, by endpoint and on the fast-corner
+paths of the second ECO round's sign-off parasitics. The counts by stage
+are given below.
+
+==============================  ======  ======
+Stage                           2.0     2.1
+==============================  ======  ======
+Clock tree, repair              687     970
+Route, repair                   3,397   3,331
+ECO round 1                     692     1,253
+ECO round 2                     145     196
+Total                           4,921   5,750
+==============================  ======  ======
+
+The growth is in data inputs (1,974 to 2,922 cells, all stages with the
+clock tree's delay pads), while scan inputs (3,129 to 3,029) and SRAM pins
+(525 to 510) hardly change. It sits in the frame buffers of engines 1, 3
+and 4 (362 to 894, 230 to 559 and 922 to 1,588) and in the lane 0 and 1
+segment inputs (608 to 895), and the frame buffers of engines 0, 2 and 5
+need fewer. Data delay does not explain it: the hold-copy paths take about
+0.14 ns without their buffers in both builds, and the segment inputs' port
+to register delays are unchanged. The skew between launch and capture
+does. At the fast corner the clock of the hold copy (``u_gate_hold``) now
+arrives 0.090 to 0.124 ns after that of the fill copy (``u_gate_fill``) in
+engines 1, 3 and 4, against -0.007 to +0.079 ns in 2.0, and the buffers per
+hold-copy endpoint follow that skew (engine 4's upper half: 0.037 to 0.152
+ns, 0.58 to 3.09 cells). Over the whole design, the register paths with
+more than 0.10 ns of skew rose from 1,652 to 2,623.
+
+The 2.1 clock tree is built of a different kind from the same settings and
+layout tool version: 4,121 cells, 3,621 of them inverters, 17 to 21 deep, where
+2.0's has 3,778 buffers and no inverter, 12 to 14 deep; the clock-tree
+stage also warns that the paths to two registers differ by 18 cells. Which
+of 2.1's changes (channel edges, port buffers in their loads' fence,
+grouped refinement, or the netlist with its 140 more buffers from
+synthesis) made the tree builder choose that tree was not decided, because
+it would need builds of the commits between the two releases, which were
+not run. Slack before the clock-tree repair was not measured, since no
+database is saved there.
+
 6. Sign-off figures
 ===================
 

@@ -24,8 +24,9 @@ Release 2.1 is commit 6aa480e, and `main` builds it: the layout R24c (flow
 of commit cc842e4) with the records and documents of later commits. The
 release is rebuilt as the earlier ones are (section "Earlier releases"):
 `git checkout 6aa480e`, `make finish gds`, `make handoff`, then `make
-signoff SIGNOFF_FLAGS=--release`. It is the corrected base-layer tape-out of 2.0, whose GDS fails
-the kit's extra DRC rules at two places (run R23, `pSD.b`). 2.1 has the
+signoff SIGNOFF_FLAGS=--release`. It is the corrected base-layer tape-out
+of 2.0, whose GDS fails the kit's extra DRC rules at two places (run R23,
+`pSD.b`). 2.1 has the
 function of 2.0 with ID 0x50544404 (revision 0x04), and is laid out again
 from RTL on the same outline, pins, power grid and constraints, with every
 row end on the 0.48 um site grid (doc/plan.rst, section 12):
@@ -61,8 +62,8 @@ check catching all 9 entries; it wrote runs/signoff.csv
 release run R29 (`signoff run --release` on the release commit 6aa480e, in
 R28's clone with no stage rebuilt) ended `SIGNOFF PASS drizzly_ptd: 31
 passed; not applicable: frozen, rebuilt, levels`
-(runs/excerpts/r29_release.txt). The record run R25 before them had failed one fault entry's build, mended in
-952c9eb. The deck with the kit's extra DRC rules on the 2.1 GDS (`make
+(runs/excerpts/r29_release.txt). The record run R25 before them had
+failed one fault entry's build, mended in 952c9eb. The deck with the kit's extra DRC rules on the 2.1 GDS (`make
 drc-extra`, run R26; 862 rules) gives no marker: `pSD.b` and `pSD.k`
 included, in 2 h 57 min with the record run beside it, largest process 7.8
 GB (runs/excerpts/r26_drc_extra.txt). The table gives the specification's
@@ -163,8 +164,13 @@ Open:
   marker. What is left lies in the input strip above the east channel of
   the lower SRAM row. The rule of starting detailed routing only at zero
   overflow is not met (runs/r24_release_2_1.rst, section 3).
-- The repair stages add 5,750 hold buffers in R24c against 4,921 in 2.0;
-  the cause was not traced.
+- The repair stages add 5,750 hold buffers in R24c against 4,921 in 2.0.
+  They follow clock skew, not data delay: in engines 1, 3 and 4 the hold
+  copy's gated clock arrives 0.09 to 0.12 ns after the fill copy's at the
+  fast corner (2.0: up to 0.08 ns), from a clock tree built of inverters
+  17 to 21 deep where 2.0's is of buffers 12 to 14 deep. Which 2.1 change
+  made the tree builder choose it is not decided (runs/r24_release_2_1.rst,
+  section 5).
 - IR drop is computed with the block fed over its TopMetal1 supply pins along
   their whole length, which is how the sign-off command feeds a block; the
   chip's feed points are not known here.
