@@ -111,9 +111,9 @@ its reason.
 * The repair stages add 5,750 hold buffers against 4,921 in 2.0, and
   fast-corner hold is +0.064 ns (2.0: +0.079). The buffers follow clock
   skew between the fill and hold copies of engines 1, 3 and 4, from a
-  clock tree of inverters 17 to 21 deep (2.0: buffers, 12 to 14 deep);
-  which 2.1 change made the tree builder choose it is not decided
-  (runs/r24_release_2_1.rst, section 5).
+  clock tree of inverters 17 to 21 deep (2.0: buffers, 12 to 14 deep),
+  which first comes with cc842e4; why the tree builder chooses it there was
+  not found (runs/r24_release_2_1.rst, section 5).
 * In the release commit the ``rows:rails`` item was seen to fail on gaps
   only. Its one-site-piece branch got a planted case after the release
   (``make check-selftest`` and ``check-final-selftest``), on which it fails

@@ -218,13 +218,28 @@ more than 0.10 ns of skew rose from 1,652 to 2,623.
 The 2.1 clock tree is built of a different kind from the same settings and
 layout tool version: 4,121 cells, 3,621 of them inverters, 17 to 21 deep, where
 2.0's has 3,778 buffers and no inverter, 12 to 14 deep; the clock-tree
-stage also warns that the paths to two registers differ by 18 cells. Which
-of 2.1's changes (channel edges, port buffers in their loads' fence,
-grouped refinement, or the netlist with its 140 more buffers from
-synthesis) made the tree builder choose that tree was not decided, because
-it would need builds of the commits between the two releases, which were
-not run. Slack before the clock-tree repair was not measured, since no
-database is saved there.
+stage also warns that the paths to two registers differ by 18 cells. To
+find the change that brought it, the flow of the commits between the two
+releases was run to the clock-tree stage in fresh clones (4 threads each).
+The clock-tree cells and the hold buffers of that stage's repair are given
+below.
+
+==========  ===============================================  ===============  =====
+Commit      Change                                           Tree cells       Hold
+==========  ===============================================  ===============  =====
+2fd2957     release 2.0                                      3,797 buffers    687
+0e78828     channel edges on the site grid                   3,766 buffers    847
+14a560b     revision 0x04 (R24a)                             3,616 buffers    1,748
+f5631e5     grouped region refinement (R24b)                 3,649 buffers    867
+cc842e4     port buffers in their loads' fence (R24c)        516 buffers,     970
+                                                             3,621 inverters
+==========  ===============================================  ===============  =====
+
+Only cc842e4 gives the inverter tree. It changes the fence of the lane 0
+and 1 input buffers, and so the placement around them, while the tree
+stage's script and settings are unchanged. Why the tree builder then
+chooses inverters was not found. Slack before the
+clock-tree repair was not measured, since no database is saved there.
 
 6. Sign-off figures
 ===================

@@ -168,8 +168,9 @@ Open:
   They follow clock skew, not data delay: in engines 1, 3 and 4 the hold
   copy's gated clock arrives 0.09 to 0.12 ns after the fill copy's at the
   fast corner (2.0: up to 0.08 ns), from a clock tree built of inverters
-  17 to 21 deep where 2.0's is of buffers 12 to 14 deep. Which 2.1 change
-  made the tree builder choose it is not decided (runs/r24_release_2_1.rst,
+  17 to 21 deep where 2.0's is of buffers 12 to 14 deep. The inverter tree
+  first comes with cc842e4 (port buffers in their loads' fence); why the
+  tree builder chooses it there was not found (runs/r24_release_2_1.rst,
   section 5).
 - IR drop is computed with the block fed over its TopMetal1 supply pins along
   their whole length, which is how the sign-off command feeds a block; the
