@@ -271,6 +271,8 @@ chains and 20,819 flops, four-state reset, clock report, equivalence of the
 routed netlist with the RTL, SRAM timing, the bench-side checks, the view
 checks and every self-test), and the faults check caught all 9 entries
 (570 s in R27, 538 s in R28). The final DEF of R27 and R28 is byte-equal,
+with the sha256 (98ca920ce62d...) of R25's and of the layout that the deck
+run R26 checked,
 their merged GDS differs only in the time stamps of its library and
 structure records, and
 their runs/signoff.csv is the same, figure for figure, as R25's
