@@ -40,7 +40,9 @@ DR-5    serious   With ``hresetn`` through a synchronizer, a      ``hresetn`` re
                   answered OKAY by a slave still in reset.
 DR-6    serious   A core reset between a read's acknowledge and   Read data register without reset, core-ready    ``core_reset``
                   its sampling in ``hclk`` leaves a stale         rises only after the request is seen low, an
-                  acknowledge for the next read.                  outstanding access ends with ERROR.
+                  acknowledge for the next read.                  access ends with ERROR where the slave sees
+                                                                  core-ready fall before the acknowledge
+                                                                  (interface specification, section 6).
 DR-7    serious   A transfer taken while core-ready still read    As DR-6. Such a register access ends with       ``core_reset``
                   1 was performed after the core reset.           ERROR and is not performed.
 DR-8    serious   An ``hresetn`` pulse during a table read lets   No request is raised after the AHB reset until  ``ahb_reset``

@@ -169,11 +169,12 @@ Reset            Polarity  Synchronization
 ===============  ========  =================================================
 ``rst_core_n``   low       Asynchronous at the pin. A two-stage synchronizer
                            on ``clk_core`` inside the block asserts and
-                           releases the core reset at the second edge that
-                           sees the pin. The wire to the first stage is
-                           bounded by one core period. Its hold is declared
-                           false in mode ``func``, but mode ``shift`` checks
-                           it, and the layout is repaired for it. With
+                           releases the core reset at the edges that the
+                           interface specification, section 6, gives. The
+                           wire to the first stage is bounded by one core
+                           period. Its hold is declared false in mode
+                           ``func``, but mode ``shift`` checks it, and the
+                           layout is repaired for it. With
                            ``test_mode`` = 1 the synchronizer is bypassed
                            and the pin acts at once.
 ``hresetn``      low       Synchronous to ``hclk``. It resets the AHB slave

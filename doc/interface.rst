@@ -157,7 +157,16 @@ request and keeps HREADYOUT low. The core performs the access once, returns read
 data in a register and raises the acknowledge. The slave completes the transfer
 when it sees the acknowledge, then drops the request. The next request waits for
 the acknowledge to fall. The time an access takes is set by the two
-synchronizers and is not a fixed number of cycles.
+synchronizers and is not a fixed number of cycles, but it is bounded. At the
+rated clocks (``hclk`` 50 MHz, ``clk_core`` 127.2 MHz) a legal access ends at
+most 14 ``hclk`` cycles after its address phase (13 wait states), and the first
+legal access after ``hresetn`` at most 23 (22 wait states). Where a core reset
+ends an access with the two-cycle ERROR response (section 6), it may end one
+cycle later than that. The bound counts each synchronizer one cycle longer for a
+metastable sample, each crossing wire at its bound of one core period, the wait
+for the previous acknowledge to fall, the two-cycle bank wait, the table read
+and, after ``hresetn``, the 8 quiet cycles restarted by a late acknowledge
+(section 6). A slower ``hclk`` gives no more cycles.
 
 A table access uses a core cycle in which the engine does not read that bank.
 The engine has priority, so an access waits at most two core cycles and never
@@ -192,8 +201,9 @@ flight (from 1.1)                          entered the hold copy (the core cycle
                                            in the hold copy keep their mask; a change
                                            between back-to-back frames applies from the
                                            next frame whole.
-CTRL.ENABLE cleared during a frame         The frame completes and is output. No new frame
-                                           starts.
+CTRL.ENABLE cleared during a frame         The frame completes and is output, unless a
+                                           strobe in word 1, 2 or 3 abandons it. No new
+                                           frame starts.
 CTRL.ENABLE set during a frame's words     The frame is ignored. The first frame taken is
                                            the next one whose strobe is sampled with ENABLE
                                            set.
@@ -201,7 +211,8 @@ Two seeds with equal best pairs            Seed 0 gives the sector's best track.
 Two candidates with equal class and        The lower candidate index wins. Left neighbour
 abs(dphi)                                  entries come before the own sector and the own
                                            sector before the right neighbour.
-AHB access during a core reset             ERROR, not performed (section 6).
+AHB access during a core reset             ERROR, not performed, with the exception
+                                           that section 6 gives.
 =========================================  ==================================================
 
 6. Resets
@@ -212,35 +223,53 @@ Each reset acts on its own domain alone. The outcome of each is given below.
 =========================  =====================================================
 Event                      Outcome
 =========================  =====================================================
-``rst_core_n`` asserted    The reset synchronizer samples the pin, and just after
-                           the second ``clk_core`` edge that sees it low the
-                           pipeline, counters and configuration are cleared
-                           (ENABLE = 0, RATIO = 0, TOL = 0 and, from release
-                           1.1, SECTOR_MASK = 0), ``trk_valid`` and
-                           ``trk_first`` are low and core-ready falls. SRAM contents are kept. An AHB
-                           access that finds core-ready low, or is outstanding
-                           when core-ready falls, ends with ERROR. A register
-                           access ended so is not performed. A table write ended
-                           so may already have been performed, so software
-                           rewrites that word.
-``rst_core_n`` released    The release also takes effect at the second
-                           ``clk_core`` edge that sees the pin high. Core-ready
-                           rises at least 16 core cycles after the
-                           release, once the request from the slave is seen low,
-                           so the slave has seen core-ready low and withdrawn any
-                           request before the core takes a new one. Segment words
-                           are ignored until ENABLE is written and a strobe is
-                           then sampled, so no output appears before that frame's
-                           14 cycles.
+``rst_core_n`` asserted    The reset acts just after the ``clk_core`` edge that
+                           follows the first edge to sample the pin low, and
+                           ends just after the edge that follows the first edge
+                           to sample it high again. So a pulse that one edge
+                           samples resets the core for one cycle, and one that
+                           no edge samples is missed. The reset clears the
+                           pipeline, counters and configuration (ENABLE = 0,
+                           RATIO = 0, TOL = 0 and, from release 1.1,
+                           SECTOR_MASK = 0); ``trk_valid`` and ``trk_first`` are
+                           low and core-ready falls. SRAM contents are kept.
+                           An AHB access ends with ERROR, and is not performed,
+                           if core-ready reads low when the slave is about to
+                           raise its request (after the previous acknowledge has
+                           fallen and, after ``hresetn``, after the 8 quiet
+                           cycles). At the rated clocks this holds for every
+                           access accepted while the core is in reset, except a
+                           first access after ``hresetn`` whose slave still
+                           samples an acknowledge that the core reset has just
+                           cleared: the quiet cycles restart, and the access can
+                           wait until core-ready has risen and end with OKAY,
+                           performed after the reset. An access whose request is
+                           raised ends with ERROR if the slave sees core-ready
+                           fall before the acknowledge or with it. Where it sees
+                           the acknowledge first, the access ends with OKAY, and
+                           the core performed it before the reset. A register
+                           access ended with ERROR leaves no effect after the
+                           reset. A table write ended so may already have been
+                           performed, so software rewrites that word.
+``rst_core_n`` released    Core-ready rises 17 ``clk_core`` cycles after the
+                           release takes effect, or later while a request from
+                           the slave still reads high, so the slave has seen
+                           core-ready low and withdrawn any request before the
+                           core takes a new one. Segment words are ignored until
+                           ENABLE is written and a strobe is then sampled, so no
+                           output appears before that frame's 14 cycles.
 ``hresetn`` asserted       The slave is idle at once, HREADYOUT is high and the
                            request is dropped. Core state and configuration are
                            kept. An access that the core had already taken
                            completes in the core, and its acknowledge is
                            discarded.
-``hresetn`` released       The first transfer is taken in the first cycle. It
-                           waits with HREADYOUT low until the acknowledge has read
-                           low for 8 consecutive ``hclk`` cycles, which covers
-                           the longest core access, and then proceeds normally.
+``hresetn`` released       A transfer is taken in the first cycle. The first
+                           legal access waits with HREADYOUT low until the
+                           acknowledge has read low for 8 consecutive ``hclk``
+                           cycles, which covers the longest core access, and
+                           then proceeds normally; IDLE and BUSY transfers and
+                           accesses that get the ERROR response of section 3
+                           are answered at once.
 =========================  =====================================================
 
 With ``test_mode`` = 1 the core reset synchronizer passes ``rst_core_n``

@@ -51,17 +51,19 @@ Static IR drop                    3 % of the supply on each rail
 A frame is four consecutive core cycles of ``seg_data[659:0]``, with
 ``seg_frame`` high on word 0. Word k (0 to 3) carries three sector lanes of 220
 bits, and lane j (bits 220j+219 to 220j) holds sector 4j+k. A lane holds ten
-22-bit segments: seed 0 in bits 21 to 0, seed 1, then outer segments 0 to 7 in
-ascending phi. A segment is {valid, quality[1:0], phi[10:0], slope[7:0]}. Phi is
-local to its sector (2048 counts across it) and the slope is signed. Quality 2
-and 3 count as high, 0 and 1 as low.
+22-bit segments: seed 0 in bits 21 to 0, seed 1, then outer segments 0 to 7,
+which the receiver sends in ascending phi. The block does not check the order,
+and sections 2.2 to 2.4 go by slot. A segment is {valid, quality[1:0],
+phi[10:0], slope[7:0]}. Phi is local to its sector (2048 counts across it) and
+the slope is signed. Quality 2 and 3 count as high, 0 and 1 as low.
 
 A frame starts on a word with ``seg_frame`` high while processing is enabled
 (CTRL.ENABLE). The three words that follow are words 1 to 3. A strobe in word 1,
-2 or 3 abandons the frame in progress, counts one framing error and starts a new
-frame at that word if processing is enabled. Words without a strobe outside a
-frame are ignored, so frames may follow back to back or with gaps. The enable is
-sampled with the strobe only, so a frame that has started always completes.
+2 or 3 abandons the frame in progress and counts one framing error, whatever
+ENABLE is, and starts a new frame at that word only if processing is enabled.
+Words without a strobe outside a frame are ignored, so frames may follow back to
+back or with gaps. The enable is sampled with the strobe only, so clearing it
+does not end a frame that has started.
 
 2.2 Candidates
 --------------
@@ -118,8 +120,8 @@ Each sector gives one 32-bit word, {count3, count2, count1, count0, code[2:0],
 phi[11:0], bend[8:0]}. Count t (2 bits) is the number of seeds whose best pair
 passes threshold t. The code is the best track's class (0 HH, 1 HL, 2 LL), or 7
 when no seed has a match. Track phi is 2 phi_seed - dphi, which is the sum of
-inner and outer phi, saturated to 0 to 4095. Bend is dphi saturated to -256 to
-255. Phi and bend are 0 with code 7.
+inner phi and outer phi with its offset, saturated to 0 to 4095. Bend is dphi
+saturated to -256 to 255. Phi and bend are 0 with code 7.
 
 The four output words of a frame follow on consecutive cycles. Word k carries
 sectors 3k, 3k+1 and 3k+2 in ``trk_data`` bits 31 to 0, 63 to 32 and 95 to 64.
@@ -298,12 +300,13 @@ bounded by one core period with ``set_max_delay -ignore_clock_latency`` and have
 no hold check.
 
 ``rst_core_n`` enters the reset synchronizer as data, so the core reset is
-asserted and released synchronously to ``clk_core``, two to three cycles after
-the pin. Control registers feeding the macro input registers (framing, slot
-control, table requests) therefore never change between clock edges because of
-a reset. In ``shift`` the synchronizer passes the pin. ``hresetn`` resets
-``ahb_slave`` directly, and its release is timed against ``hclk`` within the AHB
-input budget, so the slave takes a transfer in the first cycle after the reset.
+asserted and released synchronously to ``clk_core``, at the edges that the
+interface specification, section 6, gives. Control registers feeding the macro
+input registers (framing, slot control, table requests) therefore never change
+between clock edges because of a reset. In ``shift`` the synchronizer passes the
+pin. ``hresetn`` resets ``ahb_slave`` directly, and its release is timed against
+``hclk`` within the AHB input budget, so the slave takes a transfer in the first
+cycle after the reset.
 
 The block is signed off as one flat level with no hardened partitions, so flat
 timing across a hierarchy does not apply.

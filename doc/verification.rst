@@ -79,8 +79,10 @@ old or the new word, and the word is then written again.
 The runs that time a reset exactly also check its release. Core-ready must
 stay low for 16 core cycles after the second edge that samples the pin high
 (after the release itself with ``test_mode`` set), so every access taken before
-then must end with ERROR. The first access is made in the first ``hclk`` cycle
-after the release and is repeated until it completes with OKAY.
+then must end with ERROR; these runs leave ``hresetn`` high, so no quiet time
+delays the slave's reading of core-ready (interface specification, section 6).
+The first access is made in the first ``hclk`` cycle after the release and is
+repeated until it completes with OKAY.
 
 3. Runs
 =======
@@ -337,9 +339,9 @@ Threshold counts  0 to 2 seeds of a sector          2 at every threshold (``work
 Track phi         saturated to 0 to 4095            both ends (``ring``)
 Bend              saturated to -256 to 255          not reachable (5.2)
 Frame word        words 0 to 3, a strobe in word    every word (``framing``,
-                  1 to 3 starts a new frame         ``error_limit``)
-Core-ready        at least 16 core cycles after     the lower bound (``core_reset``,
-                  the release                       ``test_mode``)
+                  1 to 3 abandons the frame         ``error_limit``)
+Core-ready        17 core cycles after the          the lower bound of 16 cycles
+                  release takes effect              (``core_reset``, ``test_mode``)
 AHB quiet time    8 ``hclk`` cycles with the        an access in the first cycle after
                   acknowledge low                   each release (``ahb_reset``)
 ================  ================================  ==================================
