@@ -239,18 +239,18 @@ Event                      Outcome
                            fallen and, after ``hresetn``, after the 8 quiet
                            cycles). At the rated clocks this holds for every
                            access accepted while the core is in reset, except a
-                           first access after ``hresetn`` whose slave still
-                           samples an acknowledge that the core reset has just
-                           cleared: the quiet cycles restart, and the access can
-                           wait until core-ready has risen and end with OKAY,
-                           performed after the reset. An access whose request is
-                           raised ends with ERROR if the slave sees core-ready
-                           fall before the acknowledge or with it. Where it sees
-                           the acknowledge first, the access ends with OKAY, and
-                           the core performed it before the reset. A register
-                           access ended with ERROR leaves no effect after the
-                           reset. A table write ended so may already have been
-                           performed, so software rewrites that word.
+                           first access after ``hresetn`` whose 8 quiet cycles
+                           are restarted by the acknowledge of an access taken
+                           before ``hresetn``: it can wait until core-ready has
+                           risen and then end with OKAY, performed after the
+                           reset. An access whose request is raised ends with
+                           ERROR if the slave sees core-ready fall before the
+                           acknowledge or with it. Where it sees the acknowledge
+                           first, the access ends with OKAY, and the core
+                           performed it before the reset. A register access
+                           ended with ERROR leaves no effect after the reset. A
+                           table write ended so may already have been performed,
+                           so software rewrites that word.
 ``rst_core_n`` released    Core-ready rises 17 ``clk_core`` cycles after the
                            release takes effect, or later while a request from
                            the slave still reads high, so the slave has seen
